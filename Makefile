@@ -66,6 +66,16 @@ $(SYNTH_DIR)/$(TOP).json: $(STAMPS)/synth-$(TOP).sha
 $(STAMPS)/synth-$(TOP).sha: FORCE
 	@$(STAMP) $@ --tool "$(YOSYS) -V" $(RTL) $(RTL_DATA) flow/synth.tcl $(BUDGET) tools/synth_report.py
 
+# The flattened netlist for place and route
+FLAT_DIR := $(BUILD)/synth_flat
+
+$(FLAT_DIR)/$(TOP).json: $(STAMPS)/synth-flat-$(TOP).sha
+	@mkdir -p $(@D)
+	TMPDIR=/tmp TOP=$(TOP) OUT=$(FLAT_DIR) FLATTEN=1 $(YOSYS) -q -l $(FLAT_DIR)/yosys.log -c flow/synth.tcl
+
+$(STAMPS)/synth-flat-$(TOP).sha: FORCE
+	@$(STAMP) $@ --tool "$(YOSYS) -V" $(RTL) $(RTL_DATA) flow/synth.tcl
+
 # Packing
 
 PACK_DIR := $(BUILD)/pack
@@ -142,7 +152,7 @@ pnr: $(PNR_DIR)/passed $(PNR_DIR)/seed_$(PNR_SEED)/$(TOP).bit
 
 # nextpnr exits non-zero when timing fails but still writes its report and netlist, so
 # the exit code is kept and judged with the reports.
-$(PNR_DIR)/seed_%/exit_code: $(SYNTH_DIR)/$(TOP).json $(STAMPS)/pnr.sha
+$(PNR_DIR)/seed_%/exit_code: $(FLAT_DIR)/$(TOP).json $(STAMPS)/pnr.sha
 	@mkdir -p $(@D)
 	@rm -f $(@D)/report.json $(@D)/routed.json $(@D)/$(TOP).config
 	@status=0; $(NEXTPNR) $(DEVICE) --json $< --lpf $(LPF) --placer $(PLACER) --threads $(NEXTPNR_THREADS) --seed $* \
@@ -186,6 +196,6 @@ $(STAMPS)/sweep.sha: FORCE
 results: sweep pack pnr ooc-all
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,stamps lint synth pack ooc pnr sweep test mutation flow)
+	rm -rf $(addprefix $(BUILD)/,stamps lint synth synth_flat pack ooc pnr sweep test mutation flow)
 
 FORCE:

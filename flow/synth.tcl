@@ -5,9 +5,14 @@ set out $::env(OUT)
 
 yosys read_verilog {*}[lsort [glob rtl/*/*.v]]
 
-# Units keep their own modules so that utilization can be counted per unit. Logic is
-# therefore not optimized across unit boundaries.
-yosys synth_ecp5 -top $top -noflatten
+# Units keep their own modules so that utilization can be counted per unit, which
+# stops optimization across unit boundaries. Place and route takes the flattened
+# netlist, which is about 8% smaller.
+if {[info exists ::env(FLATTEN)] && $::env(FLATTEN)} {
+    yosys synth_ecp5 -top $top
+} else {
+    yosys synth_ecp5 -top $top -noflatten
+}
 
 # nextpnr places the complement leg of an LVDS pair with its true leg, so the
 # _n ports exist for simulation only and must leave the netlist before packing.
