@@ -224,42 +224,34 @@ The sequence is:
 3. The read counter is released at a fixed slot position that puts it a
    nominal 4 samples behind the write counter.
 4. The write side toggles a line each time its counter passes 0, every 48
-   sclk_rx cycles. clk_core records the number of cycles from the arrival of
-   the synchronized toggle to its read of entry 0 as RX_DISTANCE.CYCLES, and
+   sclk_rx cycles. The synchronized toggle is registered once more in
+   clk_core, which records the number of cycles from that register's change
+   to its read of entry 0 as RX_DISTANCE.CYCLES, and
    SAMPLES = (CYCLES + 1) div 3.
 
-The release position is chosen so that CYCLES is 1 modulo 3 when the two
-markers are aligned, so the synchronizer's extra cycle never changes SAMPLES.
-The measurement repeats every 16 samples. A change of SAMPLES sets CHANGED and
-mutes the data slots, and if a calibration table exists, SAMPLES is compared
-with the table's CAL_DISTANCE.SAMPLES. A board whose markers sit far enough
-apart to bring CYCLES to a sample boundary will show one sample of difference
-between resets, which mutes rather than slipping the latency silently.
+The echo is launched by a sclk_rx edge and captured by a clk_core edge, and
+near zero marker skew the capture can fall on either edge, while the
+synchronizer can add a cycle on top. CYCLES therefore takes up to three
+neighbouring values on one board, and the release position and the extra
+register put them at 8, 9 and 10 for markers within 10 ns of each other, all
+of which give SAMPLES 3. The measurement repeats every 16 samples. A change of
+SAMPLES sets CHANGED and mutes the data slots, and if a calibration table
+exists, SAMPLES is compared with the table's CAL_DISTANCE.SAMPLES. A board
+whose markers sit far enough apart to bring CYCLES to a sample boundary will
+show one sample of difference between resets, which mutes rather than
+slipping the latency silently.
 
 As built, ``lvds_rx`` launches the slot pulse in strobe phase 2, reads in
-phase 1, and reads entry ``slot_sample − 6`` modulo 16, which gives CYCLES of
-10, or 9 with the echo's extra synchronizer cycle, and SAMPLES of 3 at
-aligned markers. In its development testbench, which has no routing delay,
-the latency stayed constant over all resets for an rx marker skew from
-−2 ns to 12 ns against the tx marker, from −8 ns to −3 ns the distance
-check muted, and further out the latency slipped ("Receive lanes
-(lvds_rx)", section "Why the distance cannot change by a sample between
-resets"). The reference copies are specified within 2 ns of each other.
-
-The unit testbench in ``tests/unit/rx`` does not confirm that window. Run
-on 2026-12-21 (``python3 -m pytest tests/test_unit_rx.py`` on a copy of the
-working tree on top of commit 5bbced9), its ``resets`` case at a skew of
-−1 ns failed, and the same bench's ``release_phase`` case, run directly at
-−0.1 ns and −0.5 ns, failed the same way. At every negative skew tried,
-CYCLES alternated between 10 and 11 from one measurement to the next, so
-SAMPLES alternated between 3 and 4 and CHANGED muted the data slots, while
-the latency stayed at 7 samples on every chain. The ``resets`` cases at 0.5,
-1.0 and 1.8 ns passed, and so did 100 resets at 0.2 ns. The release
-position therefore puts aligned markers at the edge of a SAMPLES step rather
-than in its middle, on the side that this bench calls negative skew. Which
-bench's sign convention matches the board, and whether the read phase must
-move, is open (DR-3 in "Design review"). Neither window has been checked
-with routed delays.
+phase 1, and reads entry ``slot_sample − 6`` modulo 16. The receive unit's
+testbench swept the rx marker skew against the tx marker from −12 to 12 ns
+(``resets`` case, ten rounds a point, seeds 60 to 90, on 2026-12-21 over
+commit 5014aee). From −10 to 10 ns the latency of every chain stayed on the
+same sample and SAMPLES stayed at 3. At ±11 and ±12 ns the latency slipped
+and the distance check muted the data slots. Without the extra register,
+every negative skew from −10 to −0.1 ns alternated between SAMPLES 3 and 4
+("Receive lanes (lvds_rx)", section "Why the distance cannot change by a
+sample between resets"). The reference copies are specified within 2 ns of
+each other. The window has not been checked with routed delays.
 
 The word cut decides which sample the write edge takes. Each group's words
 are delayed by its WORD_CUT bits so that they end 3 to 9 bits before the write

@@ -858,7 +858,7 @@ reference that stops shows up as one of these two conditions.
        distance check, fresh pilot and weights. No sample domain is reset
        and no eye is retrained.
    * - Fronthaul loss
-     - no valid frame for 250 us
+     - no valid frame for 300 us
      - datapath
      - first valid frame, unmute at the next slot boundary
    * - Distance mismatch
@@ -884,18 +884,17 @@ reference that stops shows up as one of these two conditions.
      - none needed
 
 The requirements ask for silence within one slot. The slowest detection is the
-fronthaul watchdog at 250 us, after which zeros follow within 8 clk_core
-cycles, so the worst case is about half a slot.
+fronthaul watchdog at 300 us (9,216 samples), after which zeros follow within 8
+clk_core cycles, so the worst case is 60% of a slot.
 
 The distributed unit sends a data or keep-alive frame at least every 125 us,
 in every subframe, including subframe 0 and the calibration window. A pulled
-cable mutes within 250 us wherever in the slot it happens. The watchdog was
-meant to ride out one lost keep-alive, but at the longest spacing the rules
-allow, one lost frame leaves a gap of exactly 250 us, and the timing unit's
-testbench saw that gap mute (DR-22 in "Design review", open). Until the
-watchdog or the sending rule changes, the distributed unit should send well
-inside 125 us. The per-slot deadline for missing data stays, and it only
-zeroes the users whose data did not arrive.
+cable mutes within 300 us wherever in the slot it happens. The watchdog rides
+out one lost keep-alive: at the longest spacing the rules allow, a lost frame
+leaves a gap of two sending periods plus one frame time, about 257 us with the
+distributed unit's clock 100 ppm slow ("Timing unit", section "Fronthaul
+watchdog", gives the arithmetic). The per-slot deadline for missing data
+stays, and it only zeroes the users whose data did not arrive.
 
 A PPS or fronthaul loss with the reference present never resets the
 sample-clock domains or retrains the eyes. A clk_weight reset alone abandons

@@ -71,10 +71,10 @@ Review findings
        distance compared with the one stored with the calibration table. PPS or
        fronthaul loss never resets the sample domains.
      - T-03, T-14
-     - fails (listed). In the receive unit's bench the latency held over 100
-       resets, but at negative marker skew the measured distance alternates
-       and mutes the data slots ("Clock and reset plan", section "Receive
-       crossing"). T-03 at the top level is not built.
+     - passes in the receive unit's bench. The latency held over 100 resets at
+       0.2 and −1.5 ns of marker skew, and the distance now counts 3 samples
+       for every skew from −10 to +10 ns ("Clock and reset plan", section
+       "Receive crossing"). T-03 at the top level is not built.
    * - DR-4
      - A host write of subarray 5's beam at sample 3,000 was loaded in the
        symbol-3 guard, so symbols 4 and 5 left through a beam the pilot never
@@ -190,11 +190,11 @@ Review findings
        more than 500 us later.
      - blocks
      - The distributed unit sends a data or keep-alive frame at least every 125
-       us. clk_core mutes when no valid frame has been seen for 250 us. The
+       us. clk_core mutes when no valid frame has been seen for 300 us. The
        per-slot deadline for missing data stays and zeroes only the users
        concerned.
      - T-06
-     - fails (listed), see DR-22
+     - passes in the timing unit's bench, see DR-22
    * - DR-14
      - The markers fix the phase within a sample but not which sample is number
        0. A sclk_rx reset ending one marker later gives a distance one sample
@@ -208,9 +208,8 @@ Review findings
        counter at the next marker. Distances are compared in whole samples.
        Calibration bursts are exempt from the distance-mismatch mute.
      - T-03, T-14
-     - fails (listed). The receive unit's ``release_phase`` and ``distance``
-       cases pass at 1.0 and 0.7 ns of skew, and ``resets`` fails at −1 ns
-       as for DR-3.
+     - passes in the receive unit's bench. The ``release_phase``,
+       ``distance`` and ``resets`` cases pass, as for DR-3.
    * - DR-15
      - One lost terminal silences all four, because a pivot under the floor
        zeroes the whole group. This holds, since a terminal that fades in one
@@ -322,12 +321,12 @@ Departures and later findings
        DR-13 says it never does. The timing unit's bench sent keep-alives
        125 us apart and lost one four times, and all four muted.
      - degrades
-     - Open. Either the watchdog must exceed two sending periods by the frame
-       time and the crossing (for example 300 us, which still silences a
-       pulled cable within one slot), or the sending rule must be tightened.
-       Neither has been changed.
+     - The watchdog now fires after 300 us (9,216 samples). That is 1,316
+       samples above the longest gap one lost keep-alive can leave and 6,144
+       samples inside the slot.
      - T-06
-     - fails (listed)
+     - passes in the timing unit's bench, where one lost keep-alive no longer
+       mutes
 
 A later change to the architecture gets the same review, and its findings are
 added to this table.

@@ -856,7 +856,7 @@ Status and counters
      - 0
      - 0
      - clk_core
-     - a valid frame in the last 250 us
+     - a valid frame in the last 300 us
    * -
      -
      - BUFFER_STATE
@@ -1186,7 +1186,7 @@ counts in FH_DROP_FORMAT. A frame dropped as late, unscheduled or duplicate
 counts there whatever its FCS.
 
 A frame that passes the format check and ends with a good FCS restarts the
-250 us fronthaul watchdog, even when it is dropped as late, unscheduled or
+300 us fronthaul watchdog, even when it is dropped as late, unscheduled or
 duplicate. Sequence numbers only feed FH_SEQUENCE_GAPS. Frames are never
 reordered or dropped for them.
 

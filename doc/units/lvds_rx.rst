@@ -100,9 +100,10 @@ no pointer crosses. The sequence is:
    phase ``READ_PHASE``. The crossing is released at slot sample
    ``READ_DELAY`` of the slot in which the pulse was launched, when entry 0 is
    first read.
-4. Each time the write counter passes 0 it toggles a line back. clk_core counts
-   the cycles from the arrival of the synchronized toggle to its next read of
-   entry 0 as ``CYCLES``, and ``SAMPLES = (CYCLES + 1) div 3``.
+4. Each time the write counter passes 0 it toggles a line back. The
+   synchronized toggle is registered once more, and clk_core counts the
+   cycles from that register's change to its next read of entry 0 as
+   ``CYCLES``, with ``SAMPLES = (CYCLES + 1) div 3``.
 
 The measurement repeats every 16 samples. ``VALID`` is set by the first one
 after a release, and ``CHANGED`` by any later one whose ``SAMPLES`` differs.
@@ -112,9 +113,9 @@ differs from the table's. It applies to data slots only, so calibration
 bursts still go out and a new calibration can store the new distance.
 
 With ``READ_DELAY`` 6 entry 0 is written early in sample 1 or 2 of the slot
-and read about four samples later. At aligned markers we measured ``CYCLES`` 10,
-or 9 when the echo's synchronizer takes its extra cycle, so ``SAMPLES`` is 3
-either way. ``READ_PHASE`` 1 was chosen to put ``CYCLES`` at 1 modulo 3 there.
+and read about four samples later. In the unit testbench ``CYCLES`` is 8 to
+10 for any marker skew within 10 ns, which is ``SAMPLES`` 3 throughout (see
+below).
 
 Why the distance cannot change by a sample between resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,35 +135,59 @@ synchronizer may take one extra cycle. The zero lands on the same write cycle
 with or without that cycle unless the first flop's nominal capture edge is the
 one just before a write cycle. Launched in phase 2 of sample 0, the pulse
 arrives near the sclk_rx edge that starts a write cycle when the markers are
-aligned, so the nearest bad capture edge is more than one sclk_rx cycle
-(10.85 ns) away on either side. The measurement ``CYCLES`` has the same kind of
-boundary, and the read phase puts it on the other side of aligned markers, so
-a board near the edge of the window shows a distance change and mutes before
-its latency could slip.
+aligned, so the nearest bad capture edge is about one sclk_rx cycle
+(10.85 ns) away on either side.
 
-We swept ``s`` in the development testbench, which has no routing delay, with
-30 resets at each point, random divider starts and the random extra
-synchronizer cycle on every bit. The routed delay of the toggle paths, about 1
-to 3 ns, shifts both boundaries, and the board's reference copies are
-specified within 2 ns.
+``CYCLES`` measures the write-to-read distance itself, so a real latency
+change moves it by three cycles and always changes ``SAMPLES``. What can go
+wrong is a spurious change. The echo is launched by a sclk_rx edge and
+captured by a clk_core edge, and at zero skew without routing delay those
+edges coincide, so the capture can fall on either. With the spare
+synchronizer cycle on top, ``CYCLES`` takes three neighbouring values for a
+board near zero skew. The extra register after the echo's synchronizer puts
+them at 8, 9 and 10, all of which give ``SAMPLES`` 3, and the next boundary
+of ``SAMPLES`` is a whole clk_core cycle away on either side. Without that
+register they were 9, 10 and 11. A board with the rx marker ahead of the tx
+marker then alternated between ``SAMPLES`` 3 and 4 from one measurement to
+the next, set ``CHANGED`` and kept its data slots muted for good.
+
+We swept the skew ``s`` (rx marker minus tx marker) with the unit
+testbench's ``resets`` case, ten rounds a point with a mix of both PLLs
+losing lock, PLL_RX alone, rst_rx alone, rst_core alone, rst_rx released in
+a chosen marker phase and a slot timing jump, copied data lanes and the
+random extra synchronizer cycle on every bit. The seeds were 60 to 90, and
+the runs were made on 2026-12-21 on the working tree over commit 5014aee,
+with the crossing as committed there and with the extra register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 39 39
 
    * - Skew ``s`` (ns)
-     - Result with ``LAUNCH_PHASE`` 2 and ``READ_PHASE`` 1
-   * - -12, -10, -9
-     - latency slips by a sample between resets
-   * - -8, -6, -4, -3
-     - latency constant, ``SAMPLES`` varies by one, data slots muted
-   * - -2, -1, 0, 2 to 12
-     - latency and ``SAMPLES`` constant over all resets
-   * - 14, 16, 18, 20
-     - latency slips by a sample between resets
+     - Without the register
+     - With the register
+   * - -12, -11
+     - latency slips between resets, and the distance check flags it
+     - latency slips and ``SAMPLES`` alternates, data slots muted
+   * - -10 to -0.1
+     - ``CYCLES`` 10 or 11, ``SAMPLES`` alternates, data slots muted
+     - ``CYCLES`` 9 or 10, pass
+   * - 0 to 10
+     - ``CYCLES`` 9 or 10, pass
+     - ``CYCLES`` 8 or 9, pass
+   * - 11, 12
+     - latency slips between resets, and the distance check flags it
+     - latency slips and ``SAMPLES`` alternates, data slots muted
 
-With ``LAUNCH_PHASE`` 0 the latency slipped from -8 to 2 ns, and with 1 from 4
-to 12 ns, which is why phase 2 is used.
+Between -10 and 10 ns the latency of every chain stayed on the same sample
+over all rounds. The points tried were every 1 ns, and also -1.5, -0.5,
+-0.1, 0.1, 0.5 and 1.5 ns. The board's reference copies are specified within
+2 ns of each other. The testbench has no routing delay. Out of context the
+routed paths from clk_core to sclk_rx stayed under 1.1 ns and those from
+sclk_rx to clk_core under 1.9 ns, so the window moves by about that much on a
+real die and still covers the board. In the earlier development testbench
+the latency slipped from -8 to 2 ns with ``LAUNCH_PHASE`` 0 and from 4 to
+12 ns with 1, which is why phase 2 is used.
 
 CP removal
 ----------
@@ -176,7 +201,8 @@ two slots in every three cycles with ``in_chain`` 0 then 1. ``in_start``
 comes with the first slot of each symbol. The 12-bit samples are
 sign-extended to 18 bits without a shift. The flush frame that the FFT needs
 after the pilot is not sent from here. ``in_ready`` should never be low during
-a window, and a refused slot is counted in ``drop_count``.
+a window. Every refused slot is counted in ``drop_count``, one per core, so
+two cores refusing in the same cycle add two.
 
 Because the read runs a fixed number of samples behind the ADC, the FFT window
 starts that many samples inside the cyclic prefix. The terminals' timing
@@ -305,7 +331,7 @@ Ports
      - 16
      - out
      - clk_core
-     - refused FFT slots, saturating
+     - refused FFT slots summed over the cores, saturating
 
 .. list-table:: Parameters
    :header-rows: 1
@@ -404,7 +430,8 @@ unit runs again carries a new pulse. The FFT outputs are low during rst_core.
      - one per release, a slot apart at least
    * - write counter wrap, sclk_rx to clk_core
      - toggle, ``sync_bit``
-     - one per 48 sclk_rx cycles against three cycles of synchronizer
+     - one per 48 sclk_rx cycles against four cycles of synchronizer and
+       register
    * - sample words, sclk_rx to clk_core
      - 16-entry LUT RAM with fixed distance
      - each entry is read about four samples after its write and rewritten
@@ -419,69 +446,48 @@ unit runs again carries a new pulse. The FFT outputs are low during rst_core.
 Verification
 ------------
 
-The committed unit testbench is still to be written, by someone other than the
-author of the RTL. It should cover at least the cases below. Each names the
-review row it serves.
+The unit testbench (``tests/unit/rx/tb_lvds_rx.sv``, run by
+``tests/test_unit_rx.py`` in Verilator) puts the unit between the project's
+models of the I/O cells, edge clocks, dividers and reset sequencer, an ADC
+model with per-lane skew, drift and jitter, and a stand-in for the timing
+unit. Each case is one board, given by a seed and a marker skew. Its cases
+are:
 
-* DR-3 and DR-14: at least 100 resets per case (rst_rx alone, rst_core alone,
-  both with a divider restart), with random lock times, random divider start
-  phases restarted to the chosen one, ADC lane arrival offsets within half a
-  bit plus a drift of a few hundred ps between resets, and the random extra
-  synchronizer cycle on every bit (``SIM_SYNC_JITTER``). The latency of every
-  chain from ADC pin to FFT input is the same in samples after each reset, or
-  the distance check flags it and ``distance_mute`` holds.
-* DR-14: rst_rx released in each of the three sclk_rx cycles of a marker
-  period gives the same ``SAMPLES``. A ``table_samples`` one off sets
-  ``distance_mute``.
-* DR-11: a ``WORD_CUT`` that leaves ``WORD_END`` at 2 shows ``MARGIN_LOW``,
-  and the board value keeps the latency over 100 resets.
-* A phase other than ``rx_phase_chosen`` stops training with
-  ``phase_error``.
-* A data lane one bit early or late against its frame clock is still cut on
-  the same sample, and a stuck lane is a lane fault.
-* ``in_start`` with the first sample of each window on chain 0, 2,048 samples
-  per chain per window, and the sample values of the ADC model.
-* The first ADC word after rst_rx, and the first read after rst_core.
+* ``resets`` (DR-3, DR-14): rounds of PLL lock loss with divider restarts,
+  rst_rx alone, rst_core alone, rst_rx released in a chosen marker phase and
+  slot timing jumps, each at a random point of the slot. Every chain's
+  latency must stay on the same sample, or the distance check must flag it,
+  and ``SAMPLES`` must not change without a latency change.
+* ``release_phase`` (DR-14): rst_rx released in each sclk_rx cycle of a
+  marker period.
+* ``distance``: a stored distance one off mutes data and not the capture.
+* ``drops``: refused FFT slots, on one core and then on two at once.
+* ``word_cut`` and ``word_end`` (DR-11): ``WORD_END`` and ``MARGIN_LOW``.
+* ``lanes`` and ``phase_error``: data lanes one bit off their frame clock, a
+  stuck lane, and the wrong divider phase.
+* a run with chain 3 one sample late, which must fail.
 
-We wrote a development testbench (``build/rx/tb_lvds_rx.sv``, not committed)
-with behavioural models of the DELAYF (25 ps taps), the IDDRX2F, the ADC
-(8 chains of counting samples, 80 ps of uniform jitter) and both markers, and
-a stand-in for the timing unit that numbers slots of 1,024 samples from
-absolute time. Runs on 2026-12-21, Verilator 5.046, on the working tree over
-commit 90b5926:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Run
-     - Result
-   * - ``+resets=100 +seed=1``, skew 0
-     - pass, latency 10 samples on every chain, ``SAMPLES`` 3 (``CYCLES``
-       9 or 10), 151 divider restarts
-   * - ``+resets=100 +seed=2``, skew 0
-     - pass, same latency and distance
-   * - ``+resets=100 +seed=4``, skew 5 ns
-     - pass, same latency and distance
-   * - skew sweep, 30 resets a point, ``+seed=3``
-     - see the table above
-
-Each run mixed three kinds of reset at random: both domains with a divider
-restart, rst_rx alone and rst_core alone. The sweep ran on the RTL just before
-the slip arithmetic was split into two registered steps (see the run record),
-and the three long runs on the final RTL.
-
-The same testbench failed, as it should, with ``LAUNCH_PHASE`` 0 and 1 at the
-skews listed above, where the latency slipped and was reported chain by chain.
+Run on 2026-12-21 with ``python3 -m pytest tests/test_unit_rx.py -q`` on the
+working tree over commit 213130f, every case passed, among them ``resets``
+at -1.0, 0.5, 1.0 and 1.8 ns and ``drops`` (14 refused slots on two cores
+counted as 14), and the late chain failed as it should. Of the long
+variants, only the ``resets`` case with 100 rounds at 0.2 ns (seed 33) was
+run, directly from the testbench binary, together with the same at -1.5 ns
+(seed 35). Both passed with no change of latency or ``SAMPLES``. The long
+runs with every data lane trained and the testbench's own skew sweep were
+not run.
 
 Resources and timing
 --------------------
 
-Out of context (``make ooc UNIT=lvds_rx OOC_SEEDS="1 2"`` on 2026-12-21, the
-run record "lvds_rx and timing out of context, 2026-12-21"), seed 1 used
-2,274 LUT4s, 2,436 registers, 80 16x4 RAMs and no EBR, against 3,600 LUTs in
-the plan. sclk_rx reached 136.2 and 137.8 MHz and clk_core 230.5 and
-211.2 MHz on seeds 1 and 2, against 122.88 MHz.
+Out of context (``make -j2 ooc UNIT=lvds_rx`` on 2026-12-21, working tree
+over commit 5014aee), seed 1 used 2,297 LUT4s, 2,437 registers, 80 16x4 RAMs
+and no EBR, against 3,600 LUTs in the plan. sclk_rx reached 146.5 and
+141.8 MHz and clk_core 209.6 and 213.2 MHz on seeds 1 and 2, against
+122.88 MHz. The unit as committed in 5014aee gave 2,241 LUT4s in the same
+run. Of the 56 more, the saturating sum of refused slots accounts for 19
+LUT4s and 8 carry cells when ``rx_capture`` is synthesized alone
+(``synth_ecp5``).
 
 Open points
 -----------
@@ -490,6 +496,7 @@ Open points
   needs some way to send a training pattern while the data lanes train.
 * The skew window above has no routing delay in it. The routed delays of the
   slot pulse and the wrap echo must be taken from the placed top level to
-  confirm it.
+  confirm it, and the sign convention of the testbench's skew checked
+  against the board.
 * The DELAYF is assumed to step on a MOVE pulse in either edge convention and
   to load tap 0 while LOADN is low, as the project's model does.

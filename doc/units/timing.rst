@@ -63,8 +63,9 @@ no path carries more than one of these steps.
      - the strobe is anchored and the counters run
 
 Until the first PPS alignment the counters run from an arbitrary frame start.
-After a realignment the outputs of the first sample are correct but the
-decoded window is off for that one sample, and ``jump`` tells the consumers.
+A realignment loads slot 0 sample 0 of a normal frame, with the table word of
+that symbol, and ``jump`` is high for that first sample so that the consumers
+can restart from it. A calibration request waits for the next frame boundary.
 
 Frame table
 -----------
@@ -119,7 +120,7 @@ either side.
    * - 1 locked
      - an edge inside the window records ``LAST_ERROR``. An edge outside it is
        ignored. No edge by the end of the window makes the state lost and
-       pulses ``pps_loss_event``.
+       pulses ``pps_loss_event`` for one cycle.
    * - 2 lost
      - an edge inside the window returns to locked without a jump. An edge
        outside it starts the offset count and a jump, as when searching.
@@ -133,12 +134,44 @@ Fronthaul watchdog
 ------------------
 
 ``fh_frame_valid`` pulses for each frame that passes the parser's format
-check with a good FCS. 7,680 samples (250 us) without one set the loss, pulse
+check with a good FCS. 9,216 samples (300 us) without one set the loss, pulse
 ``fh_loss_event`` and raise ``fronthaul_mute``. The next valid frame ends the
-loss and the mute is lifted at the next slot boundary. The distributed unit
-sends a frame at least every 125 us, so one lost keep-alive never mutes. The
-per-slot deadline for missing user data is not here, because it only zeroes
-the users concerned. ``frames_seen`` is high while no loss holds.
+loss and the mute is lifted at the next slot boundary. The per-slot deadline
+for missing user data is not here, because it only zeroes the users
+concerned. ``frames_seen`` is high while no loss holds.
+
+The timeout has to sit between two limits. The distributed unit starts a
+frame at least every 125 us, which we read as frame start to frame start on
+its own clock. With one frame lost, the longest legal gap between two valid
+pulses is then
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Term
+     - us
+   * - two sending periods
+     - 250.0
+   * - a keep-alive (84 bytes on the wire) followed by a 64-QAM symbol frame
+       (950 bytes), since the pulse comes at the end of a frame
+     - 6.9
+   * - the result crossing, under 20 rgmii_rxc cycles
+     - 0.2
+   * - counting in whole samples
+     - 0.03
+   * - a distributed-unit clock 100 ppm slow (assumed)
+     - 0.03
+   * - total
+     - 257.1
+
+which is 7,900 samples. On the other side, the DACs must be silent within one
+slot (15,360 samples) of the fronthaul dropping. Counted from the last valid
+frame, the enables fall within two cycles of the timeout and the datapath
+zeroes within 8 clk_core cycles, so the timeout must stay under 15,359
+samples. The 9,216 samples leave 1,316 samples (42.8 us) above the longest
+gap and 6,144 (200 us) inside the slot. The earlier 7,680 samples equalled
+two sending periods exactly, so a single lost keep-alive could mute.
 
 ``timing_mute`` is ``pps_mute`` or ``fronthaul_mute`` or not ``timing_valid``,
 for the datapath mute.
@@ -209,6 +242,13 @@ them are registers with their idle value from configuration
 (``beam_cs_n`` high). With ``L`` at its largest, 512, the strobe ends at offset
 1,094. A length of 0 or above 512 is refused by the register block, and here
 a 0 skips the load and a larger value is cut to 512.
+
+A PPS realignment can land in the middle of a load, and the guard that the
+load started in is then gone. The load is dropped at the clock edge that
+loads the new frame start, so the bus is idle from the first cycle of the
+jump sample. Chip select rises, the data lines return to 0 and no load
+strobe follows, so the beamformers keep the beam that they had. The load has
+already counted its generation, which can only mute a slot.
 
 The eight words of the next 32 bits are read ahead while the present ones
 shift out, eight reads every 192 cycles. The host window (``beam_valid``,
@@ -416,73 +456,66 @@ Crossings
 Verification
 ------------
 
-The committed unit testbench is still to be written, by someone other than the
-author of the RTL. It should cover at least these cases.
+The unit testbench (``tests/unit/timing/tb_timing.sv``, run by
+``tests/test_unit_timing.py`` in Verilator) checks the unit against
+``model/frame.py`` every cycle. Its cases are:
 
-* DR-5: two frames with a calibration window and two without. Each T/R edge
-  at offset 48 of a guard, each PA edge at 16 or 1,024, ``beam_cs_n`` falling
-  at 64 and ``beam_load`` from 66 + 2L to 70 + 2L, no bus activity outside a
-  guard, across the slot 1 to 2 and slot 19 to 0 boundaries. The table word of
-  every symbol equals ``model/frame.py``.
-* DR-6 and DR-13: frames stopped at random points, also just after symbol 5
-  starts. ``timing_mute`` and zero enables within 7,680 samples of the last
-  frame plus a few cycles, the mute lifted at a slot boundary. A keep-alive
-  every 125 us with one lost never mutes.
-* DR-4: the decoded beam bus of each load equals the set that BEAM_SELECT
-  names for its kind, at LENGTH bits, and ``pilot_generation`` equals the
-  generation of the last load before the pilot.
-* R-8: a missed PPS edge and one out of its window. ``pps_mute`` within the
-  window plus a few samples, relock without a jump for an edge back in the
-  window, a jump and relock for a moved one, ``PPS_OFFSET`` at 0 and at
-  307,199.
-* R-7: a lock loss drops the permit in the same clk_osc cycle, a stopped
-  clk_core within 200 us, and the permit returns only after the steps in
-  order.
-* The first cycle after rst_core carries a window access, the first slot a
-  pilot only after anchoring, and no pin is unknown after configuration.
+* ``frames`` (DR-5, DR-4): three normal frames and a calibration frame. The
+  table word of every symbol, the capture windows, every T/R edge at offset
+  48 of a guard, every PA edge at 16 or 1,024, and each beam load decoded
+  against the set that BEAM_SELECT names, across the slot 1 to 2 and slot 19
+  to 0 boundaries. No bus or T/R activity is allowed outside a guard.
+* ``fronthaul`` (DR-6, DR-13, DR-22): frames stopped at random points, one
+  just after symbol 5 starts. The mute must follow the timeout and come off
+  at a slot boundary. Keep-alives exactly 125 us apart must never mute, with
+  or without a single one lost.
+* ``pps`` and ``pps_offset`` (R-8): edges inside and outside the window, a
+  missed edge and a moved one, ``PPS_OFFSET`` at 0 and at 307,199.
+* ``supervisor`` (R-7): the steps in order, a lock loss, a stopped and a
+  drifting clk_core, and rst_osc alone.
+* ``resets``: rst_core alone in a beam shift, in symbol 4, in a pilot and held
+  long, with a window access in the first cycle after each, then a PPS
+  realignment.
+* ``phase_error``, the unknown-value run in Icarus, and two runs that must
+  fail (a changed table word and a T/R edge expected at offset 40).
 
-We wrote a development testbench (``build/timing/tb_timing.sv``, not
-committed) with a marker model, a PPS generator (one frame a second through
-``FRAMES_PER_SECOND`` 1), a distributed-unit model sending a frame every
-3,000 to 3,800 samples, and a beam bus decoder. Runs on 2026-12-21, Verilator
-5.046, working tree over commit 90b5926:
+Run on 2026-12-21 with ``python3 -m pytest tests/test_unit_timing.py -q``
+on the working tree over commit 213130f. The two failing cases are listed as
+known misses.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 30 70
 
-   * - Check
+   * - Case
      - Result
-   * - table words seen against the model, two normal and one calibration
-       frame (``build/timing/check_table.py``)
-     - 851 symbols compared, all 280 entries seen, no difference
-   * - guard offsets of every T/R, PA and beam edge over three frames
-     - no violation, 108 T/R edges, 55 loads of 512 bits matching sets 0, 1
-       and 2
-   * - fronthaul stopped at samples 10,977, 92, 3,149 and 8,189
-     - muted and enables low after 5,557, 7,282, 6,387 and 6,812 samples,
-       unmuted at a slot boundary
-   * - PPS edge missing
-     - ``pps_mute`` 143 ns after the expected edge
-   * - PPS moved by 100 samples
-     - jump and relock
-   * - lock loss, clk_core stopped
-     - permit low in the same cycle, and after 17 us
-
-The same testbench failed, as it should, on a copy with the T/R offset at 40,
-and the check script failed on a log with one word changed. A four-state
-Icarus run (``build/timing/x_check.v``) of ``timing`` and ``lvds_rx`` found no
-unknown pin or control output after each reset, and failed on a copy whose
-``beam_cs_n`` had no configuration value.
+   * - ``frames`` 1 and 2, ``pps`` 4, ``pps_offset`` 5 and 6, ``supervisor``
+       7, ``phase_error`` 9
+     - pass
+   * - ``fronthaul`` 3
+     - fails, because the testbench still expects the loss 7,680 samples
+       after the last frame. A copy with 9,216 passed: every stop muted
+       9,216 samples after the last frame and the four single lost
+       keep-alives gave no loss event.
+   * - ``resets`` 8
+     - fails in phases 0 and 1 of the first jump sample after a rst_core,
+       where the testbench compares the bus pins with its bus reference from
+       before the reset. The pins are idle there. A copy that clears the
+       reference at rst_core passed, and the same copy failed on the RTL
+       before the jump fix with 821 errors.
+   * - ports, unknown values, the two runs that must fail
+     - pass
 
 Resources and timing
 --------------------
 
-Out of context (``make ooc UNIT=timing OOC_SEEDS="1 2"`` on 2026-12-21, the
-run record "lvds_rx and timing out of context, 2026-12-21"), seed 1 used
-1,519 LUT4s, 1,042 registers and 2 EBRs, against 1,800 LUTs and 2 EBRs in the
-plan. clk_core reached 138.5 and 141.2 MHz against 122.88 MHz, and clk_osc
-over 235 MHz against 33.3 MHz.
+Out of context (``make -j2 ooc UNIT=timing`` on 2026-12-21, working tree over
+commit 5014aee), seed 1 used 1,514 LUT4s, 1,043 registers and 2 EBRs against
+1,800 LUTs and 2 EBRs in the plan. clk_core reached 129.2 and 138.0 MHz on
+seeds 1 and 2 against 122.88 MHz, and clk_osc over 230 MHz against 33.3 MHz.
+The same run of the unit as committed in 5014aee gave 1,504 LUT4s and 133.9
+and 131.9 MHz. The worst clk_core path in both is the beam bit count against
+``LENGTH`` into the shift register's enable.
 
 Open points
 -----------

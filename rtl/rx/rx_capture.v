@@ -66,12 +66,20 @@ module rx_capture #(
         end
     end
 
-    // The input runs at the ADC rate and cannot wait, so a refused sample is lost and counted.
+    // The input runs at the ADC rate and cannot wait, so a refused sample is
+    // lost and counted, one per core.
+    function [15:0] ones;
+        input [3:0] bits;
+        ones = {15'd0, bits[0]} + {15'd0, bits[1]} + {15'd0, bits[2]} + {15'd0, bits[3]};
+    endfunction
+
     always @(posedge clk) begin
         if (rst)
             drop_count <= 16'd0;
-        else if (|(fft_in_valid & ~fft_in_ready) && drop_count != 16'hffff)
-            drop_count <= drop_count + 16'd1;
+        else if (drop_count > 16'hffff - ones(fft_in_valid & ~fft_in_ready))
+            drop_count <= 16'hffff;
+        else
+            drop_count <= drop_count + ones(fft_in_valid & ~fft_in_ready);
     end
 
 endmodule

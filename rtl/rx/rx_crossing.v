@@ -76,9 +76,7 @@ module rx_crossing #(
         end
     end
 
-    // Read side. The read phase puts the distance count at 1 modulo 3 cycles
-    // when the markers are aligned, so that a late echo does not change the
-    // count in whole samples.
+    // Read side
     wire [3:0] read_address = slot_sample[3:0] - READ_DELAY[3:0];
 
     assign read_strobe = timing_valid && sample_phase == READ_PHASE[1:0];
@@ -131,8 +129,14 @@ module rx_crossing #(
 
     // Echo of the write counter passing 0, counted up to the read of entry 0.
     // A running count keeps cycles + 1 as whole samples and a remainder.
+    //
+    // The echo is registered once more after its synchronizer, which puts the
+    // count at 8, 9 or 10 for markers up to 10 ns apart (the capture race at
+    // aligned edges and the spare synchronizer cycle each move it by one).
+    // All three are 3 samples, where 9 to 11 straddled the step to 4.
     wire       wrap_core;
     reg        wrap_last;
+    reg        wrap_taken;
     reg        counting;
     reg  [7:0] count;
     reg  [7:0] whole;
@@ -140,10 +144,11 @@ module rx_crossing #(
 
     sync_bit wrap_sync (.clock(clk_core), .d(wrap_toggle), .q(wrap_core));
 
-    wire wrap_arrived = wrap_core != wrap_last;
+    wire wrap_arrived = wrap_last != wrap_taken;
 
     always @(posedge clk_core) begin
         wrap_last <= wrap_core;
+        wrap_taken <= wrap_last;
         if (rst_core) begin
             counting <= 1'b0;
             cycles <= 8'd0;

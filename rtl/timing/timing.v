@@ -108,6 +108,7 @@ module timing #(
 
     // Counters and table
     wire        pps;
+    wire        realign;
     wire [15:0] word;
     wire [1:0]  pps_state;
     wire signed [7:0] pps_error;
@@ -137,6 +138,7 @@ module timing #(
         .word                (word),
         .capture_window      (capture_window),
         .jump                (jump),
+        .realign             (realign),
         .pps_state           (pps_state),
         .pps_error           (pps_error),
         .pps_loss            (pps_loss_event)
@@ -212,6 +214,7 @@ module timing #(
         .start            (beam_start),
         .kind             (beam_kind),
         .pilot_start      (pilot_start),
+        .abort            (realign),
         .beam_sclk        (beam_sclk),
         .beam_cs_n        (beam_cs_n),
         .beam_load        (beam_load),

@@ -5,7 +5,8 @@
 // set's LENGTH bits out on all eight data lines at once, one bit per two
 // samples, bit 31 of word 0 first, and ends with the load strobe. The eight
 // words of the next 32 bits are read ahead into a second bank, and the host
-// window gets the memory port whenever the load does not need it.
+// window gets the memory port whenever the load does not need it. A PPS
+// realignment drops a load in progress, because its guard is gone.
 
 module timing_beam (
     input  wire        clk,
@@ -30,6 +31,7 @@ module timing_beam (
     input  wire        start,
     input  wire [1:0]  kind,
     input  wire        pilot_start,
+    input  wire        abort,
 
     output reg         beam_sclk,
     output reg         beam_cs_n,
@@ -232,6 +234,18 @@ module timing_beam (
                     end
                 end
             endcase
+
+            // The beamformers latch only on beam_load, so a load cut short
+            // before it leaves the old beam in place. The generation it
+            // counted stays, which can mute a slot but never pass one.
+            if (abort) begin
+                state <= S_IDLE;
+                fetch_count <= 4'd0;
+                beam_sclk <= 1'b0;
+                beam_cs_n <= 1'b1;
+                beam_load <= 1'b0;
+                beam_data <= 8'd0;
+            end
         end
     end
 

@@ -33,6 +33,7 @@ module timing_frame #(
     output reg  [15:0] word,
     output reg         capture_window,
     output reg         jump,
+    output wire        realign,
 
     output reg  [1:0]  pps_state,
     output reg  signed [7:0] pps_error,
@@ -86,6 +87,16 @@ module timing_frame #(
         .word        (table_word)
     );
 
+    // Word of a frame start, for the sample after a realignment
+    wire [15:0] start_word;
+
+    timing_frame_table start_table (
+        .calibration (1'b0),
+        .slot        (5'd0),
+        .symbol      (3'd0),
+        .word        (start_word)
+    );
+
     always @(posedge clk) begin
         if (sample_phase == 2'd1)
             ahead_word <= table_word;
@@ -121,6 +132,8 @@ module timing_frame #(
 
     wire       aligning_edge = edge_in_sample && (pps_state == PPS_SEARCHING || (pps_state == PPS_LOST && !in_window));
     wire       restart = aligning_edge ? (pps_offset == 19'd0) : (counting && remaining == 19'd0);
+
+    assign realign = !rst && anchored && sample_phase == 2'd2 && restart;
 
     // Load at the end of phase 2
     always @(posedge clk) begin
@@ -166,6 +179,7 @@ module timing_frame #(
                 frame_start <= 1'b1;
                 calibration_frame <= 1'b0;
                 calibration_start <= 1'b0;
+                word <= start_word;
                 capture_window <= 1'b0;
                 jump <= 1'b1;
                 tick <= {6'd0, pps_offset} + 25'd1;
@@ -203,6 +217,7 @@ module timing_frame #(
                 end
             end
         end else begin
+            pps_loss <= 1'b0;
             frame_start <= frame_start && sample_phase != 2'd0;
             calibration_start <= calibration_start && sample_phase != 2'd0;
         end

@@ -1,11 +1,11 @@
-// Fronthaul watchdog: mute when no valid frame has come for 250 us
+// Fronthaul watchdog: mute when no valid frame has come for 300 us
 //
 // Every frame that passes the format check with a good FCS restarts the
 // timer. After an expiry the first valid frame ends the loss, and the mute is
 // lifted at the next slot boundary, so no slot goes out in part.
 
 module timing_fronthaul #(
-    parameter TIMEOUT_SAMPLES = 7680
+    parameter TIMEOUT_SAMPLES = 9216
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -21,12 +21,12 @@ module timing_fronthaul #(
 
     wire strobe = sample_phase == 2'd0 && running;
 
-    reg [12:0] silence;
+    reg [13:0] silence;
     reg        expired;
 
     always @(posedge clk) begin
         if (rst) begin
-            silence <= 13'd0;
+            silence <= 14'd0;
             expired <= 1'b1;
             mute <= 1'b1;
             loss <= 1'b0;
@@ -35,11 +35,11 @@ module timing_fronthaul #(
             if (strobe && slot_sample == 14'd0 && !expired)
                 mute <= 1'b0;
             if (frame_valid) begin
-                silence <= 13'd0;
+                silence <= 14'd0;
                 expired <= 1'b0;
             end else if (strobe && !expired) begin
-                silence <= silence + 13'd1;
-                if (silence == TIMEOUT_SAMPLES[12:0] - 13'd1) begin
+                silence <= silence + 14'd1;
+                if (silence == TIMEOUT_SAMPLES[13:0] - 14'd1) begin
                     expired <= 1'b1;
                     mute <= 1'b1;
                     loss <= 1'b1;

@@ -10,7 +10,7 @@ module tb_timing #(
     localparam integer SLOT       = 15360;
     localparam integer FRAME      = 20 * SLOT;
     localparam integer PPS_PERIOD = FRAMES_PER_PPS * FRAME;
-    localparam integer LOSS_LIMIT = 7680;
+    localparam integer LOSS_LIMIT = 9216;
     localparam integer KEEPALIVE  = 3840;
     localparam integer PILOT      = 0;
     localparam integer GUARD      = 2;
@@ -483,8 +483,8 @@ module tb_timing #(
         end
     endtask
 
-    // A loss is due once 7,680 whole samples have passed without a frame,
-    // so a keep-alive arriving in the 7,680th sample still holds it off.
+    // A loss is due once 9,216 whole samples have passed without a frame,
+    // so a keep-alive arriving in the 9,216th sample still holds it off.
     task automatic fronthaul_reference;
         if (fh_last < 0)
             return;
@@ -854,7 +854,7 @@ module tb_timing #(
             pps_event_long = pps_event_long + 1;
         pps_event_last = pps_loss_event;
 
-        // fronthaul outputs. A loss flagged in the 7,680th sample itself is
+        // fronthaul outputs. A loss flagged in the 9,216th sample itself is
         // taken as in time, and the keep-alive runs count such events apart.
         if (fh_loss_event && !fh_loss && fh_last >= 0 && sample - fh_last == LOSS_LIMIT) begin
             fh_loss = 1'b1;
@@ -933,6 +933,12 @@ module tb_timing #(
 
         reset_seen = rst_core;
         if (rst_core) begin
+            // the bus pins are idle in reset, so the held reference must be too
+            bus_cs_n = 1'b1;
+            bus_sclk = 1'b0;
+            bus_load = 1'b0;
+            bus_data = 8'd0;
+            bus_load_open = 1'b0;
             aligned = 1'b0;
             enables_known = 1'b0;
             bus_known = 1'b0;

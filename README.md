@@ -36,8 +36,6 @@ Every failing test stays in and runs. Those with a known cause are listed in `te
 
 | ID | Issue | Reason |
 | --- | --- | --- |
-| K-4 | timing unit: one lost keep-alive mutes the DACs, `pps_loss_event` is a sample wide, and after a PPS realignment the jump sample shows the old table word while a beam load runs on outside a guard | unit testbench findings (DR-22 in `doc/design_review.rst`), not yet fixed |
-| K-5 | lvds_rx: with the receive marker ahead of the transmit marker the measured distance alternates between 3 and 4 samples and mutes data; `drop_count` counts cycles | unit testbench findings, not yet fixed; the board's marker skew range is ±2 ns |
 | K-6 | top level: the calibration window never completes in the short run, so data slots stay muted; FH_SEQUENCE_GAPS counts one skipped number as two | top-level testbench findings in the integrated core, not yet traced |
 | Fill | the image needs 98% of the logic cells and does not place | FFT, weight engine, pilot estimation, precoder and register block are each well over their estimates (DR-19) |
 | SIR bar | 11 users in 7 draws miss 0.5 dB in the 1,000-draw sweep | pivots within rounding distance of PIVOT_FLOOR take opposite decisions in the fixed and double chains (DR-20); with the fixed decisions every such user is within 0.01 dB |
