@@ -186,25 +186,38 @@ depend on what the lines held before the frame began.
 Micro-architecture
 ------------------
 
-Each slot carries a 12-bit label, the slot number of the input that pushed
-it, and a 13-bit attribute with the frame's transform flag, direction and
-scale mask. A stage works out its own position from the label, because the
-stages before it delay by a fixed number of slots. The attribute of a stage's
-output comes from the current input in the second half of a block and from
-the last second-half input in the first half, so frames of different kinds
-can follow each other directly.
+The stages are joined by links that carry the data, a valid bit, a two-bit
+frame tag and a slot label. The label is the slot number of the input that
+pushed the sample in, and a stage works out its own position from it, because
+the stages before it delay by a fixed number of slots. Labels rise by exactly
+one with every valid slot and hold in idle cycles. We use that in two ways. A
+link carries only the label bits that the stages after it read (12 bits into
+pair 0 and two fewer into each later pair), and the twiddle stages and the
+output stage count their labels from the valid bit instead of receiving them.
+The counters are only correct for valid slots. On idle cycles ``out_bin`` and
+``out_chain`` may differ from the last valid output, so they must be read only
+with ``out_valid``, as pilot_est and lvds_tx do.
 
-Labels rise by exactly one with every valid slot and hold in idle cycles, and
-every pipeline register moves the label and the valid bit together. We use
-that to count labels instead of carrying them where the pipeline is long. The
-twiddle stages count their output label from the valid bit that leaves their
-ten (or five) register stages, and the output stage counts its own position,
-two ahead of the label, so ``out_bin`` and ``out_chain`` come straight from
-that counter. Nothing downstream then reads the upper label bits, and
-synthesis drops them from the butterflies, each of which only needs the bits
-up to its block bit. The counters are only correct for valid slots. On idle
-cycles ``out_bin`` and ``out_chain`` may differ from the last valid output,
-so they must be read only with ``out_valid``, as pilot_est and lvds_tx do.
+Frame tags
+~~~~~~~~~~
+
+The frame attributes (transform flag, direction and scale mask) sit in a
+four-entry table at the input, written when a frame's first slot is accepted.
+Frames take the tags 0, 1, 2, 3, 0 and so on, and only the tag travels with
+the samples. Each stage looks up its own scale bit, and the flags that qualify
+its saturation count, by tag. At most three frames are in the pipeline at once,
+because the last outputs of a frame are still inside the core when the frame
+after next begins, so a tag is never reused while its old frame is inside. The tag of a butterfly output comes from the current
+input in the second half of a block and from the last second-half input in the
+first half, so frames of different kinds can follow each other directly.
+
+Reset clears the transform flags of the table and sets the held tags of the
+butterflies to 3. Tag 3 is first written by the fourth frame after reset, and
+by then every held tag has been replaced, so nothing from before a reset can
+come out after it.
+
+Butterflies
+~~~~~~~~~~~
 
 A butterfly stage has two register stages. The first captures the delay line
 output twice (``first``, and ``base``, which takes the input instead in the
@@ -231,12 +244,32 @@ code. Under ``-j`` the imaginary rail of ``b`` is ``-re``, so that rail
 registers ``re`` itself and its two carries swap. Lower sums of the first half
 are never saturated or counted.
 
-Saturation works through the register resets, which saves a LUT level. The
-line is read one slot ahead at the held label plus one, so the block RAM
-output feeds a register directly and its long clock-to-output delay stays off
-the adder path. The write lands two cycles after its sample, which is safe
+The even stages take their input as the complement. Their ``b`` needs no
+``-j``, so the inverted and zeroed operand is then the raw input with a
+register reset, and the input selection of ``base`` absorbs the inversion.
+That saves a LUT per bit. The input delay and the twiddle stages write the
+complement, and the odd stages, which turn the operand by ``-j`` in a LUT
+anyway, take true values.
+
+Saturation works through the register resets, which saves a LUT level. A
+result of exactly ``-2^17`` only needs bit 0 set, so the resets of bits 17 to
+1 leave out the 17-bit zero test and only bit 0 and the saturation flag wait
+for it. The count of a stage is qualified at capture time (valid, second
+half, transformed frame).
+
+The lines of 2,048 to 64 slots are block RAM. A block RAM read is registered,
+so it takes the label that the stage input will carry in the next cycle. The
+stage before supplies that label from its own capture register, and before
+pair 0 and after each twiddle stage it is the next value of the label counter.
+Since the label holds in idle cycles, the read always lands with its sample.
+The lines of 32 and 16 slots are LUT RAM read asynchronously at the current
+label. In both cases the write lands two cycles after its sample, which is safe
 because an address is read again only a line length later. Lines of two to
-eight slots are written from the adder directly, and Yosys maps them to 16x4 RAMs as well.
+eight slots are written from the adder directly, and Yosys maps them to 16x4
+RAMs as well.
+
+Twiddle stages
+~~~~~~~~~~~~~~
 
 The twiddle stages for pairs 0 to 3 fold ``m`` into the first octant and read
 a 257-entry cos/sin table (``rtl/fft/fft_twiddle_octant.vh``, written by
@@ -254,48 +287,70 @@ model test checks. The product uses three multipliers:
 ``c + s`` and ``s - c`` fit 18 bits. The pre-add ``a + b`` needs 19 bits, so
 it is split as ``2h + o`` with ``h = (a + b) >> 1`` and ``o`` its low bit, and
 ``k1 = 2 c h + o c``. Every multiplier operand is then 18 bits and the
-product stays exact. Pair 4 turns the data by ``-j`` at positions 3 and 7 of
-each eight and multiplies by ``W8`` at positions 5 and 7, which needs two
-multipliers by 46,341.
+product stays exact.
 
-The pipeline is 69 registers deep: the input register, two per butterfly,
-ten per general twiddle stage, five for pair 4 and the output register.
+A twiddle stage reads the label at the input of its pair, four cycles before
+its data arrive. The exponent, the table read and the octant symmetry are then
+done when the data come, and the data only wait for the products. ``k1`` needs
+just the cosine, so it is formed a cycle before ``k2`` and ``k3``, and
+``2ch + oc`` plus the rounding half is ready when they are. A general twiddle
+stage is five registers deep.
+
+Pair 4 turns the data by ``-j`` at positions 3 and 7 of each eight and
+multiplies by ``W8`` at positions 5 and 7, with two multipliers. At the other
+positions it multiplies by ``2^16``, so those samples come back exactly
+through the same rounding and only the final sum and difference are switched.
+It adds the rounding half after the product register, as an increment of bits
+34 to 15 of the sum, and is four registers deep.
+
+Latency
+~~~~~~~
+
+The stage chain is 47 registers deep: two per butterfly, five per general
+twiddle stage, four for pair 4 and the output register. The other 21 cycles of
+the 68 sit in two 16-entry LUT RAMs in series at the input, which share one
+write counter and are read asynchronously. The first RAM delays by 16 cycles
+and the second by 6, and the first butterfly reads the second directly, in
+place of an input register. The valid bits of that delay go through 21
+registers, so reset clears them. For example, the sample that a slot accepted
+at edge 0 pushes along is captured by the first butterfly at edge 22, leaves
+pair 0 at edge 30 and reaches the output ports at edge 68.
 
 Resources
 ---------
 
-The figures are from ``make -j3 ooc UNIT=fft_core OOC_CLOCKS=clk=clk_core
-BUILD=build/fft_area OOC_SEEDS="1 2 3"`` on 2026-12-21, on the working tree
-over commit bd7dc56, seed 1, against the plan's share of one core. The run
-record is "FFT core area, 2026-12-21" in ``runs/``.
+The area figures are from Yosys on ``rtl/fft`` alone with
+``synth_ecp5 -top fft_core -noflatten``, counting LUT4 plus two per CCU2C,
+and the placed figures from ``make -j1 ooc UNIT=fft_core
+OOC_CLOCKS=clk=clk_core OOC_SEEDS="1 2 3"``. Both were run on 2026-12-21 on
+the working tree over commit 5014aee, and the run record is "FFT core area,
+second pass, 2026-12-21" in ``runs/``.
 
-===================  ========  =========
-Resource             One core  Plan
-===================  ========  =========
-LUT4 (TRELLIS_COMB)  6,617     4,500
-Registers            6,259     not given
-DP16KD               11        10
-MULT18X18D           14        14
-16x4 RAMs            90        not given
-===================  ========  =========
+==============================  ==========  =========  ========
+Resource                        Before      One core   Target
+==============================  ==========  =========  ========
+LUT4 + 2 x CCU2C (Yosys)        5,845       5,393      4,500
+Registers (Yosys)               6,893       4,496      4,500
+16x4 RAMs                       90          72
+DP16KD                          11          12         12
+MULT18X18D                      14          14         14
+TRELLIS_COMB, placed seed 1     6,617       6,062
+Registers, placed seed 1        6,259       4,463
+==============================  ==========  =========  ========
 
-The delay lines of 2,048, 1,024, 512, 256 and 128 slots take 9 EBRs and the
-twiddle table 2. The 64- to 2-slot lines are distributed RAM. By Yosys,
-moving the 128-slot line to distributed RAM would meet the 10 EBRs for 224
-more LUT4s and 72 more 16x4 RAMs, and the 64-slot line in an EBR would save
-111 LUT4s and 36 RAMs for a twelfth EBR. The LUTs are 47% over the plan,
-which was an estimate and is not met. Most of them sit in the 11 butterflies
-(about 330 each by a hierarchical Yosys run, 580 for the stage with the
-64-slot line), where runtime scaling with symmetric saturation costs a LUT per
-output bit on two 36-bit results, and the capture costs another two.
+The "before" column is the 5014aee version of ``rtl/fft`` under the same
+commands, placed with seed 1 only. The register target is met. The LUT
+target is not, and the core is 20% over it. The 11 butterflies hold 3,310 of
+the LUTs. Each spends about one LUT per result bit on the selection of
+``base``, the operand ``b`` of the odd stages, the two saturating roundings
+and its share of the four 20-bit adders. The twiddle stages hold 1,410, and
+pair 4, the core logic and the small table about 670.
 
-Most registers now sit in the twiddle stages (about 850 each), which keep ten
-register stages of data, product and twiddle so that the core latency stays
-at 68 cycles. Carrying a two-bit frame tag with a four-entry attribute table
-in place of the 13-bit attribute would save roughly 350 more registers. We
-have not tried it.
+The delay lines of 2,048 to 64 slots take 10 EBRs and the twiddle table 2.
+The 32- and 16-slot lines, the short lines and the input delay are 16x4 RAMs.
 
-All three seeds meet 122.88 MHz, a third above 92.16 MHz, at 130.82, 134.95
-and 133.90 MHz. The worst paths run from a butterfly's capture registers
-(the inverted operand, the phase bit or a lower carry) through its adders
-and the overflow test to the reset input of an output or line register.
+All three seeds meet 122.88 MHz, a third above 92.16 MHz, at 129.57, 128.87
+and 127.05 MHz. On seed 1 the worst path runs from the cosine register of
+pair 3 through the ``k1`` multiplier, and on seeds 2 and 3 from a
+butterfly's capture registers through its adders and clip tests to its
+saturation flag.

@@ -5,28 +5,39 @@
 // sends the sum on and stores the difference. Odd stages below 10 first turn
 // the input by -j where the radix-2^2 pair needs it.
 module fft_butterfly #(
-    parameter STAGE = 0
+    parameter STAGE = 0,
+    parameter LABEL_BITS = 12,
+    parameter OUT_LABEL_BITS = LABEL_BITS,
+    parameter COMPLEMENT = 0
 ) (
-    input  wire               clk,
-    input  wire               rst,
-    input  wire               in_valid,
-    input  wire [11:0]        in_slot,
-    input  wire [12:0]        in_attr,
-    input  wire signed [17:0] in_re,
-    input  wire signed [17:0] in_im,
-    output reg                out_valid,
-    output reg  [11:0]        out_slot,
-    output reg  [12:0]        out_attr,
-    output reg  signed [17:0] out_re,
-    output reg  signed [17:0] out_im,
-    output reg                saturated,
-    output reg                saturated_inverse
+    input  wire                  clk,
+    input  wire                  rst,
+    input  wire [3:0]            tag_scale,
+    input  wire [3:0]            tag_transform,
+    input  wire [3:0]            tag_inverse,
+    input  wire                  in_valid,
+    input  wire [LABEL_BITS-1:0] in_slot,
+    // Label of the next cycle's input, read only by block RAM lines
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [10-STAGE:0]     read_slot,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [1:0]            in_tag,
+    input  wire signed [17:0]    in_re,
+    input  wire signed [17:0]    in_im,
+    output reg                   out_valid,
+    output reg  [OUT_LABEL_BITS-1:0] out_slot,
+    output wire [LABEL_BITS-1:0] ahead_slot,
+    output reg  [1:0]            out_tag,
+    output reg  signed [17:0]    out_re,
+    output reg  signed [17:0]    out_im,
+    output reg                   saturated,
+    output reg                   saturated_inverse
 );
 
     localparam DEPTH_BITS = 11 - STAGE;
     localparam DEPTH = 1 << DEPTH_BITS;
     localparam ROTATE = (STAGE % 2 == 1) && (STAGE < 10);
-    localparam BLOCK_BIT = (DEPTH_BITS < 11) ? DEPTH_BITS + 1 : 11;
+    localparam BLOCK_BIT = !ROTATE ? DEPTH_BITS : (DEPTH_BITS < 11) ? DEPTH_BITS + 1 : 11;
 
     // The slot label is the input slot that pushed the sample in, and the
     // stages before this one delay by 4096 - 2 * DEPTH slots. The stage's own
@@ -40,29 +51,38 @@ module fft_butterfly #(
     // subtracts it and the lower adder adds it, and the carries make up the
     // two's complement. Under -j the imaginary rail is +re, so its carries
     // swap roles.
+    //
+    // With COMPLEMENT the input arrives inverted. An even stage then loads
+    // the raw input as its other operand, which synthesis maps to a register
+    // with a reset and no LUT.
     wire [35:0]        stored;
-    wire [17:0]        second_re = turn ? in_im : in_re;
+    wire [17:0]        data_re = COMPLEMENT ? ~in_re : in_re;
+    wire [17:0]        data_im = COMPLEMENT ? ~in_im : in_im;
+    wire [17:0]        second_re = turn ? data_im : data_re;
     wire [17:0]        other_re = phase ? ~second_re : 18'd0;
-    wire [17:0]        other_im = !phase ? 18'd0 : turn ? in_re : ~in_im;
-    wire               bias = in_attr[2 + STAGE];
+    wire [17:0]        other_im = !phase ? 18'd0 : turn ? data_re : ~data_im;
+    wire               bias = tag_scale[in_tag];
 
     reg                valid_q;
+    reg                counting;
     reg                phase_q;
     reg                scale_q;
     reg                upper_carry_im;
     reg                lower_carry_re, lower_carry_im;
-    reg  [11:0]        slot_q;
-    reg  [12:0]        attr_q;
-    reg  [12:0]        held_attr;
+    reg  [LABEL_BITS-1:0] slot_q;
+    reg  [1:0]         tag_q;
+    reg  [1:0]         held_tag;
     reg  signed [17:0] first_re, first_im;
     reg  signed [17:0] base_re, base_im;
     reg  signed [17:0] other_q_re, other_q_im;
 
+    assign ahead_slot = slot_q;
+
     always @(posedge clk) begin
         first_re <= stored[35:18];
         first_im <= stored[17:0];
-        base_re <= phase ? stored[35:18] : in_re;
-        base_im <= phase ? stored[17:0] : in_im;
+        base_re <= phase ? stored[35:18] : data_re;
+        base_im <= phase ? stored[17:0] : data_im;
         other_q_re <= other_re;
         other_q_im <= other_im;
         upper_carry_im <= phase && !turn;
@@ -70,14 +90,14 @@ module fft_butterfly #(
         lower_carry_im <= phase ? !turn : bias;
         scale_q <= phase && bias;
         phase_q <= phase;
+        slot_q <= in_slot;
+        tag_q <= in_tag;
         if (rst) begin
             valid_q <= 1'b0;
-            slot_q <= 12'hfff;
-            attr_q <= 13'd0;
+            counting <= 1'b0;
         end else begin
             valid_q <= in_valid;
-            slot_q <= in_slot;
-            attr_q <= in_attr;
+            counting <= in_valid && phase && tag_transform[in_tag];
         end
     end
 
@@ -95,12 +115,15 @@ module fft_butterfly #(
     wire special_re = scale_q && first_re == 18'h20000;
     wire special_im = scale_q && first_im == 18'h20000;
 
-    function [1:0] overflow;
+    // Overflow above, below and exactly at -2^17. The last case only needs
+    // bit 0 set, so the resets of the other bits skip the wide zero test.
+    function [2:0] overflow;
         input [18:0] sum;
         input        scale;
         begin
-            overflow[1] = !scale && !sum[18] && sum[17];
-            overflow[0] = !scale && sum[18] && (!sum[17] || sum[16:0] == 17'd0);
+            overflow[2] = !scale && !sum[18] && sum[17];
+            overflow[1] = !scale && sum[18] && !sum[17];
+            overflow[0] = !scale && sum[18] && sum[17] && sum[16:0] == 17'd0;
         end
     endfunction
 
@@ -114,16 +137,16 @@ module fft_butterfly #(
 
     function [17:0] clip;
         input [17:0] value;
-        input [1:0]  over;
+        input [2:0]  over;
         begin
-            clip = over[1] ? 18'h1ffff : over[0] ? 18'h20001 : value;
+            clip = over[2] ? 18'h1ffff : over[1] ? 18'h20001 : {value[17:1], value[0] | over[0]};
         end
     endfunction
 
-    wire [1:0]  upper_over_re = overflow(upper_sum_re[19:1], scale_q);
-    wire [1:0]  upper_over_im = overflow(upper_sum_im[19:1], scale_q);
-    wire [1:0]  lower_over_re = phase_q ? overflow(lower_sum_re[19:1], scale_q) : 2'd0;
-    wire [1:0]  lower_over_im = phase_q ? overflow(lower_sum_im[19:1], scale_q) : 2'd0;
+    wire [2:0]  upper_over_re = overflow(upper_sum_re[19:1], scale_q);
+    wire [2:0]  upper_over_im = overflow(upper_sum_im[19:1], scale_q);
+    wire [2:0]  lower_over_re = phase_q ? overflow(lower_sum_re[19:1], scale_q) : 3'd0;
+    wire [2:0]  lower_over_im = phase_q ? overflow(lower_sum_im[19:1], scale_q) : 3'd0;
     wire [17:0] upper_re = pick(upper_sum_re[19:1], scale_q) ^ {special_re, 17'd0};
     wire [17:0] upper_im = pick(upper_sum_im[19:1], scale_q) ^ {special_im, 17'd0};
     wire [17:0] lower_re = pick(lower_sum_re[19:1], scale_q) ^ {special_re, 17'd0};
@@ -132,52 +155,51 @@ module fft_butterfly #(
     // Saturation goes through the register resets, which leaves a 4-input
     // LUT per bit. Scaled sums never saturate.
     always @(posedge clk) begin
-        out_re[17] <= upper_over_re[1] ? 1'b0 : (upper_over_re[0] | upper_re[17]);
-        out_re[16:1] <= upper_over_re[0] ? 16'd0 : (upper_re[16:1] | {16{upper_over_re[1]}});
+        out_re[17] <= upper_over_re[2] ? 1'b0 : (upper_over_re[1] | upper_re[17]);
+        out_re[16:1] <= upper_over_re[1] ? 16'd0 : (upper_re[16:1] | {16{upper_over_re[2]}});
         out_re[0] <= upper_re[0] | (|upper_over_re);
-        out_im[17] <= upper_over_im[1] ? 1'b0 : (upper_over_im[0] | upper_im[17]);
-        out_im[16:1] <= upper_over_im[0] ? 16'd0 : (upper_im[16:1] | {16{upper_over_im[1]}});
+        out_im[17] <= upper_over_im[2] ? 1'b0 : (upper_over_im[1] | upper_im[17]);
+        out_im[16:1] <= upper_over_im[1] ? 16'd0 : (upper_im[16:1] | {16{upper_over_im[2]}});
         out_im[0] <= upper_im[0] | (|upper_over_im);
-        saturated_inverse <= attr_q[1];
+        saturated_inverse <= tag_inverse[tag_q];
+        out_slot <= slot_q[OUT_LABEL_BITS-1:0];
+        out_tag <= phase_q ? tag_q : held_tag;
         if (rst) begin
             out_valid <= 1'b0;
-            out_slot <= 12'hfff;
-            out_attr <= 13'd0;
-            held_attr <= 13'd0;
+            held_tag <= 2'd3;
             saturated <= 1'b0;
         end else begin
-            saturated <= valid_q && phase_q && attr_q[0] && |{upper_over_re, upper_over_im, lower_over_re, lower_over_im};
+            saturated <= counting && |{upper_over_re, upper_over_im, lower_over_re, lower_over_im};
             out_valid <= valid_q;
-            out_slot <= slot_q;
-            out_attr <= phase_q ? attr_q : held_attr;
             if (valid_q && phase_q)
-                held_attr <= attr_q;
+                held_tag <= tag_q;
         end
     end
 
     // Delay line
     generate
         if (DEPTH >= 16) begin : line
-            // The read runs one slot ahead, at the held label plus one. The
-            // write lands two cycles after its sample, which is safe because
-            // an address is read again only DEPTH slots later.
+            // The write lands two cycles after its sample, which is safe
+            // because an address is read again only DEPTH slots later.
             reg                  write_enable;
             reg [DEPTH_BITS-1:0] write_address;
             reg [35:0]           write_data;
-            wire [DEPTH_BITS-1:0] read_address = in_slot[DEPTH_BITS-1:0] + 1'b1;
 
             always @(posedge clk) begin
                 write_enable <= valid_q && !rst;
                 write_address <= slot_q[DEPTH_BITS-1:0];
-                write_data[35] <= lower_over_re[1] ? 1'b0 : (lower_over_re[0] | lower_re[17]);
-                write_data[34:19] <= lower_over_re[0] ? 16'd0 : (lower_re[16:1] | {16{lower_over_re[1]}});
+                write_data[35] <= lower_over_re[2] ? 1'b0 : (lower_over_re[1] | lower_re[17]);
+                write_data[34:19] <= lower_over_re[1] ? 16'd0 : (lower_re[16:1] | {16{lower_over_re[2]}});
                 write_data[18] <= lower_re[0] | (|lower_over_re);
-                write_data[17] <= lower_over_im[1] ? 1'b0 : (lower_over_im[0] | lower_im[17]);
-                write_data[16:1] <= lower_over_im[0] ? 16'd0 : (lower_im[16:1] | {16{lower_over_im[1]}});
+                write_data[17] <= lower_over_im[2] ? 1'b0 : (lower_over_im[1] | lower_im[17]);
+                write_data[16:1] <= lower_over_im[1] ? 16'd0 : (lower_im[16:1] | {16{lower_over_im[2]}});
                 write_data[0] <= lower_im[0] | (|lower_over_im);
             end
 
-            if (DEPTH >= 128) begin : block_ram
+            if (DEPTH >= 64) begin : block_ram
+                // The block RAM read is registered, so it takes the label that
+                // the input will carry in the next cycle. That label holds
+                // in idle cycles, so the read always meets its sample.
                 (* no_rw_check, ram_style = "block" *)
                 reg [35:0] memory [0:DEPTH-1];
                 reg [35:0] read_data;
@@ -185,22 +207,19 @@ module fft_butterfly #(
                 always @(posedge clk) begin
                     if (write_enable)
                         memory[write_address] <= write_data;
-                    read_data <= memory[read_address];
+                    read_data <= memory[read_slot];
                 end
 
                 assign stored = read_data;
             end else begin : distributed_ram
                 (* no_rw_check, ram_style = "distributed" *)
                 reg [35:0] memory [0:DEPTH-1];
-                reg [35:0] read_data;
 
-                always @(posedge clk) begin
+                always @(posedge clk)
                     if (write_enable)
                         memory[write_address] <= write_data;
-                    read_data <= memory[read_address];
-                end
 
-                assign stored = read_data;
+                assign stored = memory[in_slot[DEPTH_BITS-1:0]];
             end
         end else begin : registers
             // Short lines are written straight from the butterfly, because a

@@ -16,8 +16,8 @@ module fft_core (
     input  wire [10:0]        scale_mask,
     output reg                out_valid,
     output reg                out_start,
-    output reg                out_chain,
-    output reg  [10:0]        out_bin,
+    output wire               out_chain,
+    output wire [10:0]        out_bin,
     output reg  signed [17:0] out_re,
     output reg  signed [17:0] out_im,
     output reg  [4:0]         saturated_forward,
@@ -25,73 +25,126 @@ module fft_core (
     output reg                frame_error
 );
 
-    // Attribute of a frame: {scale_mask, inverse, transform}
-    localparam ATTR_BITS = 13;
-
     assign in_ready = !rst;
     wire accept = in_valid && !rst;
 
     // Framing
-    reg  [11:0]          count;
-    reg  [ATTR_BITS-1:0] frame_attr;
-    wire                 frame_first = (count == 12'd0);
-    wire [ATTR_BITS-1:0] start_attr = (frame_first && in_start) ? {scale_mask, inverse, 1'b1} : {ATTR_BITS{1'b0}};
-    wire [ATTR_BITS-1:0] slot_attr = frame_first ? start_attr : frame_attr;
+    reg  [11:0] count;
+    reg  [1:0]  write_tag;
+    reg         frame_inverse;
+    wire        frame_first = (count == 12'd0);
+    wire        start = frame_first && in_start;
+    wire        slot_inverse = frame_first ? start && inverse : frame_inverse;
 
     always @(posedge clk) begin
         if (rst) begin
             count <= 12'd0;
-            frame_attr <= {ATTR_BITS{1'b0}};
+            write_tag <= 2'd0;
             frame_error <= 1'b0;
         end else begin
             frame_error <= accept && ((in_start && !frame_first) || (in_chain != count[0]));
             if (accept) begin
                 count <= count + 1'b1;
-                if (frame_first)
-                    frame_attr <= start_attr;
+                if (count == 12'hfff)
+                    write_tag <= write_tag + 1'b1;
             end
+        end
+        if (accept && frame_first)
+            frame_inverse <= start && inverse;
+    end
+
+    // Frame attributes by tag. A tag comes round again after four frames,
+    // when nothing of its old frame is left inside. The transform flags are
+    // cleared in reset because the butterflies hold tag 3 until their first
+    // valid slot.
+    reg [3:0]  tag_transform;
+    reg [3:0]  tag_inverse;
+    reg [10:0] tag_scale [0:3];
+
+    always @(posedge clk) begin
+        if (rst)
+            tag_transform <= 4'd0;
+        else if (accept && frame_first)
+            tag_transform[write_tag] <= start;
+        if (accept && frame_first) begin
+            tag_inverse[write_tag] <= start && inverse;
+            tag_scale[write_tag] <= start ? scale_mask : 11'd0;
         end
     end
 
-    // Input saturation and conjugation
+    // Input saturation
     wire signed [17:0] clean_re = (in_re == 18'h20000) ? 18'h20001 : in_re;
     wire signed [17:0] clean_im = (in_im == 18'h20000) ? 18'h20001 : in_im;
 
-    reg                       valid_0;
-    reg  [11:0]               slot_0;
-    reg  [ATTR_BITS-1:0]      attr_0;
-    reg  signed [17:0]        re_0, im_0;
+    // The twiddle stages fetch their factors ahead, so the stage chain is 21
+    // cycles short of the 68-cycle latency and the rest is spent here in LUT
+    // RAM. Two 16-entry RAMs in series, read asynchronously, give 16 and 6
+    // cycles without the read multiplexer of a 32-entry RAM. The first
+    // butterfly reads the second RAM directly and takes the data inverted
+    // like every even stage. The valid bits go through registers so that
+    // reset clears them.
+    localparam DELAY = 21;
+
+    reg  [3:0]       delay_address;
+    reg  [DELAY-1:0] delay_valid;
+    (* ram_style = "distributed" *)
+    reg  [35:0]      delay_first [0:15];
+    (* ram_style = "distributed" *)
+    reg  [35:0]      delay_second [0:15];
+    wire [35:0]      halfway = delay_first[delay_address];
+    wire [35:0]      delayed = delay_second[delay_address - (DELAY - 15)];
 
     always @(posedge clk) begin
-        if (accept) begin
-            re_0 <= clean_re;
-            im_0 <= slot_attr[1] ? -clean_im : clean_im;
+        delay_first[delay_address] <= ~{clean_re, slot_inverse ? -clean_im : clean_im};
+        delay_second[delay_address] <= halfway;
+        if (rst) begin
+            delay_address <= 4'd0;
+            delay_valid <= {DELAY{1'b0}};
+        end else begin
+            delay_address <= delay_address + 1'b1;
+            delay_valid <= {delay_valid[DELAY-2:0], accept};
         end
+    end
+
+    // Labels and tags are counted again behind the delay
+    reg                valid_0;
+    reg  [11:0]        slot_0;
+    reg  [1:0]         tag_0;
+    wire [11:0]        slot_0_ahead = slot_0 + {11'd0, delay_valid[DELAY-1]};
+
+    always @(posedge clk) begin
         if (rst) begin
             valid_0 <= 1'b0;
             slot_0 <= 12'hfff;
-            attr_0 <= {ATTR_BITS{1'b0}};
+            tag_0 <= 2'd3;
         end else begin
-            valid_0 <= accept;
-            if (accept) begin
-                slot_0 <= count;
-                attr_0 <= slot_attr;
-            end
+            valid_0 <= delay_valid[DELAY-1];
+            slot_0 <= slot_0_ahead;
+            if (delay_valid[DELAY-1] && slot_0 == 12'hfff)
+                tag_0 <= tag_0 + 1'b1;
         end
     end
 
     // Stage chain: butterflies 0..10, twiddles after 1, 3, 5, 7 and 9
     wire                 valid [0:16];
-    wire [11:0]          slot  [0:16];
-    wire [ATTR_BITS-1:0] attr  [0:16];
+    wire [1:0]           tag   [0:16];
     wire signed [17:0]   re    [0:16];
     wire signed [17:0]   im    [0:16];
+    // A link carries only the label bits that the stages after it read, and
+    // ahead holds the label of the link's next cycle for the block RAM reads.
+    /* verilator lint_off UNUSEDSIGNAL */
+    /* verilator lint_off UNDRIVEN */
+    wire [11:0]          slot  [0:16];
+    wire [11:0]          ahead [0:16];
+    /* verilator lint_on UNDRIVEN */
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign valid[0] = valid_0;
     assign slot[0] = slot_0;
-    assign attr[0] = attr_0;
-    assign re[0] = re_0;
-    assign im[0] = im_0;
+    assign ahead[0] = slot_0_ahead;
+    assign tag[0] = tag_0;
+    assign re[0] = delayed[35:18];
+    assign im[0] = delayed[17:0];
 
     // Saturation flags in pipeline order
     wire [15:0] stage_saturated;
@@ -112,25 +165,40 @@ module fft_core (
         .value_a(table_value[2]), .value_b(table_value[3])
     );
 
+    function [3:0] scale_bits;
+        input [3:0] stage;
+        begin
+            scale_bits = {tag_scale[3][stage], tag_scale[2][stage], tag_scale[1][stage], tag_scale[0][stage]};
+        end
+    endfunction
+
     genvar pair;
     generate
         for (pair = 0; pair < 5; pair = pair + 1) begin : pairs
             localparam LINK = 3 * pair;
+            localparam WIDTH = 12 - 2 * pair;
 
-            fft_butterfly #(.STAGE(2 * pair)) first (
+            // Even butterflies take the complement, see fft_butterfly
+            fft_butterfly #(.STAGE(2 * pair), .LABEL_BITS(WIDTH), .COMPLEMENT(1)) first (
                 .clk(clk), .rst(rst),
-                .in_valid(valid[LINK]), .in_slot(slot[LINK]), .in_attr(attr[LINK]),
+                .tag_scale(scale_bits(2 * pair)), .tag_transform(tag_transform), .tag_inverse(tag_inverse),
+                .in_valid(valid[LINK]), .in_slot(slot[LINK][WIDTH-1:0]), .in_tag(tag[LINK]),
+                .read_slot(ahead[LINK][10-2*pair:0]), .ahead_slot(ahead[LINK + 1][WIDTH-1:0]),
                 .in_re(re[LINK]), .in_im(im[LINK]),
-                .out_valid(valid[LINK + 1]), .out_slot(slot[LINK + 1]), .out_attr(attr[LINK + 1]),
+                .out_valid(valid[LINK + 1]), .out_slot(slot[LINK + 1][WIDTH-1:0]), .out_tag(tag[LINK + 1]),
                 .out_re(re[LINK + 1]), .out_im(im[LINK + 1]),
                 .saturated(stage_saturated[LINK]), .saturated_inverse(stage_inverse[LINK])
             );
 
-            fft_butterfly #(.STAGE(2 * pair + 1)) second (
+            // The twiddle stages count their own labels, so only pair 4
+            // takes the full label from the second butterfly.
+            fft_butterfly #(.STAGE(2 * pair + 1), .LABEL_BITS(WIDTH), .OUT_LABEL_BITS(pair < 4 ? 1 : WIDTH)) second (
                 .clk(clk), .rst(rst),
-                .in_valid(valid[LINK + 1]), .in_slot(slot[LINK + 1]), .in_attr(attr[LINK + 1]),
+                .tag_scale(scale_bits(2 * pair + 1)), .tag_transform(tag_transform), .tag_inverse(tag_inverse),
+                .in_valid(valid[LINK + 1]), .in_slot(slot[LINK + 1][WIDTH-1:0]), .in_tag(tag[LINK + 1]),
+                .read_slot(ahead[LINK + 1][9-2*pair:0]), .ahead_slot(ahead[LINK + 2][WIDTH-1:0]),
                 .in_re(re[LINK + 1]), .in_im(im[LINK + 1]),
-                .out_valid(valid[LINK + 2]), .out_slot(slot[LINK + 2]), .out_attr(attr[LINK + 2]),
+                .out_valid(valid[LINK + 2]), .out_slot(slot[LINK + 2][(pair < 4 ? 0 : WIDTH-1):0]), .out_tag(tag[LINK + 2]),
                 .out_re(re[LINK + 2]), .out_im(im[LINK + 2]),
                 .saturated(stage_saturated[LINK + 1]), .saturated_inverse(stage_inverse[LINK + 1])
             );
@@ -138,96 +206,97 @@ module fft_core (
             if (pair < 4) begin : general
                 fft_rotator #(.PAIR(pair)) rotator (
                     .clk(clk), .rst(rst),
-                    .in_valid(valid[LINK + 2]), .in_slot(slot[LINK + 2]), .in_attr(attr[LINK + 2]),
+                    .tag_transform(tag_transform), .tag_inverse(tag_inverse),
+                    .early_slot(slot[LINK][WIDTH-1:0]),
+                    .in_valid(valid[LINK + 2]), .in_tag(tag[LINK + 2]),
                     .in_re(re[LINK + 2]), .in_im(im[LINK + 2]),
                     .table_index(table_index[pair]), .table_value(table_value[pair]),
-                    .out_valid(valid[LINK + 3]), .out_slot(slot[LINK + 3]), .out_attr(attr[LINK + 3]),
-                    .out_re(re[LINK + 3]), .out_im(im[LINK + 3]),
+                    .out_valid(valid[LINK + 3]), .out_slot(slot[LINK + 3][WIDTH-3:0]), .out_tag(tag[LINK + 3]),
+                    .ahead_slot(ahead[LINK + 3][WIDTH-3:0]),
+                    .out_complement_re(re[LINK + 3]), .out_complement_im(im[LINK + 3]),
                     .saturated(stage_saturated[LINK + 2]), .saturated_inverse(stage_inverse[LINK + 2])
                 );
             end else begin : eighth
                 fft_rotator_w8 rotator (
                     .clk(clk), .rst(rst),
-                    .in_valid(valid[LINK + 2]), .in_slot(slot[LINK + 2]), .in_attr(attr[LINK + 2]),
+                    .tag_transform(tag_transform), .tag_inverse(tag_inverse),
+                    .in_valid(valid[LINK + 2]), .in_slot(slot[LINK + 2][WIDTH-1:0]), .in_tag(tag[LINK + 2]),
                     .in_re(re[LINK + 2]), .in_im(im[LINK + 2]),
-                    .out_valid(valid[LINK + 3]), .out_slot(slot[LINK + 3]), .out_attr(attr[LINK + 3]),
-                    .out_re(re[LINK + 3]), .out_im(im[LINK + 3]),
+                    .out_valid(valid[LINK + 3]), .out_slot(slot[LINK + 3][WIDTH-3:0]), .out_tag(tag[LINK + 3]),
+                    .out_complement_re(re[LINK + 3]), .out_complement_im(im[LINK + 3]),
                     .saturated(stage_saturated[LINK + 2]), .saturated_inverse(stage_inverse[LINK + 2])
                 );
             end
         end
     endgenerate
 
-    fft_butterfly #(.STAGE(10)) last (
+    fft_butterfly #(.STAGE(10), .LABEL_BITS(2), .COMPLEMENT(1)) last (
         .clk(clk), .rst(rst),
-        .in_valid(valid[15]), .in_slot(slot[15]), .in_attr(attr[15]),
+        .tag_scale(scale_bits(10)), .tag_transform(tag_transform), .tag_inverse(tag_inverse),
+        .in_valid(valid[15]), .in_slot(slot[15][1:0]), .in_tag(tag[15]),
+        .read_slot(1'b0), .ahead_slot(ahead[16][1:0]),
         .in_re(re[15]), .in_im(im[15]),
-        .out_valid(valid[16]), .out_slot(slot[16]), .out_attr(attr[16]),
+        .out_valid(valid[16]), .out_slot(slot[16][1:0]), .out_tag(tag[16]),
         .out_re(re[16]), .out_im(im[16]),
         .saturated(stage_saturated[15]), .saturated_inverse(stage_inverse[15])
     );
 
-    // Saturation totals, in four groups of neighbouring stages and then overall
+    // Saturation totals
     wire [15:0] forward_flags = stage_saturated & ~stage_inverse;
     wire [15:0] inverse_flags = stage_saturated & stage_inverse;
 
-    function [2:0] count4;
-        input [3:0] flags;
+    function [4:0] count16;
+        input [15:0] flags;
+        integer k;
         begin
-            count4 = {2'd0, flags[0]} + {2'd0, flags[1]} + {2'd0, flags[2]} + {2'd0, flags[3]};
+            count16 = 5'd0;
+            for (k = 0; k < 16; k = k + 1)
+                count16 = count16 + {4'd0, flags[k]};
         end
     endfunction
 
-    reg [11:0] group_forward, group_inverse;
-
     always @(posedge clk) begin
         if (rst) begin
-            group_forward <= 12'd0;
-            group_inverse <= 12'd0;
             saturated_forward <= 5'd0;
             saturated_inverse <= 5'd0;
         end else begin
-            group_forward <= {count4(forward_flags[15:12]), count4(forward_flags[11:8]),
-                              count4(forward_flags[7:4]), count4(forward_flags[3:0])};
-            group_inverse <= {count4(inverse_flags[15:12]), count4(inverse_flags[11:8]),
-                              count4(inverse_flags[7:4]), count4(inverse_flags[3:0])};
-            saturated_forward <= {2'd0, group_forward[2:0]} + {2'd0, group_forward[5:3]}
-                               + {2'd0, group_forward[8:6]} + {2'd0, group_forward[11:9]};
-            saturated_inverse <= {2'd0, group_inverse[2:0]} + {2'd0, group_inverse[5:3]}
-                               + {2'd0, group_inverse[8:6]} + {2'd0, group_inverse[11:9]};
+            saturated_forward <= count16(forward_flags);
+            saturated_inverse <= count16(inverse_flags);
         end
     end
 
     // Output order and conjugation. The whole chain delays by 4094 slots, so
     // the output position is the label plus two. The label rises by one with
-    // every valid slot, so it is counted here, two ahead, and the upper label
-    // bits need not travel down the pipeline.
-    reg  [11:0] position;
-    wire [10:0] sample = position[11:1];
-    wire [10:0] bin;
+    // every valid slot, so it is counted here, two ahead. The ports show the
+    // position of the last cycle, which is kept instead of a copy of it.
+    reg  [11:0] shown;
+    reg         moved;
+    wire [11:0] position = shown + {11'd0, moved};
+    wire        final_transform = tag_transform[tag[16]];
+    wire        final_inverse = tag_inverse[tag[16]];
 
     genvar b;
     generate
         for (b = 0; b < 11; b = b + 1) begin : reverse
-            assign bin[b] = sample[10 - b];
+            assign out_bin[b] = shown[11 - b];
         end
     endgenerate
 
+    assign out_chain = shown[0];
+
     always @(posedge clk) begin
         out_re <= re[16];
-        out_im <= attr[16][1] ? -im[16] : im[16];
+        out_im <= final_inverse ? -im[16] : im[16];
         if (rst) begin
-            position <= 12'd2;
+            shown <= 12'd2;
+            moved <= 1'b0;
             out_valid <= 1'b0;
             out_start <= 1'b0;
-            out_chain <= 1'b0;
-            out_bin <= 11'd0;
         end else begin
-            position <= position + {11'd0, valid[16]};
-            out_valid <= valid[16] && attr[16][0];
-            out_start <= valid[16] && attr[16][0] && (position == 12'd0);
-            out_chain <= position[0];
-            out_bin <= bin;
+            shown <= position;
+            moved <= valid[16];
+            out_valid <= valid[16] && final_transform;
+            out_start <= valid[16] && final_transform && (position == 12'd0);
         end
     end
 

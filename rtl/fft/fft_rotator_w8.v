@@ -4,25 +4,26 @@
 module fft_rotator_w8 (
     input  wire               clk,
     input  wire               rst,
+    input  wire [3:0]         tag_transform,
+    input  wire [3:0]         tag_inverse,
     input  wire               in_valid,
-    // Only the position bits of the label set the twiddle, and the output
-    // label is counted.
+    // Bit 0 of the label does not move the twiddle.
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [11:0]        in_slot,
+    input  wire [3:0]         in_slot,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire [12:0]        in_attr,
+    input  wire [1:0]         in_tag,
     input  wire signed [17:0] in_re,
     input  wire signed [17:0] in_im,
     output reg                out_valid,
-    output reg  [11:0]        out_slot,
-    output reg  [12:0]        out_attr,
-    output reg  signed [17:0] out_re,
-    output reg  signed [17:0] out_im,
+    output reg  [1:0]         out_slot,
+    output reg  [1:0]         out_tag,
+    output reg  [17:0]        out_complement_re,
+    output reg  [17:0]        out_complement_im,
     output reg                saturated,
     output reg                saturated_inverse
 );
 
-    localparam LATENCY = 5;
+    localparam LATENCY = 4;
 
     // cos(pi/4) in Q2.16, as in the octant table
     localparam signed [17:0] HALF_ROOT = 18'sd46341;
@@ -32,81 +33,78 @@ module fft_rotator_w8 (
     wire [2:0] position = {in_slot[3:2] + 2'd1, in_slot[1]};
     wire       turn = position[1] && position[0];
     wire       multiply = position[2] && position[0];
-    wire signed [17:0] minus_re = -in_re;
 
-    reg signed [17:0] re_1, im_1, re_2, im_2, re_3, im_3, re_4, im_4;
-    reg               multiply_1, multiply_2, multiply_3, multiply_4;
-    reg signed [34:0] real_2, imag_2, real_3, imag_3;
-    // The low 16 bits only feed the rounding carry.
+    // Positions without W8 multiply by 2^16 instead, so the products carry
+    // the bypass values and only the sum and difference are switched.
+    localparam signed [17:0] UNITY = 18'sd65536;
+
+    reg signed [17:0] re_1, im_1;
+    reg               multiply_1, multiply_2;
+    reg signed [34:0] real_2, imag_2;
+    wire signed [17:0] factor_1 = multiply_1 ? HALF_ROOT : UNITY;
+    // The low 15 bits only feed the rounding carry.
     /* verilator lint_off UNUSEDSIGNAL */
-    reg signed [34:0] sum_4, difference_4;
+    reg signed [34:0] sum_3, difference_3;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // The rounding half goes into the imaginary product alone, so that the
-    // sum and the difference are both two-operand adds.
     always @(posedge clk) begin
         re_1 <= turn ? in_im : in_re;
-        im_1 <= turn ? minus_re : in_im;
+        im_1 <= turn ? -in_re : in_im;
         multiply_1 <= multiply;
 
-        real_2 <= re_1 * HALF_ROOT;
-        imag_2 <= im_1 * HALF_ROOT;
-        re_2 <= re_1;
-        im_2 <= im_1;
+        real_2 <= re_1 * factor_1;
+        imag_2 <= im_1 * factor_1;
         multiply_2 <= multiply_1;
 
-        real_3 <= real_2;
-        imag_3 <= imag_2 + 35'sd32768;
-        re_3 <= re_2;
-        im_3 <= im_2;
-        multiply_3 <= multiply_2;
-
-        sum_4 <= imag_3 + real_3;
-        difference_4 <= imag_3 - real_3;
-        re_4 <= re_3;
-        im_4 <= im_3;
-        multiply_4 <= multiply_3;
+        sum_3 <= multiply_2 ? imag_2 + real_2 : real_2;
+        difference_3 <= multiply_2 ? imag_2 - real_2 : imag_2;
     end
 
-    // Round, saturate and select
-    wire [18:0] rounded_re = sum_4[34:16];
-    wire [18:0] rounded_im = difference_4[34:16];
-    wire [1:0]  over_re = {multiply_4 && !rounded_re[18] && rounded_re[17],
-                           multiply_4 && rounded_re[18] && (!rounded_re[17] || rounded_re[16:0] == 17'd0)};
-    wire [1:0]  over_im = {multiply_4 && !rounded_im[18] && rounded_im[17],
-                           multiply_4 && rounded_im[18] && (!rounded_im[17] || rounded_im[16:0] == 17'd0)};
-    wire [17:0] chosen_re = multiply_4 ? rounded_re[17:0] : re_4;
-    wire [17:0] chosen_im = multiply_4 ? rounded_im[17:0] : im_4;
+    // Round and saturate. The rounding half is added to the sum from bit 15
+    // up, which is the same as adding 2^15 before the shift. A bypassed
+    // value comes back exactly and never saturates. The output is inverted
+    // for the last butterfly, as in the other twiddle stages.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [19:0] half_up_re = sum_3[34:15] + 20'd1;
+    wire [19:0] half_up_im = difference_3[34:15] + 20'd1;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [18:0] rounded_re = half_up_re[19:1];
+    wire [18:0] rounded_im = half_up_im[19:1];
+    wire [1:0]  over_re = {!rounded_re[18] && rounded_re[17],
+                           rounded_re[18] && (!rounded_re[17] || rounded_re[16:0] == 17'd0)};
+    wire [1:0]  over_im = {!rounded_im[18] && rounded_im[17],
+                           rounded_im[18] && (!rounded_im[17] || rounded_im[16:0] == 17'd0)};
 
     always @(posedge clk) begin
-        out_re[17] <= over_re[1] ? 1'b0 : (over_re[0] | chosen_re[17]);
-        out_re[16:1] <= over_re[0] ? 16'd0 : (chosen_re[16:1] | {16{over_re[1]}});
-        out_re[0] <= chosen_re[0] | (|over_re);
-        out_im[17] <= over_im[1] ? 1'b0 : (over_im[0] | chosen_im[17]);
-        out_im[16:1] <= over_im[0] ? 16'd0 : (chosen_im[16:1] | {16{over_im[1]}});
-        out_im[0] <= chosen_im[0] | (|over_im);
+        out_complement_re[17] <= over_re[1] ? 1'b1 : !(over_re[0] | rounded_re[17]);
+        out_complement_re[16:1] <= over_re[0] ? 16'hffff : ~(rounded_re[16:1] | {16{over_re[1]}});
+        out_complement_re[0] <= !(rounded_re[0] | (|over_re));
+        out_complement_im[17] <= over_im[1] ? 1'b1 : !(over_im[0] | rounded_im[17]);
+        out_complement_im[16:1] <= over_im[0] ? 16'hffff : ~(rounded_im[16:1] | {16{over_im[1]}});
+        out_complement_im[0] <= !(rounded_im[0] | (|over_im));
     end
 
-    // Sideband. Labels rise by one with every valid slot, so the output
-    // label is counted here rather than carried through the pipeline.
-    reg [(LATENCY-1)*14-1:0] sideband;
-    wire [13:0] sideband_in = {in_valid, in_attr};
-    wire [13:0] sideband_last = sideband[(LATENCY-2)*14 +: 14];
+    // Valid and tag follow the data. Labels rise by one with every valid
+    // slot, so the output label is counted rather than carried.
+    reg [LATENCY-2:0]   valid_line;
+    reg [2*LATENCY-3:0] tag_line;
+    wire                valid_last = valid_line[LATENCY-2];
+    wire [1:0]          tag_last = tag_line[2*LATENCY-3 -: 2];
 
     always @(posedge clk) begin
-        saturated_inverse <= sideband_last[1];
+        tag_line <= {tag_line[2*LATENCY-5:0], in_tag};
+        out_tag <= tag_last;
+        saturated_inverse <= tag_inverse[tag_last];
         if (rst) begin
-            sideband <= {((LATENCY-1)*14){1'b0}};
+            valid_line <= {(LATENCY-1){1'b0}};
             out_valid <= 1'b0;
-            out_slot <= 12'hfff;
-            out_attr <= 13'd0;
+            out_slot <= 2'b11;
             saturated <= 1'b0;
         end else begin
-            sideband <= {sideband[(LATENCY-2)*14-1:0], sideband_in};
-            out_valid <= sideband_last[13];
-            out_slot <= out_slot + {11'd0, sideband_last[13]};
-            out_attr <= sideband_last[12:0];
-            saturated <= sideband_last[13] && sideband_last[0] && |{over_re, over_im};
+            valid_line <= {valid_line[LATENCY-3:0], in_valid};
+            out_valid <= valid_last;
+            out_slot <= out_slot + {1'b0, valid_last};
+            saturated <= valid_last && tag_transform[tag_last] && |{over_re, over_im};
         end
     end
 
