@@ -227,19 +227,29 @@ Each FFT core has an accumulator for its two chains. A memory word (88 bits,
 2c in its low half and of chain 2c + 1 in its high half, 22 bits a rail. The pilot
 uses word ``4g + k`` for group ``g`` and user ``k``. The two outputs of a bin
 are put into consecutive cycles and share one read-modify-write, with one adder
-pair that updates the low half and then the high half. The register that
-holds chain 0 for this takes every FFT output, so chain 1 simply follows chain
-0 through it and no multiplexer is needed. The adder applies the pilot sign, so the contribution is ``yI + sI sQ yQ`` and ``yQ - sI sQ yI``
+pair that updates the low half and then the high half. Each half is written
+back from the adder register as soon as it is formed, the low half a cycle
+before the high half, through the two write enables of the memory's port, so
+no register holds a whole word. The samples do not travel with the pairing.
+Every FFT output is written as it arrives into a 16-entry sample store (144
+bits, four EBRs), and only its pointer goes through the pairing and ROM stages.
+The sample is read back when its ROM word is ready. The adder applies the pilot sign, so the contribution is ``yI + sI sQ yQ`` and ``yQ - sI sQ yI``
 from a single add or subtract. Inactive users add zero. A 2,048-entry ROM,
 indexed by bin, gives each bin's group, user, pilot signs and PN chip. It also
 gives three flags that follow from the bit-reversed order, which mark the
 first tone of an entry (it overwrites instead of adding), the last tone (after
 it the entry is final) and the last bin of a group. The ROM and the table of the order in
 which groups complete are made by ``tools/gen_pilot_est_rom.py`` from the
-model's bin map, pilot signs and PN chips.
+model's bin map, pilot signs and PN chips. The ROM also marks the used bins, but
+we decode those from the bin number (1 to 600 and 1448 to 2047), because the
+arrival select of the sum memories' read port is registered a stage before the
+ROM word is out, to keep it off the address path.
 
 When an entry is final, the accumulator folds the bit length of its largest
-rail into a per-group peak memory. The two halves leave the adder pair a cycle
+rail into the group's peak. One 128-word block RAM holds the peaks of all four
+cores, because their peak accesses come in the same cycles and to the same
+group, and the last tones of one group are at least 384 pairs apart in the bin
+order, so it needs no bypass. The two halves leave the adder pair a cycle
 apart, so one pair of magnitude circuits serves both and the first half's
 result waits a cycle. A group counts as complete once the write
 of its last bin and that peak update have landed. We then read the four peaks
@@ -257,10 +267,14 @@ cycle (``f_im c_re`` and ``f_re c_im``), so the rail is always a plain sum of
 the two products. The first normalization saturates symmetrically, so
 ``-f_im`` always fits 18 bits. The coefficient is read from the active table
 bank for every product. A group therefore takes 16 cycles in the
-lanes. The lanes OR the magnitudes of their rails, and the group's ``L`` is
-known eleven cycles after its last product is issued. The rails wait in a
-32-deep LUT RAM in each lane, and the final normalization reads them back
-through a three-stage shifter that rounds half up and saturates symmetrically.
+lanes. A word's first two steps take half 0 straight from the register that
+the word was read into, because no read can land there before the third step,
+so only half 1 is copied for the lanes. The magnitudes of the four lanes' rails
+are ORed into one register, and the group's ``L`` is known eleven cycles after
+its last product is issued. The rails wait in a 32-deep LUT RAM in each lane,
+and the final normalization reads them back through a four-stage shifter that
+rounds half up and saturates symmetrically. Its first stage takes the LUT RAM's
+output directly, and its last register only keeps the latency.
 A word may start in the lanes only if its rails fit in that FIFO, counting
 the reads the final stage is certain to make before they land. An earlier,
 uncommitted testbench saw at most 21 rails in a FIFO. The committed one does
@@ -434,41 +448,43 @@ Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 Yosys 0.69 ``synth_ecp5 -noflatten`` of ``pilot_est`` alone, working tree on
-top of commit 1c725e1 on 2026-12-21. LUTs count each CCU2C as two.
+top of commit 5014aee on 2026-12-21 (run record ``2026-12-21-pilot-est-area-2``).
+LUTs count each CCU2C as two, and every figure is per instance.
 
 =============================  =====  =====  =====  ====  =====
 Module                         Count  LUTs   FFs    EBRs  Mults
 =============================  =====  =====  =====  ====  =====
-``pilot_est`` (control)        1      1,268  2,439  4     0
-accumulator and sum memory     4      401    560    3     0
-peak memory                    4      38     10     0     0
-``pilot_est_lane``             4      351    530    0     2
-``pilot_est_normalize``        4      275    66     0     0
-``pilot_est_solve``            1      1,976  857    0     1
-``pilot_est_round``            2      372    73     0     0
+``pilot_est`` (control)        1      1,440  1,676  9     0
+accumulator and sum memory     4      393    355    3     0
+``pilot_est_lane``             4      292    367    0     2
+``pilot_est_normalize``        4      267    84     0     0
+``pilot_est_solve``            1      1,959  783    0     1
+``pilot_est_round``            2      373    73     0     0
 bin ROM                        1      0      18     2     0
-Total                                 8,248  8,124  18    9
+Total                                 7,953  5,847  23    9
 =============================  =====  =====  =====  ====  =====
 
-The total also counts 138 TRELLIS_DPR16X4 (the lane FIFOs and the peak
-memories). Flattened for place and route it is 6,080 LUT4 and 890 CCU2C, and
-nextpnr packs it into 9,058 LUT4 and 7,701 registers. Out of context on the
-LFE5U-85F, speed grade 7, against 122.88 MHz
-(``make -j2 ooc UNIT=pilot_est BUILD=build/pilot_est_fix OOC_SEEDS="1 2"``,
+The total also counts 74 TRELLIS_DPR16X4 (the lane FIFOs and two in the
+control). The control's EBRs are the four calibration tables, the four blocks
+of the sample store and the peak memory. Flattened for place and route it is
+5,749 LUT4 and 778 CCU2C, and nextpnr packs it into 8,111 TRELLIS_COMB and
+5,590 registers. Out of context on the LFE5U-85F, speed grade 7, against
+122.88 MHz
+(``make -j2 ooc UNIT=pilot_est BUILD=build/pilot_area2/ooc_i OOC_SEEDS="1 2"``,
 then ``OOC_SEEDS="3 4"``, same tree), we got:
 
 =====  ==========  =====  ===================================================
 Seed   Fmax (MHz)  Hold   Worst path
 =====  ==========  =====  ===================================================
-1      127.71      met    FIFO guard, ``step`` to ``rails_in_flight``
-2      121.76      met    frame state to a sum memory's read address
-3      126.63      met    solver, a rounder's shift register to its result
-4      125.74      met    solver, step counter to a multiplier operand
+1      123.37      met    lane 3, operand register through its multiplier
+2      137.68      met    solver, a rounder's shift register to its result
+3      133.90      met    solver, Newton-Raphson correction into ``x``
+4      108.93      met    lane 0, operand register through its multiplier
 =====  ==========  =====  ===================================================
 
-Three of the four seeds meet 122.88 MHz. The margin depends on placement
-more than on logic depth. Three of the worst paths have under 2 ns of logic and
-the rest is routing, and seed 2 misses by 0.07 ns.
+Three of the four seeds meet 122.88 MHz. In seed 4 the placer put lane 0's
+multiplier far from both its operand and its product registers, so 5.2 ns of
+the path is routing.
 
 Against the budgets
 ~~~~~~~~~~~~~~~~~~~
@@ -477,7 +493,7 @@ Against the budgets
 multipliers (section "Resources"), and 404 cycles of the 4,500-cycle FFT flush
 step for the receive crossing, the FFT pipeline, the estimate and the
 calibration multiply (section "Main path budget"). The EBRs are within it
-(18). The other three are not.
+(23). The other three are not.
 
 * Latency. The FFT's last output comes 4,162 cycles after the pilot's last
   input, which leaves 338 cycles of the 4,500, less the receive crossing. We
@@ -491,9 +507,9 @@ calibration multiply (section "Main path budget"). The EBRs are within it
   after the last output in the same testbench, still over. From the
   completion times, meeting 338 needs about 24 multipliers and roughly twice
   the lane logic.
-* LUTs. 8,248 in Yosys and 9,058 after packing. The solver is 2,720 with its
-  rounders, and the four final normalizers are 1,100, because a full-range
-  variable shift of a 36-bit rail costs about 275 LUTs on this device. The
+* LUTs. 7,953 in Yosys and 8,111 after packing. The solver is 2,705 with its
+  rounders, and the four final normalizers are 1,068, because a full-range
+  variable shift of a 36-bit rail costs about 270 LUTs on this device. The
   normalizers cannot be shared, because the Hc writes take four rails a cycle.
   Their range cannot be narrowed either, because a coefficient written through
   the table window can have any value, so a group's product can have any bit
@@ -516,7 +532,7 @@ checks the write order and spacing, ``hc_done`` (including its fall), the
 acknowledge delays, the status and result outputs, ``stream_error``, the ready
 outputs, and that no output is active while ``rst_core`` is high. We ran
 ``python3 -m pytest tests/test_unit_pilot_est.py`` (Verilator 5.046 and Icarus
-Verilog 13) on the same tree. All 17 tests passed.
+Verilog 13) on the tree of "Resources and timing". All 17 tests passed.
 
 ==================  ======  ========  =====  =====================================================
 Case                Pilots  Hc words  Reads  Content

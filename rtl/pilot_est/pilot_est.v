@@ -73,7 +73,6 @@ module pilot_est (
     // Input registers and lockstep check
     reg         in_valid, in_start, in_chain, in_mismatch;
     reg [10:0]  in_bin;
-    reg [143:0] in_data;
     reg         in_burst;
     reg [2:0]   in_transmitter;
     reg [3:0]   in_mask;
@@ -95,8 +94,26 @@ module pilot_est (
     wire start_taken = fft_valid[0] && fft_start[0] && !fft_chain[0] && fft_bin[10:0] == 11'd0;
     wire pilot_arrives = !rst_core && start_taken && !frame_burst;
 
+    // Sample store. Every output is written as it arrives and read back by
+    // pointer when its ROM word is ready, which replaces a 144-bit shift
+    // register through the re-pair and ROM stages. A pair is read at most five
+    // writes after its chain 0, so sixteen entries never wrap onto it.
+    (* ram_style = "block", no_rw_check *)
+    reg [143:0] sample_memory [0:15];
+    reg [143:0] sample_out;
+    reg [3:0]   sample_pointer, in_pointer;
+
     always @(posedge clk_core) begin
-        in_data <= fft_data;
+        if (fft_valid[0])
+            sample_memory[sample_pointer] <= fft_data;
+        if (rst_core)
+            sample_pointer <= 4'd0;
+        else if (fft_valid[0])
+            sample_pointer <= sample_pointer + 4'd1;
+        in_pointer <= sample_pointer;
+    end
+
+    always @(posedge clk_core) begin
         in_bin <= fft_bin[10:0];
         in_chain <= fft_chain[0];
         in_burst <= frame_burst;
@@ -131,28 +148,26 @@ module pilot_est (
     wire [7:0]  solve_flags;
 
     // Re-pair. A chain-0 arrival waits for its chain-1 partner and the two go on
-    // in consecutive cycles, so a gap in the stream never splits a pair. The
-    // data register takes every arrival, so chain 1 follows chain 0 through it
-    // and the pair needs no multiplexer.
+    // in consecutive cycles, so a gap in the stream never splits a pair. Only
+    // their sample store pointers travel.
     reg         held_valid, held_start, held_burst;
     reg [10:0]  held_bin;
-    reg [143:0] held_data;
+    reg [3:0]   held_pointer, second_pointer;
     reg [2:0]   held_transmitter;
     reg [3:0]   held_mask;
     reg         second_pending, pair_error;
 
     reg         pr_valid, pr_start, pr_chain, pr_burst;
     reg [10:0]  pr_bin;
-    reg [143:0] pr_data;
+    reg [3:0]   pr_pointer;
     reg [2:0]   pr_transmitter;
     reg [3:0]   pr_mask;
 
     wire pair_closes = in_valid && in_chain && held_valid;
 
     always @(posedge clk_core) begin
-        if (in_valid)
-            held_data <= in_data;
         if (in_valid && !in_chain) begin
+            held_pointer <= in_pointer;
             held_start <= in_start;
             held_bin <= in_bin;
             held_burst <= in_burst;
@@ -160,8 +175,9 @@ module pilot_est (
             held_mask <= in_mask;
         end
 
-        pr_data <= held_data;
         if (pair_closes) begin
+            second_pointer <= in_pointer;
+            pr_pointer <= held_pointer;
             pr_start <= held_start;
             pr_chain <= 1'b0;
             pr_bin <= held_bin;
@@ -169,6 +185,7 @@ module pilot_est (
             pr_transmitter <= held_transmitter;
             pr_mask <= held_mask;
         end else begin
+            pr_pointer <= second_pointer;
             pr_start <= 1'b0;
             pr_chain <= 1'b1;
         end
@@ -187,8 +204,11 @@ module pilot_est (
         end
     end
 
-    // Bin ROM
+    // Bin ROM. Bit 17 marks a used bin, which is decoded from the bin number a
+    // stage earlier (rom_used), so the ROM's own copy is left unread.
+    // verilator lint_off UNUSEDSIGNAL
     wire [17:0] bin_word;
+    // verilator lint_on UNUSEDSIGNAL
 
     pilot_est_ram #(.WIDTH(18), .ADDRESS_BITS(11), .INIT_FILE("rtl/pilot_est/pilot_est_bins.hex")) bin_rom (
         .clk(clk_core),
@@ -199,7 +219,6 @@ module pilot_est (
         .read_data(bin_word)
     );
 
-    wire       bin_used = bin_word[17];
     wire [6:0] bin_group = bin_word[16:10];
     wire [1:0] bin_user = bin_word[9:8];
     wire       bin_sign_i = bin_word[7];
@@ -212,27 +231,32 @@ module pilot_est (
     wire       bin_group_last = bin_word[0];
 
     reg         rom_valid, rom_start, rom_chain, rom_burst;
-    reg [143:0] rom_data;
+    reg [3:0]   rom_pointer;
     reg [2:0]   rom_transmitter;
     reg [3:0]   rom_mask;
     reg         s1_valid, s1_chain;
-    reg [143:0] s1_data;
+
+    // A pilot's first output at the ROM stage, a register because it clears
+    // most of the unit
+    reg         pilot_begins;
 
     always @(posedge clk_core) begin
         rom_chain <= pr_chain;
-        rom_data <= pr_data;
+        rom_pointer <= pr_pointer;
+        sample_out <= sample_memory[rom_pointer];
         rom_start <= pr_start;
         rom_burst <= pr_burst;
         rom_transmitter <= pr_transmitter;
         rom_mask <= pr_mask;
         s1_chain <= rom_chain;
-        s1_data <= rom_data;
         if (rst_core) begin
             rom_valid <= 1'b0;
             s1_valid <= 1'b0;
+            pilot_begins <= 1'b0;
         end else begin
             rom_valid <= pr_valid;
             s1_valid <= rom_valid;
+            pilot_begins <= pr_valid && pr_start && !pr_burst;
         end
     end
 
@@ -241,8 +265,6 @@ module pilot_est (
     reg [2:0]  frame_transmitter_held;
     reg [3:0]  frame_mask;
     reg [11:0] frame_count;
-
-    wire pilot_begins = rom_valid && rom_start && !rom_burst;
 
     // Pilot taken at the input but not yet at the frame state. The old pilot's
     // hc_done must stay low meanwhile, although its write count still reads 100.
@@ -295,10 +317,11 @@ module pilot_est (
     // summed in the reference chain's half, in the reference core for the first
     // four such chains and in its partner core for the other three. The partner
     // takes the reference chain's sample instead of its own for those bursts.
-    wire       s1_arrive = s1_valid && frame_active && frame_accept && bin_used;
 
     // Per-frame burst constants, set with the frame state
     wire [2:0] rom_slot = (rom_transmitter < window_ref) ? rom_transmitter : rom_transmitter - 3'd1;
+    wire [3:0] start_cores = !rom_burst || rom_transmitter == window_ref ? 4'b1111
+                           : 4'b0001 << (rom_slot[2] ? window_ref[2:1] ^ 2'd1 : window_ref[2:1]);
     reg        burst_from_ref, burst_borrow;
     reg  [3:0] burst_cores;
     reg  [8:0] burst_base;
@@ -307,8 +330,7 @@ module pilot_est (
         if (rom_valid && rom_start) begin
             burst_from_ref <= rom_transmitter == window_ref;
             burst_borrow <= rom_burst && rom_transmitter != window_ref && rom_slot[2];
-            burst_cores <= !rom_burst || rom_transmitter == window_ref ? 4'b1111
-                         : 4'b0001 << (rom_slot[2] ? window_ref[2:1] ^ 2'd1 : window_ref[2:1]);
+            burst_cores <= start_cores;
             case (rom_slot[1:0])
                 2'd0:    burst_base <= 9'd100;
                 2'd1:    burst_base <= 9'd200;
@@ -317,12 +339,29 @@ module pilot_est (
             endcase
         end
 
-    reg [3:0] core_active;
+    // Arrivals, taken one stage early from the next frame state so that the sum
+    // memories' address select and the port arbitration start at a register.
+    // The used bins are 1 to 600 and 1448 to 2047, as the ROM marks them.
+    reg       rom_used, s1_arrive, port_busy;
+    reg [3:0] core_read;
+
+    wire rom_starts = rom_valid && rom_start;
+    wire active_next = rom_starts || frame_active && !frame_ends;
+    wire accept_next = rom_starts ? !rom_burst || (window_active && !bursts_done[rom_transmitter]) : frame_accept;
+    wire [3:0] cores_next = rom_starts ? start_cores : burst_cores;
+    wire arrive_next = !rst_core && rom_valid && active_next && accept_next && rom_used;
+
+    always @(posedge clk_core) begin
+        rom_used <= pr_bin != 11'd0 && (pr_bin <= 11'd600 || pr_bin >= 11'd1448);
+        s1_arrive <= arrive_next;
+        port_busy <= arrive_next && !rom_chain;
+        core_read <= {4{arrive_next && !rom_chain}} & cores_next;
+    end
+
     reg       arrive_update, arrive_init;
     reg [8:0] arrive_address;
 
     always @* begin
-        core_active = burst_cores;
         if (frame_pilot) begin
             arrive_update = 1'b1;
             arrive_address = {bin_group, bin_user};
@@ -338,14 +377,46 @@ module pilot_est (
         end
     end
 
-    // The sum memories' read port belongs to the accumulators in chain-0 cycles
-    wire port_busy = s1_arrive && !s1_chain;
+    // Samples, a cycle behind the ROM word. A burst that borrows takes the
+    // partner core's sample.
+    reg [143:0] sample_data;
+    integer     sample_core;
 
+    always @(posedge clk_core)
+        for (sample_core = 0; sample_core < 4; sample_core = sample_core + 1)
+            sample_data[36 * sample_core +: 36] <= burst_borrow ? sample_out[36 * (sample_core ^ 1) +: 36]
+                                                                : sample_out[36 * sample_core +: 36];
+
+    // The sum memories' read port belongs to the accumulators in chain-0 cycles,
+    // when port_busy is set
     reg  [8:0]  sum_read_address;
     reg  [6:0]  peak_read_address;
     wire [87:0] sum_data [0:3];
     wire [4:0]  peak_data [0:3];
-    wire [3:0]  peak_busy;
+
+    // The cores' peak accesses come in the same cycles and to the same group,
+    // because only a pilot writes peaks and every core takes all of its bins,
+    // so core 0's addresses and enables serve the shared memory.
+    // verilator lint_off UNUSEDSIGNAL
+    wire [3:0]  peak_read, peak_write;
+    wire [6:0]  peak_read_group [0:3];
+    wire [6:0]  peak_write_group [0:3];
+    // verilator lint_on UNUSEDSIGNAL
+    wire [19:0] peak_write_lengths;
+
+    // Group peaks of the four cores, one word a group. A block RAM is used because
+    // the four LUT RAMs it replaces cost more logic cells, and it needs no bypass
+    // because the last tones of one group are at least 384 pairs apart.
+    (* ram_style = "block", no_rw_check *)
+    reg [19:0] peak_memory [0:127];
+    reg [19:0] peak_memory_out, peak_memory_data;
+
+    always @(posedge clk_core) begin
+        if (peak_write[0])
+            peak_memory[peak_write_group[0]] <= peak_write_lengths;
+        peak_memory_out <= peak_memory[peak_read[0] ? peak_read_group[0] : peak_read_address];
+        peak_memory_data <= peak_memory_out;
+    end
 
     genvar index;
 
@@ -354,8 +425,7 @@ module pilot_est (
             pilot_est_accumulate accumulate (
                 .clk(clk_core),
                 .rst(rst_core),
-                .arrive_valid(s1_arrive && core_active[index]),
-                .arrive_chain(s1_chain),
+                .arrive_read(core_read[index]),
                 .arrive_update(arrive_update),
                 .arrive_address(arrive_address),
                 .arrive_init(arrive_init),
@@ -365,15 +435,19 @@ module pilot_est (
                 .arrive_zero(frame_pilot && !frame_mask[bin_user]),
                 .arrive_final(bin_tone_last),
                 .arrive_peak_first(bin_peak_first),
-                .arrive_group(bin_group),
-                .arrive_re(burst_borrow ? s1_data[36 * (index ^ 1) + 18 +: 18] : s1_data[36 * index + 18 +: 18]),
-                .arrive_im(burst_borrow ? s1_data[36 * (index ^ 1) +: 18] : s1_data[36 * index +: 18]),
+                .sample_re(sample_data[36 * index + 18 +: 18]),
+                .sample_im(sample_data[36 * index +: 18]),
                 .read_address(sum_read_address),
                 .read_data(sum_data[index]),
-                .peak_address(peak_read_address),
+                .peak_read(peak_read[index]),
+                .peak_read_group(peak_read_group[index]),
                 .peak_data(peak_data[index]),
-                .peak_busy(peak_busy[index])
+                .peak_write(peak_write[index]),
+                .peak_write_group(peak_write_group[index]),
+                .peak_write_length(peak_write_lengths[5 * index +: 5])
             );
+
+            assign peak_data[index] = peak_memory_data[5 * index +: 5];
         end
     endgenerate
 
@@ -459,7 +533,7 @@ module pilot_est (
 
     wire header_go = !header_pending && !header_wait && !header_return && !header_pairs && !header_ready
                      && frame_pilot && launch_waiting && launch_room;
-    wire header_issue = header_pending && !(|peak_busy);
+    wire header_issue = header_pending && !peak_read[0];
     wire [4:0] peak_max = (peak_high > peak_low) ? peak_high : peak_low;
 
     always @* begin
@@ -512,10 +586,13 @@ module pilot_est (
     end
 
     // Words of users 0 to 3 of the next ready group, read in free port cycles into
-    // the next register, which moves to the current one when a word begins
+    // next_word. A word's first two steps take half 0 straight from next_word,
+    // which no read can overwrite before the third step, so only half 1 is copied
+    // when the word begins.
     reg  [1:0]   word_user;
     reg          word_wait, word_wait_last, word_return, word_return_last;
-    reg [351:0]  next_word, current_word;
+    reg [351:0]  next_word;
+    reg [175:0]  current_high;
     reg          next_valid, next_last, current_last;
     reg  [1:0]   step;
     reg          step_active, step_first, group_open;
@@ -539,7 +616,7 @@ module pilot_est (
             next_last <= word_return_last;
         end
         if (word_move) begin
-            current_word <= next_word;
+            current_high <= {next_word[351:308], next_word[263:220], next_word[175:132], next_word[87:44]};
             current_last <= next_last;
         end
         if (rst_core || pilot_begins) begin
@@ -609,47 +686,57 @@ module pilot_est (
         else
             coefficient_pending <= {coefficient_pending[1:0], step_active && !step[0]};
     end
-    wire             operand_first = step_first && step == 2'd0;
+    wire             operand_first = step_active && step_first && step == 2'd0;
 
     reg  [8:0]  rail_delay;
     reg  [4:0]  rail_write_pointer, rail_read_pointer;
-    reg  [5:0]  out_length, normalize_length;
-    wire [35:0] lane_spread [0:3];
+    reg  [5:0]  out_length;
+    wire [35:0] lane_magnitude [0:3];
     wire [17:0] lane_hc [0:3];
 
     generate
         for (index = 0; index < 4; index = index + 1) begin : lanes
-            wire [43:0] sum = step[1] ? current_word[88 * index + 44 +: 44] : current_word[88 * index +: 44];
+            reg [21:0] rail;
+
+            always @*
+                case (step)
+                    2'd0:    rail = next_word[88 * index + 22 +: 22];
+                    2'd1:    rail = next_word[88 * index +: 22];
+                    2'd2:    rail = current_high[44 * index + 22 +: 22];
+                    default: rail = current_high[44 * index +: 22];
+                endcase
 
             pilot_est_lane lane (
                 .clk(clk_core),
                 .rst(rst_core),
                 .operand_valid(step_active),
                 .operand_phase(step[0]),
-                .operand_first(operand_first),
-                .operand_sum(sum),
+                .operand_rail(rail),
                 .operand_shift(lane_shift),
                 .operand_coefficient(table_data[index]),
-                .spread(lane_spread[index]),
+                .magnitude(lane_magnitude[index]),
                 .fifo_write(rail_delay[8]),
                 .fifo_write_address(rail_write_pointer),
                 .fifo_read_address(rail_read_pointer),
-                .length(normalize_length),
+                .length(out_length),
                 .hc(lane_hc[index])
             );
         end
     endgenerate
 
-    // Group bit length, eleven cycles after the last operand, when its last rail
+    // Group bit length, ten cycles after the last operand, when its last rail
     // has reached the OR and the next group's first rail has not
     reg  [11:0] group_end_delay;
-    reg  [35:0] spread_all, spread_held;
-    integer     lane_index;
+    reg  [8:0]  first_delay;
+    reg  [35:0] spread;
+    reg  [5:0]  length_held;
 
-    always @* begin
-        spread_all = 36'd0;
-        for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1)
-            spread_all = spread_all | lane_spread[lane_index];
+    wire [35:0] magnitude_all = lane_magnitude[0] | lane_magnitude[1] | lane_magnitude[2] | lane_magnitude[3];
+
+    always @(posedge clk_core) begin
+        first_delay <= {first_delay[7:0], operand_first};
+        if (rail_delay[8])
+            spread <= first_delay[8] ? magnitude_all : spread | magnitude_all;
     end
 
     function [5:0] length_of;
@@ -678,14 +765,15 @@ module pilot_est (
             end_group <= slot_group[lane_slot];
             end_shift <= slot_shift[lane_slot];
         end
+        if (group_end_delay[9])
+            length_held <= length_of(spread);
         if (group_end_delay[10]) begin
-            spread_held <= spread_all;
             held_group <= end_group;
             held_shift <= end_shift;
         end
         if (group_end_delay[11]) begin
             done_group[done_write_pointer] <= held_group;
-            done_length[done_write_pointer] <= length_of(spread_held);
+            done_length[done_write_pointer] <= length_held;
             done_shift[done_write_pointer] <= held_shift;
         end
         if (rst_core || pilot_begins) begin
@@ -709,8 +797,8 @@ module pilot_est (
     end
 
     // Final normalization and Hc writes, one rail of every lane a cycle. A rail
-    // read in cycle r is in the lane's register in r + 1 and leaves the
-    // normalizer in r + 4.
+    // read in cycle r enters the normalizer's first register at the end of r and
+    // leaves it in r + 4.
     reg  [3:0]   out_rail;
     reg          out_active;
     reg  [6:0]   out_group;
@@ -719,8 +807,7 @@ module pilot_est (
     reg          out_half [0:3];
     reg  [6:0]   out_write_group [0:3];
     reg  [6:0]   groups_written;
-    reg  [71:0]  out_re;
-    reg  [143:0] hc_value;
+    reg  [71:0]  out_re, out_im;
 
     wire out_last = out_active && out_rail == 4'd15;
 
@@ -737,7 +824,6 @@ module pilot_est (
             out_length <= done_length[done_read_pointer];
             out_group <= done_group[done_read_pointer];
         end
-        normalize_length <= out_length;
         for (stage = 3; stage > 0; stage = stage - 1) begin
             out_user[stage] <= out_user[stage - 1];
             out_half[stage] <= out_half[stage - 1];
@@ -826,7 +912,9 @@ module pilot_est (
             hc_exponent <= exponent;
         end
 
-    // Complex words, the real rail waiting a cycle for its imaginary partner
+    // Complex words. The real rail is taken a cycle before its imaginary partner
+    // and is next replaced in the cycle of the write, so the port reads it
+    // directly.
     integer lane_out;
 
     always @(posedge clk_core) begin
@@ -835,15 +923,14 @@ module pilot_est (
                 out_re[18 * lane_out +: 18] <= lane_hc[lane_out];
         if (out_delay_valid[3] && out_delay_odd[3]) begin
             hc_write_address <= {out_write_group[3], out_user[3]};
-            for (lane_out = 0; lane_out < 4; lane_out = lane_out + 1)
-                hc_value[36 * lane_out +: 36] <= {out_re[18 * lane_out +: 18], lane_hc[lane_out]};
+            out_im <= {lane_hc[3], lane_hc[2], lane_hc[1], lane_hc[0]};
         end
     end
 
     generate
         for (index = 0; index < 4; index = index + 1) begin : chains
-            assign hc_write_data[72 * index +: 36] = hc_value[36 * index +: 36];
-            assign hc_write_data[72 * index + 36 +: 36] = hc_value[36 * index +: 36];
+            assign hc_write_data[72 * index +: 36] = {out_re[18 * index +: 18], out_im[18 * index +: 18]};
+            assign hc_write_data[72 * index + 36 +: 36] = {out_re[18 * index +: 18], out_im[18 * index +: 18]};
         end
     endgenerate
 

@@ -1,11 +1,12 @@
 // One product lane, giving the hc rails of one chain at a time.
 //
-// A product takes two cycles. The sum is presented for a phase-0 and a phase-1
-// cycle and the coefficient five cycles after the first, the first normalization rounds
+// A product takes two cycles. The sum's real rail is presented in a phase-0
+// cycle and its imaginary rail in the phase-1 cycle after it, with the
+// coefficient five cycles after the first. The first normalization rounds
 // the real rail and then the imaginary rail, and two multipliers give re(f c)
-// and im(f c) in successive cycles. The rails go into a small FIFO and
-// into an OR of their magnitudes, from which the caller finds the group's bit
-// length. The caller then reads the rails back through the final normalization.
+// and im(f c) in successive cycles. The rails go into a small FIFO, and their
+// magnitudes go to the caller, which finds the group's bit length from them and
+// then reads the rails back through the final normalization.
 
 module pilot_est_lane (
     input  wire               clk,
@@ -13,12 +14,11 @@ module pilot_est_lane (
 
     input  wire               operand_valid,
     input  wire               operand_phase,
-    input  wire               operand_first,
-    input  wire [43:0]        operand_sum,
+    input  wire [21:0]        operand_rail,
     input  wire [1:0]         operand_shift,
     input  wire [35:0]        operand_coefficient,
 
-    output reg  [35:0]        spread,
+    output wire [35:0]        magnitude,
 
     input  wire               fifo_write,
     input  wire [4:0]         fifo_write_address,
@@ -29,14 +29,13 @@ module pilot_est_lane (
 
     // Each lane takes its own copy of the operand, so the sequencer's signals
     // reach four registers rather than the whole lane.
-    reg        input_valid, input_phase, input_first;
-    reg [43:0] input_sum;
+    reg        input_valid, input_phase;
+    reg [21:0] input_rail;
     reg [1:0]  input_shift;
 
     always @(posedge clk) begin
         input_phase <= operand_phase;
-        input_first <= operand_first;
-        input_sum <= operand_sum;
+        input_rail <= operand_rail;
         input_shift <= operand_shift;
         if (rst)
             input_valid <= 1'b0;
@@ -45,16 +44,15 @@ module pilot_est_lane (
     end
 
     // Control delay line, index k is k + 1 cycles after the registered operand
-    reg [8:0] valid_delay, first_delay;
+    reg [3:0] valid_delay;
     reg [4:0] phase_delay;
 
     always @(posedge clk) begin
         phase_delay <= {phase_delay[3:0], input_phase};
-        first_delay <= {first_delay[7:0], input_valid && input_first};
         if (rst)
-            valid_delay <= 9'd0;
+            valid_delay <= 4'd0;
         else
-            valid_delay <= {valid_delay[7:0], input_valid};
+            valid_delay <= {valid_delay[2:0], input_valid};
     end
 
     // First normalization, sat18(rnd(sum, shift)) or the sum itself for shift 0,
@@ -71,7 +69,7 @@ module pilot_est_lane (
     wire at_bottom = shifted == -19'sd131072 && !round;
 
     always @(posedge clk) begin
-        raw <= input_phase ? input_sum[21:0] : input_sum[43:22];
+        raw <= input_rail;
         raw_shift <= input_shift;
         case (raw_shift)
             2'd0:    begin shifted <= raw[18:0];  round <= 1'b0;   end
@@ -95,7 +93,7 @@ module pilot_est_lane (
     // The rounded rails are symmetric, so -f_im always fits 18 bits and the
     // real part's subtraction can be taken by the multiplier.
     reg        [17:0] first_re;
-    reg signed [17:0] factor_re, factor_im, factor_im_negated;
+    reg signed [17:0] factor_re, factor_im;
     reg        [35:0] coefficient;
 
     always @(posedge clk) begin
@@ -104,7 +102,6 @@ module pilot_est_lane (
         if (both_back) begin
             factor_re <= first_re;
             factor_im <= rounded;
-            factor_im_negated <= -rounded;
             coefficient <= operand_coefficient;
         end
     end
@@ -117,32 +114,25 @@ module pilot_est_lane (
     always @(posedge clk) begin
         multiplier_a <= phase_delay[4] ? factor_im : factor_re;
         multiplier_b <= coefficient[35:18];
-        multiplier_c <= phase_delay[4] ? factor_re : factor_im_negated;
+        multiplier_c <= phase_delay[4] ? factor_re : -factor_im;
         multiplier_d <= coefficient[17:0];
         product_ac <= multiplier_a * multiplier_b;
         product_bd <= multiplier_c * multiplier_d;
         rail <= product_ac + product_bd;
     end
 
-    // Magnitude OR over the group
-    reg [35:0] magnitude;
-
-    always @(posedge clk) begin
-        magnitude <= (rail ^ {36{rail[35]}}) + {35'd0, rail[35]};
-        if (valid_delay[8])
-            spread <= first_delay[8] ? magnitude : spread | magnitude;
-    end
+    // Rail magnitude for the group's bit length
+    assign magnitude = (rail ^ {36{rail[35]}}) + {35'd0, rail[35]};
 
     // Rails wait here until the group's bit length is known
     (* ram_style = "distributed", no_rw_check *)
     reg [35:0] fifo [0:31];
-    reg [35:0] waiting;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         if (fifo_write)
             fifo[fifo_write_address] <= rail;
-        waiting <= fifo[fifo_read_address];
-    end
+
+    wire [35:0] waiting = fifo[fifo_read_address];
 
     pilot_est_normalize final_normalize (
         .clk(clk),

@@ -1,4 +1,4 @@
-// Block normalization of one rail, sat18(rnd(value, length - 17)) in three stages
+// Block normalization of one rail, sat18(rnd(value, length - 17)) in four stages
 
 module pilot_est_normalize (
     input  wire               clk,
@@ -47,14 +47,18 @@ module pilot_est_normalize (
     always @(posedge clk)
         rounded <= $signed({window[18], window[18:1]}) + $signed({18'd0, window[0]});
 
-    // Symmetric saturation
+    // Symmetric saturation, and a register to keep the latency of the lane's
+    // former FIFO output register
+    reg signed [17:0] saturated;
+
     always @(posedge clk) begin
         if (rounded == 19'sd131072)
-            result <= 18'sd131071;
+            saturated <= 18'sd131071;
         else if (rounded == -19'sd131072)
-            result <= -18'sd131071;
+            saturated <= -18'sd131071;
         else
-            result <= rounded[17:0];
+            saturated <= rounded[17:0];
+        result <= saturated;
     end
 
 endmodule

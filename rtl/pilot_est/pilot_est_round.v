@@ -20,9 +20,13 @@ module pilot_est_round (
     reg  [5:0]         count;
     reg                right, lost, negative;
 
-    wire signed [40:0] rounded = $signed({work[39], work} + 41'sd1) >>> 1;
-    wire               fits_high = work[39:17] == {23{1'b0}} || work[39:17] == {23{1'b1}};
-    wire               round_high = rounded > 41'sd131071 || rounded < -41'sd131071;
+    // (work + 1) >> 1 leaves +-131071 exactly when work >= 2^18 - 1 or
+    // work <= -2^18. Inside that range it is (work >> 1) plus bit 0, and only
+    // the low 19 bits of work matter.
+    wire [17:0] rounded = work[18:1] + {17'd0, work[0]};
+    wire        fits_high = work[39:17] == {23{1'b0}} || work[39:17] == {23{1'b1}};
+    wire        round_high = work[39] ? (work[39:18] != {22{1'b1}} || work[17:0] == 18'd0)
+                                      : (work[39:18] != {22{1'b0}} || work[17:0] == {18{1'b1}});
 
     always @(posedge clk) begin
         done <= 1'b0;
@@ -69,7 +73,7 @@ module pilot_est_round (
                     done <= 1'b1;
                     if (right) begin
                         overflow <= round_high;
-                        result <= round_high ? (rounded[40] ? -18'sd131071 : 18'sd131071) : rounded[17:0];
+                        result <= round_high ? (work[39] ? -18'sd131071 : 18'sd131071) : rounded;
                     end else begin
                         overflow <= lost || !fits_high || work == -40'sd131072;
                         result <= (lost || !fits_high || work == -40'sd131072)

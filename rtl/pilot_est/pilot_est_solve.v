@@ -160,6 +160,34 @@ module pilot_est_solve (
     // Two rounders, for the real and imaginary rails
     reg                round_start;
     reg signed [39:0]  round_value_re, round_value_im;
+
+    // Each rounding state starts its rounders in its first cycle, with operands
+    // that stay put until the rounders have taken them.
+    always @* begin
+        case (state)
+            ROUND_A: begin
+                round_value_re = {{18{a_re[21]}}, a_re};
+                round_value_im = {{18{a_im[21]}}, a_im};
+            end
+            ROUND_B: begin
+                round_value_re = {{18{b_re[21]}}, b_re};
+                round_value_im = {{18{b_im[21]}}, b_im};
+            end
+            ROUND_DEN: begin
+                round_value_re = {4'd0, den};
+                round_value_im = 40'sd0;
+            end
+            ROUND_NUM: begin
+                round_value_re = {{3{num_re[36]}}, num_re};
+                round_value_im = {{3{num_im[36]}}, num_im};
+            end
+            default: begin
+                round_value_re = {{4{p_re[35]}}, p_re};
+                round_value_im = {{4{mul_p[35]}}, mul_p};
+            end
+        endcase
+    end
+
     wire               round_done_re, round_done_im;
     wire signed [17:0] round_re, round_im;
     wire               overflow_re, overflow_im;
@@ -180,11 +208,14 @@ module pilot_est_solve (
     // Newton-Raphson, e = 2^17 - rnd(dn x, 16) and x + rnd(x e, 17)
     // dn x is positive and near 2^33, so its rounding needs no sign handling
     reg  [17:0] rounded_16;
-    reg  signed [35:0] rounded_17;
+    // |x e| <= 2^34, so the rounded correction fits 19 bits and x plus it 20.
+    // (v + 2^16) >> 17 is taken as (v >> 17) plus bit 16.
+    reg  signed [18:0] rounded_17;
+    wire signed [18:0] correction = mul_p[35:17] + {18'd0, mul_p[16]};
     wire [17:0] error = 18'h20000 - rounded_16;
-    wire signed [35:0] x_next = {{18{x[17]}}, x} + rounded_17;
-    wire signed [17:0] x_saturated = (x_next > 36'sd131071) ? 18'sd131071
-                                   : (x_next < -36'sd131071) ? -18'sd131071 : x_next[17:0];
+    wire signed [19:0] x_next = {{2{x[17]}}, x} + {rounded_17[18], rounded_17};
+    wire signed [17:0] x_saturated = (x_next > 20'sd131071) ? 18'sd131071
+                                   : (x_next < -20'sd131071) ? -18'sd131071 : x_next[17:0];
 
     // Weak coupling, (|y|^2 >> 12) <= threshold
     wire weak_now = acc[43:12] <= threshold;
@@ -290,8 +321,6 @@ module pilot_est_solve (
                     // The fourth value is in the spread two cycles after it is fed
                     if (step == 5'd6) begin
                         shift <= $signed({1'b0, spread_length}) - 7'sd17;
-                        round_value_re <= {{18{a_re[21]}}, a_re};
-                        round_value_im <= {{18{a_im[21]}}, a_im};
                         round_start <= 1'b1;
                         got_re <= 1'b0;
                         got_im <= 1'b0;
@@ -303,8 +332,6 @@ module pilot_est_solve (
                     if (round_both) begin
                         a18_re <= round_re;
                         a18_im <= round_im;
-                        round_value_re <= {{18{b_re[21]}}, b_re};
-                        round_value_im <= {{18{b_im[21]}}, b_im};
                         round_start <= 1'b1;
                         got_re <= 1'b0;
                         got_im <= 1'b0;
@@ -358,8 +385,6 @@ module pilot_est_solve (
                     end else if (step == 5'd3) begin
                         den_length <= spread_length;
                         shift <= $signed({1'b0, spread_length}) - 7'sd17;
-                        round_value_re <= {4'd0, den};
-                        round_value_im <= 40'sd0;
                         round_start <= 1'b1;
                         got_re <= 1'b0;
                         got_im <= 1'b0;
@@ -387,7 +412,7 @@ module pilot_est_solve (
                         5'd2, 5'd10: rounded_16 <= mul_p[33:16] + {17'd0, mul_p[15]};
                         5'd3, 5'd11: e <= error;
                         5'd4, 5'd12: begin mul_x <= x; mul_y <= e; end
-                        5'd6, 5'd14: rounded_17 <= (mul_p + 36'sd65536) >>> 17;
+                        5'd6, 5'd14: rounded_17 <= correction;
                         5'd7, 5'd15: x <= x_saturated;
                         default: ;
                     endcase
@@ -404,8 +429,6 @@ module pilot_est_solve (
                     feed <= (step == 5'd0) ? {{3{num_re[36]}}, num_re} : {{3{num_im[36]}}, num_im};
                     if (step == 5'd4) begin
                         shift <= $signed({1'b0, spread_length}) - 7'sd17;
-                        round_value_re <= {{3{num_re[36]}}, num_re};
-                        round_value_im <= {{3{num_im[36]}}, num_im};
                         round_start <= 1'b1;
                         got_re <= 1'b0;
                         got_im <= 1'b0;
@@ -436,8 +459,6 @@ module pilot_est_solve (
                     if (step == 5'd2)
                         p_re <= mul_p;
                     if (step == 5'd3) begin
-                        round_value_re <= {{4{p_re[35]}}, p_re};
-                        round_value_im <= {{4{mul_p[35]}}, mul_p};
                         round_start <= 1'b1;
                         got_re <= 1'b0;
                         got_im <= 1'b0;
