@@ -354,8 +354,10 @@ the plan. The device total becomes 140 of 156.
 
 Lane 0 takes the even positions of the IFFT order (groups 50, 52 to 98, then
 0, 2 to 48) and lane 1 the odd ones. Lane 1 runs one cycle behind lane 0, so
-the lanes use the shared Hc read port and W write port on alternate cycles and
-lane 1 takes its microcode word from lane 0.
+the lanes use the shared Hc read port and W write port on alternate cycles.
+Lane 1 has no microcode ROM or microcode pipeline of its own. Each of its
+factor stages reads the fields it needs from the next stage of lane 0's
+pipeline, which holds the same word one cycle later.
 
 Group period
 ~~~~~~~~~~~~
@@ -372,13 +374,15 @@ different groups:
      - Cycles of the period
    * - Gram
      - p
-     - reads 0 to 64, MAC 10 to 73, normalization 83 to 106, G written at 2 to 9 of period p + 1
+     - reads 0 to 64, MAC operands 11 to 74, normalization 83 to 106, G written
+       at 2 to 9 of period p + 1
    * - Factor
      - p - 1 to p - 5
      - microcode, one word per cycle
    * - Product
      - p - 6
-     - V copied at 0 to 4, MACs 9 to 90, W sums written up to 97
+     - V read from the factor file at 0 to 4 and stored at 3 to 7, MACs 9 to 90,
+       W sums written up to 97
    * - Writer
      - p - 7
      - exponent 0 to 9, W words 16 to 78, status word 80, toggle 82
@@ -386,19 +390,48 @@ different groups:
 The Gram unit streams the chain rows through one complex MAC whose eight
 accumulators circulate in a ring, one turn per chain, and it normalizes ``G``
 from the ring output as the sums pass, sharing one rounding unit with the
-product unit's ``B``. The factor is a microcoded two-multiplier MAC. Its 100
-words come from ``tools/gen_engine_microcode.py``, which schedules the 57
-operations of one group (76 issue cycles) modulo the period, keeps five groups
-in flight in stages 0 to 4, and gives group ``n`` the register block
-``n mod 8`` of a 512-word file. An operation whose issues are spread over
-several cycles keeps its sum in one of two accumulators. The product unit runs
-the same 10-step sequences on two complex MACs for the two chains of a pair,
-computing ``B`` of pair ``p`` ahead of ``W`` of pair ``p - 1``, and the writer
-rounds each ``T`` with the group exponent on a single rail. As the product unit
-tracks the largest ``|T|`` rail of each column, it also keeps that rail's bit
-length, because the largest length is the length of the largest rail. The
+product unit's ``B``. The ring is an 8 x 80 LUT RAM with a single address
+that counts round, so each word is read and written back every eight cycles.
+For the column shifts the unit only needs the bit length of each column's
+largest magnitude, which is the bit length of the OR of the magnitudes, so it
+keeps the OR instead of the peak.
+
+The factor is a microcoded two-multiplier MAC. Its 100 words come from
+``tools/gen_engine_microcode.py``, which schedules the 57 operations of one
+group (76 issue cycles) modulo the period, keeps five groups in flight in
+stages 0 to 4, and gives group ``n`` the register block ``n mod 8`` of a
+512-word file. An operation whose issues are spread over several cycles keeps
+its sum in one of two accumulators. The register file's read addresses are
+registered, and each operation's term goes into its accumulator without a
+register of its own, so stage 5 adds the products of the same cycle. A group
+clears its block's clip count with the pivot of user 0, before any counted
+operation, so the clip counts have no reset.
+
+The product unit runs the same 10-step sequences on two complex MACs for the
+two chains of a pair, computing ``B`` of pair ``p`` ahead of ``W`` of pair ``p
+- 1``, and the writer rounds each ``T`` with the group exponent on a single
+rail. ``B`` is stored conjugated, so the MACs compute ``V y`` in both phases
+and need no sign selection. Negating the imaginary rail is safe because every
+rounding saturates symmetrically and never returns ``-2^17``. As the product
+unit tracks the largest ``|T|`` rail of each column, it also keeps that rail's
+bit length, because the largest length is the length of the largest rail. The
 writer then starts its exponent from four registered lengths instead of
 measuring four peaks in its first cycle.
+
+The product unit and the writer take the group context (column shifts,
+``s_g``, ``e_h``, empty flag) straight from the lane's 8-entry block tables,
+with block addresses that change at the period boundary. The Gram unit writes
+block ``p`` in period ``p``, and the product unit and the writer read blocks
+``p - 6`` and ``p - 7``, so nothing they read changes under them. The writer
+also reads the product unit's column peaks in place, in cycles 3 to 6. The
+product unit therefore clears them in cycle 7 rather than cycle 0. Its last
+peak of a group lands in cycle 98 and its first of the next group after cycle
+40.
+
+Most pipeline registers have no reset and no enable. Every multiplier keeps
+its output register, and the adder behind it feeds the accumulator directly,
+because a path from a multiplier straight into a 40-bit carry chain does not
+meet the 81.92 MHz target.
 
 A pass takes 57 periods of lane 1. Its last status word is on the write port
 5,684 cycles after the cycle that samples ``start``, against the budget of
@@ -411,10 +444,13 @@ Rounding units
 A lane has five rounding units (``engine_round``): the real and imaginary ones
 of the factor, the pair that the Gram and product units share, and the
 writer's single rail. Each takes a 36- to 42-bit sum and a shift of 0 to 31
-and gives ``sat(rnd(x, shift))`` two cycles later, or three when it has its own
-input register. The shift is a logarithmic right shift in five steps, and
-every step keeps only the bits that the later steps can still move into the
-19-bit window of the result and its rounding bit.
+and gives ``sat(rnd(x, shift))`` two cycles later, or three when it has its
+own input register. The factor's pair takes its shift from a register of stage
+6, where the pivot length, the kill test and the shift of the other kinds are
+worked out, and its result is held one more cycle, so two 18-bit results are
+registered instead of two 42-bit sums. The shift is a logarithmic right shift
+in five steps, and every step keeps only the bits that the later steps can
+still move into the 19-bit window of the result and its rounding bit.
 
 Each step is a separate module (``engine_shift_step``) with the
 ``keep_hierarchy`` attribute. Without it the wide-LUT mapping of ``synth_ecp5``
@@ -452,6 +488,9 @@ Memories
    * - microcode ROM
      - 100 x 55, 2 EBR
      - lane 0 only
+   * - rsqrt seed ROM
+     - 128 x 17, 1 EBR a lane
+     - its address is the result register of the factor's rounding pair
    * - channel ring
      - 256 x 36, 1 EBR a lane
      - eight groups of hc for the product unit
@@ -462,8 +501,12 @@ Memories
      - 16 + 1 EBR
      - see below
 
-The engine itself uses 14 EBRs. The weight store holds one 1,024 x 36 memory
-per chain at ``{bank, group, user}`` and a 256 x 16 status memory at
+The engine itself uses 14 EBRs. The smaller memories are LUT RAM: the Gram
+ring (8 x 80), the Gram operands (8 x 36, two read copies), the product unit's
+``V`` (two 8 x 36 halves, one written from each export port), ``h`` and ``B``
+(16 x 36 each, two read copies), the factor's two accumulators and clip
+counts, and the lane's block tables. The weight store holds one 1,024 x 36
+memory per chain at ``{bank, group, user}`` and a 256 x 16 status memory at
 ``{bank, group}``. Its read port returns the weights of all eight chains for
 one user in 288 bits (chain ``c`` in bits ``36c + 35`` to ``36c``), so the
 precoder loads a group's 32 weights in four reads.
@@ -473,8 +516,8 @@ Resources and timing
 
 Out of context on the 85k device, grade 7, ``weight_engine`` alone uses the
 figures below and meets clk_weight with the 81.92 MHz target on three seeds
-(86.51, 93.72 and 89.17 MHz). The engine area run record of 2026-12-21 gives the
-reports and the figures from before that work.
+(83.34, 87.73 and 84.50 MHz). The second engine area run record of 2026-12-21
+gives the commands, the reports and the figures from before that work.
 
 .. list-table::
    :header-rows: 1
@@ -483,11 +526,14 @@ reports and the figures from before that work.
    * - Resource
      - Used
      - Plan
-   * - LUT4 (TRELLIS_COMB)
-     - 16,217
+   * - TRELLIS_COMB (logic, carry and LUT RAM)
+     - 15,258
      - 8,000
    * - Registers
-     - 10,688
+     - 6,722
+     -
+   * - TRELLIS_DPR16X4
+     - 296
      -
    * - DP16KD
      - 14
@@ -496,15 +542,17 @@ reports and the figures from before that work.
      - 28
      - 16
 
-The logic is still about twice the plan. Synthesized without flattening, as
-the whole-image flow does, a lane takes about 7,400 LUT4 with each carry cell
-counted as two. Of these the product unit with its two MACs takes 2,605, the
-factor 2,051, the Gram unit 1,454, the writer 602, the shared rounding pair
-386 and the lane's own control 289. What remains is mostly the exact 40-bit
-sums (the carry chains alone are about 4,000 LUT4 of the engine), the operand
-selection in front of the multipliers and the 28 multipliers themselves,
-rather than the rounding. Sharing a rounding unit between rails would cost
-schedule slots, and we have not tried it.
+Synthesized without flattening, as the whole-image flow does, the engine
+takes 13,060 LUT4 with each carry cell counted as two, 6,856 registers and
+296 TRELLIS_DPR16X4. A lane takes about 6,400 LUT4. Of these the product
+unit with its two MACs takes 1,968, the factor with its rounding pair 1,872
+(lane 0, which holds the microcode pipeline), the Gram unit 1,311, the writer
+577, the shared rounding pair 386 and the lane's own control 311. The logic
+is still about 60% above the plan, and the target of 9,000 LUT4 for this
+work is not met. Most of it is exact arithmetic: the five
+rounding units of a lane (about 950 LUT4), the tracking and rounding of the
+36-bit W peaks (about 680), the operand selection and negation in front of
+the factor's multipliers, and the 40-bit carry chains.
 
 Interface
 ---------
@@ -644,6 +692,10 @@ seed table differs from the model. The RTL was compared bit for bit with the
 model in an Icarus self-test on four passes of 100 groups written by
 ``model/engine_vectors.py`` (cases mixed, beta, mask and floor0 with Rayleigh,
 correlated, full-scale, rank-one, weak and empty groups): every weight,
-status word, toggle and count matched. The unit testbench under
-``tests/unit/`` is written from this page and the model. The out-of-context
-timing and resources are in the run record of 2026-12-21.
+status word, toggle and count matched. That self-test predates the second
+area pass and was not rerun on its RTL. The unit testbench under
+``tests/unit/`` is written from this page and the model, and the RTL of the
+second area pass passes it. Its vectors never make a W peak round up to
+``2^17`` in the writer's carry check, so that check is covered by a probe
+described in the second area run record, not by the testbench. The
+out-of-context timing and resources are in that run record.

@@ -27,8 +27,11 @@ module engine_factor #(
     output wire [35:0] export_a,
     output wire [35:0] export_b,
 
-    output reg  [54:0] uc,
-    input  wire [54:0] uc_shared,
+    output wire [11*55-1:0] uc_pipe,
+    // stages 1, 8 and 9 read no field, so their words stay zero
+    // verilator lint_off UNUSEDSIGNAL
+    input  wire [11*55-1:0] uc_pipe_shared,
+    // verilator lint_on UNUSEDSIGNAL
 
     input  wire [2:0]  query_block,
     output wire [5:0]  query_e_min,
@@ -55,21 +58,67 @@ module engine_factor #(
         end
     endfunction
 
-    // microcode word of this cycle; the ROM is read two cycles ahead and its output registered
+    // Microcode word of this cycle and its pipeline; the ROM is read two cycles ahead. Lane 1
+    // runs exactly one cycle behind lane 0, so it takes each stage from lane 0's next stage
+    // and keeps no microcode registers of its own.
     wire [6:0] ahead = (cycle >= PERIOD - 2) ? cycle + 7'd2 - PERIOD : cycle + 7'd2;
     reg  [54:0] rom_word;
+    reg  [54:0] own_0, own_1, own_2, own_3, own_4, own_5, own_6, own_7, own_8, own_9, own_10, own_11;
 
     always @(posedge clk) begin
         rom_word <= uc_word(ahead);
-        uc <= OWN_ROM ? rom_word : uc_shared;
+        own_0 <= rom_word;
+        own_1 <= own_0;
+        own_2 <= own_1;
+        own_3 <= own_2;
+        own_4 <= own_3;
+        own_5 <= own_4;
+        own_6 <= own_5;
+        own_7 <= own_6;
+        own_8 <= own_7;
+        own_9 <= own_8;
+        own_10 <= own_9;
+        own_11 <= own_10;
     end
+
+    // fields read in each stage; only these go to lane 1, because the ports between the lanes
+    // stay in the netlist and would otherwise keep every bit of every stage
+    localparam [54:0] ONE = 55'd1;
+    localparam [54:0] READ_0 = (ONE << UC_VALID) | (55'd7 << UC_STAGE) | (55'd63 << UC_SRC_A) | (55'd63 << UC_SRC_B);
+    localparam [54:0] READ_2 = 55'd3 << UC_USER;
+    localparam [54:0] READ_3 = (55'd3 << UC_X0) | (55'd3 << UC_X1) | (ONE << UC_Y0) | (ONE << UC_Y1)
+                               | (ONE << UC_NEG) | (ONE << UC_DIFF) | (ONE << UC_SINGLE);
+    localparam [54:0] READ_4 = 55'd7 << UC_INIT;
+    localparam [54:0] READ_5 = (ONE << UC_DBL) | (ONE << UC_TERM) | (55'd3 << UC_TARGET) | (ONE << UC_ACC)
+                               | (ONE << UC_FIRST) | (ONE << UC_LAST);
+    localparam [54:0] READ_6 = (55'd3 << UC_USER) | (55'd63 << UC_SHIFT) | (ONE << UC_USE_ED) | (ONE << UC_USE_EMIN)
+                               | (55'd3 << UC_KIND);
+    localparam [54:0] READ_7 = 55'd3 << UC_KIND;
+    localparam [54:0] READ_10 = (55'd3 << UC_KIND) | (55'd3 << UC_USER) | (55'd63 << UC_DST) | (ONE << UC_COUNT);
+
+    assign uc_pipe = OWN_ROM ? {own_11 & READ_10, 55'd0, 55'd0, own_8 & READ_7, own_7 & READ_6, own_6 & READ_5,
+                                own_5 & READ_4, own_4 & READ_3, own_3 & READ_2, 55'd0, own_1 & READ_0}
+                             : {11*55{1'b0}};
+
+    // each stage reads only some fields of its word
+    // verilator lint_off UNUSEDSIGNAL
+    wire [54:0] uc = OWN_ROM ? own_0 : uc_pipe_shared[0 +: 55];
+    wire [54:0] uc_2 = OWN_ROM ? own_2 : uc_pipe_shared[110 +: 55];
+    wire [54:0] uc_3 = OWN_ROM ? own_3 : uc_pipe_shared[165 +: 55];
+    wire [54:0] uc_4 = OWN_ROM ? own_4 : uc_pipe_shared[220 +: 55];
+    wire [54:0] uc_5 = OWN_ROM ? own_5 : uc_pipe_shared[275 +: 55];
+    wire [54:0] uc_6 = OWN_ROM ? own_6 : uc_pipe_shared[330 +: 55];
+    wire [54:0] uc_7 = OWN_ROM ? own_7 : uc_pipe_shared[385 +: 55];
+    wire [54:0] uc_10 = OWN_ROM ? own_10 : uc_pipe_shared[550 +: 55];
+    // verilator lint_on UNUSEDSIGNAL
 
     wire [2:0] uc_stage = uc[UC_STAGE +: 3];
     wire [6:0] group_index = period - 7'd1 - {4'd0, uc_stage};
     wire       issue = running && uc[UC_VALID] && !group_index[6] && group_index < GROUPS;
     wire [2:0] block = group_index[2:0];
 
-    // register file, two copies for two read ports; V is read for the product unit in cycles 0 to 4
+    // register file, two copies for two read ports; V is read for the product unit in cycles 0 to 4.
+    // The read addresses are registered, so the operands reach the multipliers in stage 4.
     wire [2:0] export_block = period[2:0] - 3'd1 - FACTOR_STAGES[2:0];
     reg  [5:0] export_reg_a, export_reg_b;
 
@@ -93,6 +142,7 @@ module engine_factor #(
 
     reg [35:0] file_a [0:511];
     reg [35:0] file_b [0:511];
+    reg [8:0]  read_a_1, read_b_1;
     reg [35:0] file_a_out, file_b_out;
     reg [35:0] rf_a, rf_b;
 
@@ -105,8 +155,10 @@ module engine_factor #(
             file_a[file_addr] <= file_data;
             file_b[file_addr] <= file_data;
         end
-        file_a_out <= file_a[read_a];
-        file_b_out <= file_b[read_b];
+        read_a_1 <= read_a;
+        read_b_1 <= read_b;
+        file_a_out <= file_a[read_a_1];
+        file_b_out <= file_b[read_b_1];
         rf_a <= file_a_out;
         rf_b <= file_b_out;
     end
@@ -127,24 +179,23 @@ module engine_factor #(
         end
 
     // control pipeline
-    reg [54:0] uc_1, uc_2, uc_3, uc_4, uc_5, uc_6, uc_7, uc_8, uc_9, uc_10;
     reg        issue_1, issue_2, issue_3, issue_4, issue_5, issue_6, issue_7, issue_8, issue_9, issue_10;
     reg [2:0]  block_1, block_2, block_3, block_4, block_5, block_6, block_7, block_8, block_9, block_10;
 
     always @(posedge clk) begin
-        uc_1 <= uc;       issue_1 <= issue && !rst;                     block_1 <= block;
-        uc_2 <= uc_1;     issue_2 <= issue_1 && !rst;                   block_2 <= block_1;
-        uc_3 <= uc_2;     issue_3 <= issue_2 && !rst;                   block_3 <= block_2;
-        uc_4 <= uc_3;     issue_4 <= issue_3 && !rst;                   block_4 <= block_3;
-        uc_5 <= uc_4;     issue_5 <= issue_4 && !rst;                   block_5 <= block_4;
-        uc_6 <= uc_5;     issue_6 <= issue_5 && uc_5[UC_LAST] && !rst;  block_6 <= block_5;
-        uc_7 <= uc_6;     issue_7 <= issue_6 && !rst;                   block_7 <= block_6;
-        uc_8 <= uc_7;     issue_8 <= issue_7 && !rst;                   block_8 <= block_7;
-        uc_9 <= uc_8;     issue_9 <= issue_8 && !rst;                   block_9 <= block_8;
-        uc_10 <= uc_9;    issue_10 <= issue_9 && !rst;                  block_10 <= block_9;
+        issue_1 <= issue && !rst;                     block_1 <= block;
+        issue_2 <= issue_1 && !rst;                   block_2 <= block_1;
+        issue_3 <= issue_2 && !rst;                   block_3 <= block_2;
+        issue_4 <= issue_3 && !rst;                   block_4 <= block_3;
+        issue_5 <= issue_4 && !rst;                   block_5 <= block_4;
+        issue_6 <= issue_5 && uc_5[UC_LAST] && !rst;  block_6 <= block_5;
+        issue_7 <= issue_6 && !rst;                   block_7 <= block_6;
+        issue_8 <= issue_7 && !rst;                   block_8 <= block_7;
+        issue_9 <= issue_8 && !rst;                   block_9 <= block_8;
+        issue_10 <= issue_9 && !rst;                  block_10 <= block_9;
     end
 
-    // stage 2: operands; a negated term negates its first operand, a difference the second one
+    // stage 3: operands; a negated term negates its first operand, a difference the second one
     function signed [17:0] pick_x;
         input [1:0]  select;
         input [35:0] a;
@@ -159,22 +210,23 @@ module engine_factor #(
         end
     endfunction
 
-    wire signed [17:0] pick_0 = pick_x(uc_2[UC_X0 +: 2], rf_a, rf_b);
-    wire signed [17:0] pick_1 = pick_x(uc_2[UC_X1 +: 2], rf_a, rf_b);
+    wire signed [17:0] pick_0 = pick_x(uc_3[UC_X0 +: 2], rf_a, rf_b);
+    wire signed [17:0] pick_1 = pick_x(uc_3[UC_X1 +: 2], rf_a, rf_b);
     reg  signed [17:0] x0, y0, x1, y1;
-    reg  [35:0] init_a, init_a_4;
+    reg  [35:0] init_a_4;
     reg  [4:0]  beta_shift_3;
 
     always @(posedge clk) begin
-        x0 <= uc_2[UC_NEG] ? -pick_0 : pick_0;
-        y0 <= uc_2[UC_Y0] ? rf_b[17:0] : rf_b[35:18];
-        x1 <= uc_2[UC_SINGLE] ? 18'sd0 : (uc_2[UC_NEG] ^ uc_2[UC_DIFF]) ? -pick_1 : pick_1;
-        y1 <= uc_2[UC_Y1] ? rf_b[17:0] : rf_b[35:18];
-        init_a <= rf_a;
         beta_shift_3 <= beta_shift[{block_2, uc_2[UC_USER +: 2]}];
+
+        x0 <= uc_3[UC_NEG] ? -pick_0 : pick_0;
+        y0 <= uc_3[UC_Y0] ? rf_b[17:0] : rf_b[35:18];
+        x1 <= uc_3[UC_SINGLE] ? 18'sd0 : (uc_3[UC_NEG] ^ uc_3[UC_DIFF]) ? -pick_1 : pick_1;
+        y1 <= uc_3[UC_Y1] ? rf_b[17:0] : rf_b[35:18];
+        init_a_4 <= rf_a;
     end
 
-    // stage 3: products and the beta term
+    // stage 4: products, the beta term and the initial value
     reg signed [35:0] p0, p1;
     reg [38:0] beta_term;
 
@@ -182,27 +234,13 @@ module engine_factor #(
         p0 <= x0 * y0;
         p1 <= x1 * y1;
         beta_term <= {23'd0, beta} << beta_shift_3;
-        init_a_4 <= init_a;
     end
 
-    // stage 4: term and initial value
     wire signed [41:0] a_re = {{24{init_a_4[35]}}, init_a_4[35:18]};
     wire signed [41:0] a_im = {{24{init_a_4[17]}}, init_a_4[17:0]};
-    wire signed [37:0] pair = {{2{p0[35]}}, p0} + {{2{p1[35]}}, p1};
-    wire signed [39:0] pair_wide = {{2{pair[37]}}, pair};
-    wire signed [39:0] pair_scaled = uc_4[UC_DBL] ? pair_wide <<< V_OFF_EXTRA : pair_wide;
-    reg  signed [41:0] term_re, term_im, init_re, init_im;
+    reg  signed [41:0] init_re, init_im;
 
     always @(posedge clk) begin
-        if (!uc_4[UC_TERM]) begin
-            term_re <= 42'sd0;
-            term_im <= 42'sd0;
-        end else
-            case (uc_4[UC_TARGET +: 2])
-                2'd0: begin term_re <= {{2{pair_scaled[39]}}, pair_scaled}; term_im <= 42'sd0; end
-                2'd1: begin term_re <= 42'sd0; term_im <= {{2{pair_scaled[39]}}, pair_scaled}; end
-                default: begin term_re <= {{6{p0[35]}}, p0}; term_im <= {{6{p1[35]}}, p1}; end
-            endcase
         case (uc_4[UC_INIT +: 3])
             INIT_PIVOT:    begin init_re <= (a_re <<< 17) + $signed({3'd0, beta_term}); init_im <= 42'sd0; end
             INIT_PIVOT_IM: begin init_re <= (a_im <<< 17) + $signed({3'd0, beta_term}); init_im <= 42'sd0; end
@@ -214,7 +252,24 @@ module engine_factor #(
         endcase
     end
 
-    // stage 5: accumulate in one of two accumulators
+    // stage 5: term, accumulated in one of two accumulators without a register of its own
+    wire signed [37:0] pair = {{2{p0[35]}}, p0} + {{2{p1[35]}}, p1};
+    wire signed [39:0] pair_wide = {{2{pair[37]}}, pair};
+    wire signed [39:0] pair_scaled = uc_5[UC_DBL] ? pair_wide <<< V_OFF_EXTRA : pair_wide;
+    reg  signed [41:0] term_re, term_im;
+
+    always @* begin
+        if (!uc_5[UC_TERM]) begin
+            term_re = 42'sd0;
+            term_im = 42'sd0;
+        end else
+            case (uc_5[UC_TARGET +: 2])
+                2'd0: begin term_re = {{2{pair_scaled[39]}}, pair_scaled}; term_im = 42'sd0; end
+                2'd1: begin term_re = 42'sd0; term_im = {{2{pair_scaled[39]}}, pair_scaled}; end
+                default: begin term_re = {{6{p0[35]}}, p0}; term_im = {{6{p1[35]}}, p1}; end
+            endcase
+    end
+
     reg signed [41:0] acc_re [0:1];
     reg signed [41:0] acc_im [0:1];
     wire       acc_index = uc_5[UC_ACC];
@@ -236,41 +291,42 @@ module engine_factor #(
     reg        live_seen [0:7];
     reg [7:0]  saturated [0:7];
 
-    // stage 6: pivot length and kill test, shift of the other kinds
+    // stage 6: pivot length and kill test, and the rounding shift of every kind; the pivot
+    // normalizes to an odd shift s and e_d = (s - 17) / 2, and a killed pivot rounds the
+    // constant 2^34 with a shift of 19
     wire [1:0]  user_6 = uc_6[UC_USER +: 2];
     wire [4:0]  slot_6 = {block_6, user_6};
     wire [15:0] floor_lsb = (floor_level == 16'd0) ? 16'd1 : floor_level;
     wire signed [41:0] floor_term = $signed({9'd0, floor_lsb, 17'd0});
-    reg  [5:0]  pivot_length_7;
+    wire [5:0]  pivot_length = bit_length(sum_re_6);
+    wire signed [7:0] pivot_shift = {2'b00, pivot_length} - 8'sd17 + {7'd0, pivot_length[0]};
+    // a pivot below one LSB of G is always floored
+    wire        kill_6 = !user_mask[user_6] || empty[block_6] || sum_re_6 < floor_term;
+    wire        is_pivot_6 = uc_6[UC_KIND +: 2] == KIND_PIVOT;
+    wire signed [7:0] other_shift = {2'b00, uc_6[UC_SHIFT +: 6]}
+                                    + (uc_6[UC_USE_ED] ? {{2{e_d[slot_6][5]}}, e_d[slot_6]} : 8'sd0)
+                                    - (uc_6[UC_USE_EMIN] ? {{2{e_min[block_6][5]}}, e_min[block_6]} : 8'sd0);
+    reg  [4:0]  pivot_half_7;
+    reg  signed [7:0] round_shift;
     reg         kill_7;
-    reg  signed [7:0] round_shift_7;
     reg  signed [41:0] value_re_7, value_im_7;
 
     always @(posedge clk) begin
-        // a pivot below one LSB of G is always floored
-        pivot_length_7 <= bit_length(sum_re_6);
-        kill_7 <= !user_mask[user_6] || empty[block_6] || sum_re_6 < floor_term;
-        round_shift_7 <= {2'b00, uc_6[UC_SHIFT +: 6]}
-                         + (uc_6[UC_USE_ED] ? {{2{e_d[slot_6][5]}}, e_d[slot_6]} : 8'sd0)
-                         - (uc_6[UC_USE_EMIN] ? {{2{e_min[block_6][5]}}, e_min[block_6]} : 8'sd0);
+        pivot_half_7 <= pivot_shift[5:1];
+        kill_7 <= kill_6;
+        round_shift <= is_pivot_6 ? (kill_6 ? 8'sd19 : pivot_shift) : other_shift;
         value_re_7 <= sum_re_6;
         value_im_7 <= sum_im_6;
     end
 
-    // stage 7: the pivot normalizes to an odd shift s and e_d = (s - 17) / 2; a killed pivot
-    // rounds the constant 2^34
-    wire signed [7:0] pivot_shift = {2'b00, pivot_length_7} - 8'sd17 + {7'd0, pivot_length_7[0]};
-    wire signed [5:0] pivot_base = $signed({1'b0, pivot_shift[5:1]}) - 6'sd8;
+    // stage 7
+    wire signed [5:0] pivot_base = $signed({1'b0, pivot_half_7}) - 6'sd8;
     wire        is_pivot_7 = uc_7[UC_KIND +: 2] == KIND_PIVOT;
-    reg  signed [41:0] value_re_8, value_im_8;
-    reg  signed [7:0]  shift_8;
+    wire signed [41:0] round_value_re = (is_pivot_7 && kill_7) ? 42'sd1 <<< 34 : value_re_7;
     reg  signed [5:0]  exponent_8, exponent_9, exponent_10;
     reg         kill_8, kill_9, kill_10;
 
     always @(posedge clk) begin
-        value_re_8 <= (is_pivot_7 && kill_7) ? 42'sd1 <<< 34 : value_re_7;
-        value_im_8 <= value_im_7;
-        shift_8 <= is_pivot_7 ? (kill_7 ? 8'sd19 : pivot_shift) : round_shift_7;
         exponent_8 <= pivot_base;
         kill_8 <= kill_7;
         exponent_9 <= exponent_8;
@@ -279,16 +335,27 @@ module engine_factor #(
         kill_10 <= kill_9;
     end
 
-    // stages 8 and 9: round
-    wire signed [17:0] rounded_re, rounded_im;
-    wire        clipped_re, clipped_im;
+    // Stages 7 and 8 round, and stage 9 only holds the result. The rounding units take the
+    // stage-7 sums directly, because a register in front of them would hold two 42-bit values
+    // and this one holds two 18-bit results.
+    wire signed [17:0] round_re, round_im;
+    wire        round_clip_re, round_clip_im;
+    reg  signed [17:0] rounded_re, rounded_im;
+    reg         clipped_re, clipped_im;
 
     engine_round #(.IN(42), .OUT(18), .LEFT(0), .RIGHT(31)) round_real (
-        .clk(clk), .value(value_re_8), .shift(shift_8), .result(rounded_re),
-        .clipped(clipped_re));
+        .clk(clk), .value(round_value_re), .shift(round_shift), .result(round_re),
+        .clipped(round_clip_re));
     engine_round #(.IN(42), .OUT(18), .LEFT(0), .RIGHT(31)) round_imag (
-        .clk(clk), .value(value_im_8), .shift(shift_8), .result(rounded_im),
-        .clipped(clipped_im));
+        .clk(clk), .value(value_im_7), .shift(round_shift), .result(round_im),
+        .clipped(round_clip_im));
+
+    always @(posedge clk) begin
+        rounded_re <= round_re;
+        rounded_im <= round_im;
+        clipped_re <= round_clip_re;
+        clipped_im <= round_clip_im;
+    end
 
     // stage 10: result by kind, write back
     wire [1:0]  kind_10 = uc_10[UC_KIND +: 2];
@@ -311,13 +378,10 @@ module engine_factor #(
         write_data = result_10;
     end
 
-    integer clear_block;
-
+    // A group clears its block's clip count with the pivot of user 0, before any counted
+    // operation of the group, so the count needs no reset and can sit in LUT RAM.
     always @(posedge clk) begin
-        if (rst) begin
-            for (clear_block = 0; clear_block < 8; clear_block = clear_block + 1)
-                saturated[clear_block] <= 8'd0;
-        end else if (issue_10) begin
+        if (issue_10 && !rst) begin
             if (kind_10 == KIND_PIVOT) begin
                 e_d[slot_10] <= live_10 ? pivot_exponent : 6'sd0;
                 kill[slot_10] <= kill_10;

@@ -18,9 +18,9 @@ module engine_gram (
     output wire [11:0] hc_rd_addr,
     input  wire [35:0] hc_rd_data,
 
-    output reg         ring_we,
-    output reg  [7:0]  ring_addr,
-    output reg  [35:0] ring_data,
+    output wire        ring_we,
+    output wire [7:0]  ring_addr,
+    output wire [35:0] ring_data,
 
     output wire signed [39:0] round_re,
     output wire signed [39:0] round_im,
@@ -47,8 +47,8 @@ module engine_gram (
     `include "engine_microcode.vh"
 
     localparam EXPONENT_READ = 7'd64;
-    localparam OP_FIRST = 7'd10;
-    localparam OP_LAST = 7'd73;
+    localparam OP_FIRST = 7'd11;
+    localparam OP_LAST = 7'd74;
     localparam DIAGONAL = 7'd83;
     localparam CARRY = 7'd91;
     localparam ENTRIES = 7'd99;
@@ -80,7 +80,8 @@ module engine_gram (
     always @(posedge clk)
         hc_word <= hc_rd_data;
 
-    // capture and column peaks
+    // Capture, and the OR of each column's magnitudes. Only the bit length of the column peak
+    // is used, and the OR has the same length as the largest magnitude, so no compare is needed.
     wire        capture = active && cycle[0] && cycle >= 7'd3 && cycle <= 7'd65;
     wire [4:0]  word = cycle[5:1] - 5'd1;
     wire [1:0]  word_user = word[1:0];
@@ -88,32 +89,34 @@ module engine_gram (
     reg  [17:0] peak_re, peak_im;
     reg  [1:0]  peak_user;
     reg         peak_first, peak_valid;
-    wire [17:0] word_peak = (peak_re > peak_im) ? peak_re : peak_im;
+    wire [17:0] word_bits = peak_re | peak_im;
 
     reg [35:0] h [0:7];
-    reg [17:0] column_peak [0:3];
+    reg [17:0] column_bits [0:3];
     reg [7:0]  e_h;
 
+    // the product unit reads a block of the ring five periods later, so the word goes in as it is captured
+    assign ring_we = capture;
+    assign ring_addr = {block, word};
+    assign ring_data = masked;
+
     always @(posedge clk) begin
-        ring_we <= 1'b0;
         peak_re <= magnitude(masked[35:18]);
         peak_im <= magnitude(masked[17:0]);
         peak_user <= word_user;
         peak_first <= word[4:2] == 3'd0;
         peak_valid <= capture;
-        if (peak_valid && (peak_first || word_peak > column_peak[peak_user]))
-            column_peak[peak_user] <= word_peak;
-        if (capture) begin
+        if (peak_valid)
+            column_bits[peak_user] <= peak_first ? word_bits : column_bits[peak_user] | word_bits;
+        if (capture)
             h[{word[2], word_user}] <= masked;
-            ring_we <= 1'b1;
-            ring_addr <= {block, word};
-            ring_data <= masked;
-        end
         if (active && cycle == EXPONENT_READ + 7'd3)
             e_h <= hc_word[7:0];
     end
 
-    // column shifts, at most EQ_MAX
+    // column shifts, at most EQ_MAX; only a peak longer than 17 - EQ_MAX bits needs its length
+    localparam TOP = 17 - EQ_MAX;
+
     reg [2:0] shift [0:3];
     reg [2:0] next_shift [0:3];
     reg [5:0] peak_length;
@@ -121,13 +124,13 @@ module engine_gram (
 
     always @* begin
         for (shift_user = 0; shift_user < 4; shift_user = shift_user + 1) begin
-            peak_length = bit_length({22'd0, column_peak[shift_user]});
-            if (peak_length == 6'd0)
+            peak_length = bit_length({{(40 - 18 + TOP){1'b0}}, column_bits[shift_user][17:TOP]});
+            if (column_bits[shift_user] == 18'd0)
                 next_shift[shift_user] = 3'd0;
-            else if (peak_length <= 17 - EQ_MAX)
+            else if (peak_length == 6'd0)
                 next_shift[shift_user] = EQ_MAX[2:0];
             else
-                next_shift[shift_user] = 3'd1 - peak_length[2:0];
+                next_shift[shift_user] = 3'd1 - peak_length[2:0] - TOP[2:0];
         end
     end
 
@@ -136,7 +139,7 @@ module engine_gram (
             for (load_user = 0; load_user < 4; load_user = load_user + 1)
                 shift[load_user] <= next_shift[load_user];
 
-    // gram operands, chain m on cycles 10 + 8m to 17 + 8m
+    // gram operands, chain m read on cycles 11 + 8m to 18 + 8m
     wire [6:0] op_cycle = cycle - OP_FIRST;
     wire       op_valid = active && cycle >= OP_FIRST && cycle <= OP_LAST;
     wire       op_bank = op_cycle[3];
@@ -163,21 +166,24 @@ module engine_gram (
     wire [35:0] operand_b = h[{op_bank, index_b}];
     wire        norm = step[2] & step[1];
 
-    // a * conj(b), or |a|^2 and |b|^2 for the diagonal
-    reg signed [17:0] m0a, m0b, m1a, m1b, m2a, m2b, m3a, m3b;
-    reg signed [35:0] p0, p1, p2, p3;
-    reg               norm_1, norm_2, first_1, first_2, first_3, valid_1, valid_2, valid_3;
-    reg signed [39:0] term_re, term_im;
+    // a * conj(b), or |a|^2 and |b|^2 for the diagonal. The operand selection sits between
+    // the operand registers and the multipliers, and the term goes into the ring adder without
+    // a register, so the operands are read a cycle later than the ring needs its terms.
+    reg  [35:0] a_1, b_1;
+    reg  signed [35:0] p0, p1, p2, p3;
+    reg         norm_1, norm_2, first_1, first_2, valid_1, valid_2;
+    wire signed [17:0] m0a = a_1[35:18];
+    wire signed [17:0] m0b = norm_1 ? a_1[35:18] : b_1[35:18];
+    wire signed [17:0] m1a = a_1[17:0];
+    wire signed [17:0] m1b = norm_1 ? a_1[17:0] : b_1[17:0];
+    wire signed [17:0] m2a = norm_1 ? b_1[35:18] : a_1[17:0];
+    wire signed [17:0] m2b = b_1[35:18];
+    wire signed [17:0] m3a = norm_1 ? b_1[17:0] : a_1[35:18];
+    wire signed [17:0] m3b = b_1[17:0];
 
     always @(posedge clk) begin
-        m0a <= operand_a[35:18];
-        m0b <= norm ? operand_a[35:18] : operand_b[35:18];
-        m1a <= operand_a[17:0];
-        m1b <= norm ? operand_a[17:0] : operand_b[17:0];
-        m2a <= norm ? operand_b[35:18] : operand_a[17:0];
-        m2b <= operand_b[35:18];
-        m3a <= norm ? operand_b[17:0] : operand_a[35:18];
-        m3b <= operand_b[17:0];
+        a_1 <= operand_a;
+        b_1 <= operand_b;
         norm_1 <= norm;
         first_1 <= op_first;
         valid_1 <= op_valid && !rst;
@@ -189,40 +195,42 @@ module engine_gram (
         norm_2 <= norm_1;
         first_2 <= first_1;
         valid_2 <= valid_1 && !rst;
-
-        term_re <= {{4{p0[35]}}, p0} + {{4{p1[35]}}, p1};
-        term_im <= norm_2 ? {{4{p2[35]}}, p2} + {{4{p3[35]}}, p3} : {{4{p2[35]}}, p2} - {{4{p3[35]}}, p3};
-        first_3 <= first_2;
-        valid_3 <= valid_2 && !rst;
     end
+
+    wire signed [39:0] term_re = {{4{p0[35]}}, p0} + {{4{p1[35]}}, p1};
+    wire signed [39:0] term_im = norm_2 ? {{4{p2[35]}}, p2} + {{4{p3[35]}}, p3} : {{4{p2[35]}}, p2} - {{4{p3[35]}}, p3};
 
     // eight accumulators in a ring, one turn per chain; slot s of the last chain leaves
-    // the ring at cycles 77 + s + 8k until the next group overwrites it
-    reg signed [39:0] ring_re [0:7];
-    reg signed [39:0] ring_im [0:7];
-    integer stage;
+    // the ring at cycles 77 + s + 8k until the next group overwrites it. The ring is a LUT RAM
+    // whose one address counts round, so each word is read and rewritten every eight cycles.
+    reg  [2:0]  ring_position;
+    reg  [79:0] ring [0:7];
+    wire [79:0] ring_out = ring[ring_position];
+    wire signed [39:0] out_re = ring_out[79:40];
+    wire signed [39:0] out_im = ring_out[39:0];
+    wire signed [39:0] next_re = valid_2 ? (first_2 ? term_re : out_re + term_re) : out_re;
+    wire signed [39:0] next_im = valid_2 ? (first_2 ? term_im : out_im + term_im) : out_im;
 
     always @(posedge clk) begin
-        ring_re[0] <= valid_3 ? (first_3 ? term_re : ring_re[7] + term_re) : ring_re[7];
-        ring_im[0] <= valid_3 ? (first_3 ? term_im : ring_im[7] + term_im) : ring_im[7];
-        for (stage = 1; stage < 8; stage = stage + 1) begin
-            ring_re[stage] <= ring_re[stage - 1];
-            ring_im[stage] <= ring_im[stage - 1];
-        end
+        ring[ring_position] <= {next_re, next_im};
+        ring_position <= rst ? 3'd0 : ring_position + 3'd1;
     end
 
-    wire signed [39:0] out_re = ring_re[7];
-    wire signed [39:0] out_im = ring_im[7];
-
-    // diagonal lengths as slots 6 and 7 pass, then the normalization shift over three cycles
+    // diagonal lengths as slots 6 and 7 pass, then the normalization shift over two cycles
     reg [5:0] length [0:3];
-    reg [6:0] shifted [0:3];
+    wire [6:0] shifted [0:3];
     reg [6:0] longest_01, longest_23;
     reg [5:0] plain_01, plain_23;
     reg [6:0] try_shift;
     reg [6:0] base_shift;
     reg       empty;
-    integer length_user;
+
+    genvar length_user;
+    generate
+        for (length_user = 0; length_user < 4; length_user = length_user + 1) begin : shifted_length
+            assign shifted[length_user] = {1'b0, length[length_user]} + {3'd0, shift[length_user], 1'b0};
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (cycle == DIAGONAL) begin
@@ -233,9 +241,6 @@ module engine_gram (
             length[2] <= bit_length(out_re);
             length[3] <= bit_length(out_im);
         end
-        if (cycle == DIAGONAL + 7'd2)
-            for (length_user = 0; length_user < 4; length_user = length_user + 1)
-                shifted[length_user] <= {1'b0, length[length_user]} + {3'd0, shift[length_user], 1'b0};
         if (cycle == DIAGONAL + 7'd3) begin
             longest_01 <= (shifted[0] > shifted[1]) ? shifted[0] : shifted[1];
             longest_23 <= (shifted[2] > shifted[3]) ? shifted[2] : shifted[3];
@@ -250,17 +255,20 @@ module engine_gram (
     end
 
     // rounding requests: diagonals at 91 and 92 with the trial shift, then slots 6, 7, 0 .. 5;
-    // each shift is worked out a cycle ahead from the slot that the ring will present next
+    // each shift is worked out a cycle ahead from the slot that the ring will present next, and
+    // its column part a cycle before that
     reg  [2:0]  slot;
     reg  [1:0]  pair_i, pair_j;
+    reg  [3:0]  offset_re, offset_im;
     reg  [6:0]  norm_shift;
     wire [6:0]  next_cycle = (cycle == 7'd99) ? 7'd0 : cycle + 7'd1;
+    wire [6:0]  later_cycle = (cycle >= 7'd98) ? cycle - 7'd98 : cycle + 7'd2;
     wire        checking = next_cycle == CARRY || next_cycle == CARRY + 7'd1;
     wire [6:0]  base = checking ? try_shift : norm_shift;
     wire [7:0]  base_wide = {base[6], base};
 
     always @* begin
-        slot = (next_cycle >= 7'd77) ? next_cycle[2:0] - 3'd5 : next_cycle[2:0] - 3'd1;
+        slot = (later_cycle >= 7'd77) ? later_cycle[2:0] - 3'd5 : later_cycle[2:0] - 3'd1;
         case (slot)
             3'd0: begin pair_i = 2'd1; pair_j = 2'd0; end
             3'd1: begin pair_i = 2'd2; pair_j = 2'd0; end
@@ -273,14 +281,18 @@ module engine_gram (
         endcase
     end
 
-    always @(posedge clk)
-        if (slot[2] & slot[1]) begin
-            round_shift_re <= base_wide - {4'd0, shift[pair_i], 1'b0};
-            round_shift_im <= base_wide - {4'd0, shift[pair_j], 1'b0};
-        end else begin
-            round_shift_re <= base_wide - {5'd0, shift[pair_i]} - {5'd0, shift[pair_j]};
-            round_shift_im <= base_wide - {5'd0, shift[pair_i]} - {5'd0, shift[pair_j]};
-        end
+    // a diagonal word carries |a|^2 and |b|^2, the others a * conj(b)
+    wire [2:0] shift_i = shift[pair_i];
+    wire [2:0] shift_j = shift[pair_j];
+    wire [3:0] shift_pair = {1'b0, shift_i} + {1'b0, shift_j};
+    wire       diagonal = slot[2] & slot[1];
+
+    always @(posedge clk) begin
+        offset_re <= diagonal ? {shift_i, 1'b0} : shift_pair;
+        offset_im <= diagonal ? {shift_j, 1'b0} : shift_pair;
+        round_shift_re <= base_wide - {4'd0, offset_re};
+        round_shift_im <= base_wide - {4'd0, offset_im};
+    end
 
     assign round_re = out_re;
     assign round_im = out_im;
@@ -320,10 +332,11 @@ module engine_gram (
 
     integer beta_user, status_user;
 
+    wire signed [7:0] beta_base = 8'sd17 + {base_shift[6], base_shift} - {norm_shift[6], norm_shift};
+
     always @*
         for (beta_user = 0; beta_user < 4; beta_user = beta_user + 1)
-            beta_shift[beta_user] = 8'sd17 + {base_shift[6], base_shift} + {4'd0, shift[beta_user], 1'b0}
-                                    - {norm_shift[6], norm_shift};
+            beta_shift[beta_user] = beta_base + {4'd0, shift[beta_user], 1'b0};
 
     always @(posedge clk) begin
         status_we <= active && cycle == CARRY + 7'd5 && !rst;

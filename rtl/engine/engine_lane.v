@@ -31,8 +31,8 @@ module engine_lane #(
     output wire        report_empty,
     output wire [7:0]  report_saturated,
 
-    output wire [54:0] uc,
-    input  wire [54:0] uc_shared,
+    output wire [11*55-1:0] uc_pipe,
+    input  wire [11*55-1:0] uc_pipe_shared,
 
     output reg         running,
     output reg         done
@@ -157,19 +157,20 @@ module engine_lane #(
         .inject_we(inject_we), .inject_addr(inject_addr), .inject_data(inject_data),
         .status_we(status_we), .status_block(status_block), .status_empty(status_empty),
         .status_beta_shift(status_beta_shift), .export_a(export_a), .export_b(export_b),
-        .uc(uc), .uc_shared(uc_shared),
+        .uc_pipe(uc_pipe), .uc_pipe_shared(uc_pipe_shared),
         .query_block(next_block), .query_e_min(query_e_min), .query_kill(query_kill),
         .query_saturated(query_saturated));
 
-    // context of the next period's product group, taken in the last cycle of a period
-    reg [11:0] product_shift;
-    reg [6:0]  product_s_g;
-    reg [7:0]  product_e_h;
-    reg        product_empty;
-    reg [5:0]  product_e_min;
-    reg [3:0]  product_kill;
-    reg [7:0]  product_saturated;
-    reg signed [7:0] b_shift;
+    // The product unit works on block period - 6 and the writer on block period - 7 for a
+    // whole period, and the Gram unit writes neither block's status in that time, so both read
+    // it straight from the block tables. The factorization context is taken at the period's end.
+    reg  [2:0]  product_block, writer_block;
+    wire [11:0] product_shift = block_shift[product_block];
+
+    reg  [5:0]  product_e_min, writer_e_min;
+    reg  [3:0]  product_kill, writer_kill;
+    reg  [7:0]  product_saturated, writer_saturated;
+    reg  signed [7:0] b_shift;
 
     // shift of B: f_v + floor((s_g + 17) / 2) - 16 with f_v = 16 + e_min
     wire signed [7:0] next_b_shift = $signed({{2{query_e_min[5]}}, query_e_min})
@@ -178,37 +179,16 @@ module engine_lane #(
     wire [35:0] peak0, peak1, peak2, peak3;
     wire [5:0]  length0, length1, length2, length3;
     wire [7:0]  product_clips;
-
-    // context of the writer, one period later
-    reg [35:0] writer_peak0, writer_peak1, writer_peak2, writer_peak3;
-    reg [11:0] writer_shift;
-    reg [6:0]  writer_s_g;
-    reg [7:0]  writer_e_h;
-    reg        writer_empty;
-    reg [5:0]  writer_e_min;
-    reg [3:0]  writer_kill;
-    reg [7:0]  writer_saturated;
-
-    wire [8:0] clip_sum = {1'b0, product_saturated} + {1'b0, product_clips};
+    wire [8:0]  clip_sum = {1'b0, product_saturated} + {1'b0, product_clips};
 
     always @(posedge clk)
         if (cycle == PERIOD - 1) begin
-            writer_peak0 <= peak0;
-            writer_peak1 <= peak1;
-            writer_peak2 <= peak2;
-            writer_peak3 <= peak3;
-            writer_shift <= product_shift;
-            writer_s_g <= product_s_g;
-            writer_e_h <= product_e_h;
-            writer_empty <= product_empty;
+            writer_block <= product_block;
             writer_e_min <= product_e_min;
             writer_kill <= product_kill;
             writer_saturated <= clip_sum[8] ? 8'hff : clip_sum[7:0];
 
-            product_shift <= block_shift[next_block];
-            product_s_g <= block_s_g[next_block];
-            product_e_h <= block_e_h[next_block];
-            product_empty <= block_empty[next_block];
+            product_block <= next_block;
             product_e_min <= query_e_min;
             product_kill <= query_kill;
             product_saturated <= query_saturated;
@@ -230,7 +210,7 @@ module engine_lane #(
         .column_length0(length0), .column_length1(length1), .column_length2(length2), .column_length3(length3),
         .saturated(product_clips));
 
-    // one rounding unit for B in cycles 15 to 76 and for G from cycle 91 to cycle 6 of the next
+    // one rounding unit for B in cycles 14 to 75 and for G from cycle 91 to cycle 6 of the next
     // period; the turn is registered so that the selection is the last logic before the unit's
     // input register
     wire [6:0] next_cycle = (cycle == PERIOD - 1) ? 7'd0 : cycle + 7'd1;
@@ -252,11 +232,11 @@ module engine_lane #(
     engine_writer writer (
         .clk(clk), .rst(rst), .cycle(cycle), .active(writer_active), .parity(writer_index[0]), .bank(bank),
         .group(group_of(writer_index)), .user_mask(user_mask),
-        .column_peak0(writer_peak0), .column_peak1(writer_peak1), .column_peak2(writer_peak2),
-        .column_peak3(writer_peak3), .column_length0(length0), .column_length1(length1),
-        .column_length2(length2), .column_length3(length3), .column_shift(writer_shift),
-        .s_g(writer_s_g), .e_h(writer_e_h),
-        .e_min(writer_e_min), .kill(writer_kill), .empty(writer_empty), .saturated(writer_saturated),
+        .column_peak0(peak0), .column_peak1(peak1), .column_peak2(peak2),
+        .column_peak3(peak3), .column_length0(length0), .column_length1(length1),
+        .column_length2(length2), .column_length3(length3), .column_shift(block_shift[writer_block]),
+        .s_g(block_s_g[writer_block]), .e_h(block_e_h[writer_block]),
+        .e_min(writer_e_min), .kill(writer_kill), .empty(block_empty[writer_block]), .saturated(writer_saturated),
         .wtemp_rd_addr(wtemp_rd_addr), .wtemp_rd_data(wtemp_rd_data),
         .w_we(w_we), .w_addr(w_addr), .w_data(w_data), .x_we(x_we), .x_addr(x_addr), .x_data(x_data),
         .toggle(toggle), .report(report), .report_floored(report_floored), .report_empty(report_empty),

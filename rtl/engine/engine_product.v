@@ -23,8 +23,8 @@ module engine_product #(
     input  wire [5:0]  wtemp_rd_addr,
     output reg  [71:0] wtemp_rd_data,
 
-    output reg  signed [39:0] round_re,
-    output reg  signed [39:0] round_im,
+    output wire signed [39:0] round_re,
+    output wire signed [39:0] round_im,
     input  wire signed [17:0] rounded_re,
     input  wire signed [17:0] rounded_im,
     input  wire        clipped_re,
@@ -41,18 +41,17 @@ module engine_product #(
     output reg  [7:0]  saturated
 );
 
-    // V entries: 0..3 diagonal, then V10 V20 V30 V21 V31 V32
-    reg [35:0] v [0:9];
+    // V entries: 0..3 diagonal, then V10 V20 V30 V21 V31 V32; even entries come on port a
+    // and odd ones on port b, two a cycle in cycles 3 to 7
+    reg  [35:0] v_even [0:7];
+    reg  [35:0] v_odd [0:7];
+    wire [2:0]  v_write = cycle[2:0] - 3'd3;
 
     always @(posedge clk)
-        case (cycle)
-            7'd2: begin v[0] <= export_a; v[1] <= export_b; end
-            7'd3: begin v[2] <= export_a; v[3] <= export_b; end
-            7'd4: begin v[4] <= export_a; v[5] <= export_b; end
-            7'd5: begin v[6] <= export_a; v[7] <= export_b; end
-            7'd6: begin v[8] <= export_a; v[9] <= export_b; end
-            default: ;
-        endcase
+        if (cycle >= 7'd3 && cycle <= 7'd7) begin
+            v_even[v_write] <= export_a;
+            v_odd[v_write] <= export_b;
+        end
 
     function [3:0] v_index;
         input [1:0] row;
@@ -72,10 +71,10 @@ module engine_product #(
         end
     endfunction
 
-    // phases: B0 9, B1 20, W0 30, B2 40, W1 50, B3 60, W2 70, W3 81; the idle cycles before
-    // B1 and W3 keep the second MAC's last result off the next phase's first one. The phase is
-    // decoded two cycles early and the operands one cycle early.
-    wire [6:0] next_cycle = (cycle >= 7'd98) ? cycle - 7'd98 : cycle + 7'd2;
+    // phases: B0 9, B1 20, W0 30, B2 40, W1 50, B3 60, W2 70, W3 81, counted here one cycle
+    // ahead; the idle cycles before B1 and W3 keep the second MAC's last result off the next
+    // phase's first one
+    wire [6:0] next_cycle = (cycle == 7'd99) ? 7'd0 : cycle + 7'd1;
     reg        in_phase;
     reg        w_phase;
     reg [1:0]  pair;
@@ -210,7 +209,7 @@ module engine_product #(
     reg        w_0, w_1, first_0, first_1, last_0, last_1, double_0, double_1;
     reg [1:0]  out_0, out_1, pair_0, pair_1;
     reg [1:0]  y_0, y_1;
-    reg [35:0] vop_0, vop_1;
+    reg [3:0]  v_entry;
 
     always @(posedge clk) begin
         valid_0 <= active && in_phase_d;
@@ -221,7 +220,7 @@ module engine_product #(
         out_0 <= out_index_d;
         pair_0 <= pair_d;
         y_0 <= operand_y_d;
-        vop_0 <= v[operand_v_d];
+        v_entry <= operand_v_d;
 
         valid_1 <= valid_0;
         w_1 <= w_0;
@@ -231,7 +230,14 @@ module engine_product #(
         out_1 <= out_0;
         pair_1 <= pair_0;
         y_1 <= y_0;
-        vop_1 <= vop_0;
+    end
+
+    // V operand registers of the two MACs
+    reg  [35:0] v_0, v_1;
+
+    always @(posedge clk) begin
+        v_0 <= v_entry[0] ? v_odd[v_entry[3:1]] : v_even[v_entry[3:1]];
+        v_1 <= v_0;
     end
 
     wire [35:0] y_value_0 = w_0 ? b[{pair_0[0], 1'b0, y_0}] : h[{pair_0[0], 1'b0, y_0}];
@@ -243,28 +249,30 @@ module engine_product #(
     wire [1:0]  done_index_0, done_index_1, done_pair_0, done_pair_1;
 
     engine_product_mac #(.OFF_SHIFT(OFF_SHIFT)) mac_0 (
-        .clk(clk), .rst(rst), .valid(valid_0), .conj_mode(w_0), .first(first_0), .last(last_0),
-        .doubled(double_0), .index(out_0), .pair(pair_0), .v(vop_0), .y(y_value_0),
+        .clk(clk), .rst(rst), .valid(valid_0), .w_mode(w_0), .first(first_0), .last(last_0),
+        .doubled(double_0), .index(out_0), .pair(pair_0), .v(v_0), .y(y_value_0),
         .acc_re(acc_re_0), .acc_im(acc_im_0), .done(done_0), .done_w(done_w_0), .done_index(done_index_0), .done_pair(done_pair_0));
 
     engine_product_mac #(.OFF_SHIFT(OFF_SHIFT)) mac_1 (
-        .clk(clk), .rst(rst), .valid(valid_1), .conj_mode(w_1), .first(first_1), .last(last_1),
-        .doubled(double_1), .index(out_1), .pair(pair_1), .v(vop_1), .y(y_value_1),
+        .clk(clk), .rst(rst), .valid(valid_1), .w_mode(w_1), .first(first_1), .last(last_1),
+        .doubled(double_1), .index(out_1), .pair(pair_1), .v(v_1), .y(y_value_1),
         .acc_re(acc_re_1), .acc_im(acc_im_1), .done(done_1), .done_w(done_w_1), .done_index(done_index_1), .done_pair(done_pair_1));
 
-    // B: the lane's shared rounding unit, three cycles after each request
+    // B: the lane's shared rounding unit registers the sum in the cycle that the MAC holds it
+    // and answers three cycles later
     wire        b_in_0 = done_0 && !done_w_0;
     wire        b_in_1 = done_1 && !done_w_1;
     reg         b_valid_a, b_valid_b, b_valid_c;
     reg  [3:0]  b_slot_a, b_slot_b, b_slot_c;
+
+    assign round_re = b_in_0 ? acc_re_0 : acc_re_1;
+    assign round_im = b_in_0 ? acc_im_0 : acc_im_1;
     wire signed [17:0] b_re = rounded_re;
     wire signed [17:0] b_im = rounded_im;
     wire        b_clip_re = clipped_re;
     wire        b_clip_im = clipped_im;
 
     always @(posedge clk) begin
-        round_re <= b_in_0 ? acc_re_0 : acc_re_1;
-        round_im <= b_in_0 ? acc_im_0 : acc_im_1;
         b_valid_a <= (b_in_0 || b_in_1) && !rst;
         b_slot_a <= b_in_0 ? {done_pair_0[0], 1'b0, done_index_0} : {done_pair_1[0], 1'b1, done_index_1};
         b_valid_b <= b_valid_a && !rst;
@@ -273,17 +281,10 @@ module engine_product #(
         b_slot_c <= b_slot_b;
     end
 
-    reg        b_valid_d;
-    reg [3:0]  b_slot_d;
-
-    always @(posedge clk) begin
-        b_valid_d <= b_valid_c && !rst;
-        b_slot_d <= b_slot_c;
-    end
-
+    // B is kept conjugated for the W phases; the rounding saturates symmetrically, so -b_im fits
     always @(posedge clk)
-        if (b_valid_d)
-            b[b_slot_d] <= {b_re, b_im};
+        if (b_valid_c)
+            b[b_slot_c] <= {b_re, -b_im};
 
     // W: sum rounded by 2^4; it stays below 2^38 before the shift, so 36 bits hold it
     wire        w_in_0 = done_0 && done_w_0;
@@ -364,23 +365,12 @@ module engine_product #(
 
     always @(posedge clk) begin
         if (cycle == 7'd0) begin
-            column_peak0 <= 36'd0;
-            column_peak1 <= 36'd0;
-            column_peak2 <= 36'd0;
-            column_peak3 <= 36'd0;
             column_length0 <= 6'd0;
             column_length1 <= 6'd0;
             column_length2 <= 6'd0;
             column_length3 <= 6'd0;
             saturated <= 8'd0;
         end else begin
-            if (peak_valid)
-                case (peak_user)
-                    2'd0: if (peak > column_peak0) column_peak0 <= peak;
-                    2'd1: if (peak > column_peak1) column_peak1 <= peak;
-                    2'd2: if (peak > column_peak2) column_peak2 <= peak;
-                    default: if (peak > column_peak3) column_peak3 <= peak;
-                endcase
             if (length_valid)
                 case (length_user)
                     2'd0: if (peak_length > column_length0) column_length0 <= peak_length;
@@ -388,10 +378,28 @@ module engine_product #(
                     2'd2: if (peak_length > column_length2) column_length2 <= peak_length;
                     default: if (peak_length > column_length3) column_length3 <= peak_length;
                 endcase
-            if (active && b_valid_d && (b_clip_re || b_clip_im))
+            if (active && b_valid_c && (b_clip_re || b_clip_im))
                 saturated <= (saturated >= 8'hfe) ? 8'hff :
                              saturated + {7'd0, b_clip_re} + {7'd0, b_clip_im};
         end
+    end
+
+    // The writer reads the peaks in cycles 3 to 6 of the next period, so they are cleared
+    // only in cycle 7. The last peak of a group lands in cycle 98 and the first of the next
+    // group after cycle 40.
+    always @(posedge clk) begin
+        if (cycle == 7'd7) begin
+            column_peak0 <= 36'd0;
+            column_peak1 <= 36'd0;
+            column_peak2 <= 36'd0;
+            column_peak3 <= 36'd0;
+        end else if (peak_valid)
+            case (peak_user)
+                2'd0: if (peak > column_peak0) column_peak0 <= peak;
+                2'd1: if (peak > column_peak1) column_peak1 <= peak;
+                2'd2: if (peak > column_peak2) column_peak2 <= peak;
+                default: if (peak > column_peak3) column_peak3 <= peak;
+            endcase
     end
 
 endmodule

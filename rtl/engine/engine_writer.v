@@ -28,17 +28,17 @@ module engine_writer (
     input  wire [71:0] wtemp_rd_data,
 
     output reg         w_we,
-    output reg  [12:0] w_addr,
+    output wire [12:0] w_addr,
     output reg  [35:0] w_data,
     output reg         x_we,
-    output reg  [7:0]  x_addr,
-    output reg  [15:0] x_data,
+    output wire [7:0]  x_addr,
+    output wire [15:0] x_data,
     output reg         toggle,
 
     output reg         report,
-    output reg  [3:0]  report_floored,
-    output reg         report_empty,
-    output reg  [7:0]  report_saturated
+    output wire [3:0]  report_floored,
+    output wire        report_empty,
+    output wire [7:0]  report_saturated
 );
 
     `include "engine_microcode.vh"
@@ -85,7 +85,6 @@ module engine_writer (
     wire [2:0] round_index = cycle[2:0] - ENTRY_ROUND[2:0];
     wire [1:0] entry_user = round_index[2:1];
     wire       imaginary = round_index[0];
-    reg  [35:0] held_im;
     reg  [35:0] round_value;
     reg  [6:0]  w_shift;
 
@@ -98,11 +97,8 @@ module engine_writer (
                 default: round_value = column_peak3;
             endcase
         else
-            round_value = imaginary ? held_im : wtemp_rd_data[71:36];
+            round_value = imaginary ? wtemp_rd_data[35:0] : wtemp_rd_data[71:36];
     end
-
-    always @(posedge clk)
-        held_im <= wtemp_rd_data[35:0];
 
     wire [6:0] base = checking ? try_shift : w_shift;
     wire signed [7:0] round_shift = {base[6], base}
@@ -129,44 +125,43 @@ module engine_writer (
 
     // exponent of W and the status word
     wire signed [9:0] half_g = ($signed({{3{s_g[6]}}, s_g}) + 10'sd18) >>> 1;
-    wire signed [9:0] e_w = $signed({{3{w_shift[6]}}, w_shift}) - 10'sd28 - $signed({{4{e_min[5]}}, e_min})
-                            - half_g - $signed({{2{e_h[7]}}, e_h});
+    reg  signed [9:0] e_base;
+
+    always @(posedge clk)
+        if (cycle == 7'd1)
+            e_base <= -10'sd28 - $signed({{4{e_min[5]}}, e_min}) - half_g - $signed({{2{e_h[7]}}, e_h});
+
+    wire signed [9:0] e_w = $signed({{3{w_shift[6]}}, w_shift}) + e_base;
     wire [3:0] floored = kill & user_mask & {4{!empty}};
 
-    // entries: read on odd cycles from 9, re rounded two cycles later, written on even cycles
+    // Entry n enters the rounding unit in cycles 11 + 2n (re) and 12 + 2n (im). Its word is
+    // addressed from cycle 9 + 2n, so that it stays on the RAM output for both cycles.
     wire       reading = active && cycle >= ENTRY_READ && cycle < ENTRY_READ + 7'd64 && cycle[0];
-    reg  [4:0] read_entry;
+    wire [4:0] read_pair = cycle[5:1] - 5'd5 + {4'd0, cycle[0]};
     reg  [17:0] held_re;
     reg  [5:0] pending;
-    reg  [4:0] entry [0:5];
-    integer stage;
 
     always @(posedge clk) begin
-        if (cycle == ENTRY_READ - 7'd1)
-            read_entry <= 5'd0;
-        else if (reading)
-            read_entry <= read_entry + 5'd1;
-        wtemp_rd_addr <= {parity, read_entry};
+        wtemp_rd_addr <= {parity, read_pair};
         pending <= rst ? 6'd0 : {pending[4:0], reading};
-        entry[0] <= read_entry;
-        for (stage = 1; stage < 6; stage = stage + 1)
-            entry[stage] <= entry[stage - 1];
         held_re <= rounded;
     end
 
+    // Addresses and the status word hold still for the whole period, apart from the entry
+    // number, so they leave without a register and the engine's port registers take them with
+    // the write enables. Entry n goes out with w_we in cycle 16 + 2n.
+    assign w_addr = {bank, group, cycle[5:1] - 5'd8};
+    assign x_addr = {bank, group};
+    assign x_data = {saturated != 8'd0, empty, floored, zero ? 10'd0 : e_w};
+    assign report_floored = floored;
+    assign report_empty = empty;
+    assign report_saturated = saturated;
+
     always @(posedge clk) begin
         w_we <= pending[5] && !rst;
-        w_addr <= {bank, group, entry[5]};
         w_data <= {held_re, rounded};
-
         x_we <= active && cycle == STATUS_WRITE - 7'd1 && !rst;
-        x_addr <= {bank, group};
-        x_data <= {saturated != 8'd0, empty, floored, zero ? 10'd0 : e_w};
-
         report <= active && cycle == STATUS_WRITE - 7'd1 && !rst;
-        report_floored <= floored;
-        report_empty <= empty;
-        report_saturated <= saturated;
 
         if (rst)
             toggle <= 1'b0;

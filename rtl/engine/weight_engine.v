@@ -41,7 +41,7 @@ module weight_engine (
     // lane 0 always finishes one cycle before lane 1, and lane 1 has no lane after it
     // verilator lint_off UNUSEDSIGNAL
     wire       done_0;
-    wire [54:0] uc_1;
+    wire [11*55-1:0] uc_pipe_1;
     // verilator lint_on UNUSEDSIGNAL
 
     // no request, write or busy shows in a cycle with rst_weight high, the first one included
@@ -75,7 +75,7 @@ module weight_engine (
     wire        report_0, report_1, empty_0, empty_1;
     wire [3:0]  floored_0, floored_1;
     wire [7:0]  saturated_0, saturated_1;
-    wire [54:0] uc_0;
+    wire [11*55-1:0] uc_pipe_0;
 
     engine_lane #(.LANE(0)) lane_0 (
         .clk(clk_weight), .rst(rst_weight), .go(go_0), .bank(bank_pass), .user_mask(mask_pass),
@@ -83,7 +83,7 @@ module weight_engine (
         .hc_rd_en(hc_en_0), .hc_rd_addr(hc_addr_0), .hc_rd_data(hc_rd_data),
         .w_we(w_we_0), .w_addr(w_addr_0), .w_data(w_data_0), .x_we(x_we_0), .x_addr(x_addr_0),
         .x_data(x_data_0), .toggle(group_done_toggle[0]), .report(report_0), .report_floored(floored_0),
-        .report_empty(empty_0), .report_saturated(saturated_0), .uc(uc_0), .uc_shared(55'd0),
+        .report_empty(empty_0), .report_saturated(saturated_0), .uc_pipe(uc_pipe_0), .uc_pipe_shared({11*55{1'b0}}),
         .running(running_0), .done(done_0));
 
     engine_lane #(.LANE(1)) lane_1 (
@@ -92,7 +92,7 @@ module weight_engine (
         .hc_rd_en(hc_en_1), .hc_rd_addr(hc_addr_1), .hc_rd_data(hc_rd_data),
         .w_we(w_we_1), .w_addr(w_addr_1), .w_data(w_data_1), .x_we(x_we_1), .x_addr(x_addr_1),
         .x_data(x_data_1), .toggle(group_done_toggle[1]), .report(report_1), .report_floored(floored_1),
-        .report_empty(empty_1), .report_saturated(saturated_1), .uc(uc_1), .uc_shared(uc_0),
+        .report_empty(empty_1), .report_saturated(saturated_1), .uc_pipe(uc_pipe_1), .uc_pipe_shared(uc_pipe_0),
         .running(running_1), .done(done_1));
 
     // shared ports; lane 0 uses even cycles after the start and lane 1 odd ones
