@@ -80,8 +80,10 @@ or its padding, which is the lenient reading of the receive rules.
 Each frame that passes the address filter sends a 41-bit result to clk_core
 when it ends: its counter, whether it restarts the watchdog, its slot and its
 sequence number. The results cross by ``cdc_bundle`` with a one-deep queue
-behind it. Frames with a header end at least 46 rgmii_rxc cycles apart and a
-crossing takes under 20, so legal traffic never finds the queue full.
+behind it, and clk_core takes a result straight from the crossing's held
+word in the cycle it is valid. Frames with a header end at least 46
+rgmii_rxc cycles apart and a crossing takes under 20, so legal traffic never
+finds the queue full.
 
 FIFO records
 ~~~~~~~~~~~~
@@ -184,7 +186,9 @@ one clk_core cycle, with the frame's slot on ``frame_valid_slot``, for the
 timing unit's 250 us watchdog. It also updates the last sequence number.
 A forward step of 1 to 255 missing frames adds them to FH_SEQUENCE_GAPS,
 and any larger jump or a step back counts one, as a restart of the
-distributed unit. The first frame after a clk_core reset counts nothing.
+distributed unit. A repeated number is a step back. For example, good
+frames numbered 7, 7, 8 and 10 count two, one for the repeat and one for
+the missing 9. The first frame after a clk_core reset counts nothing.
 
 FIFO sizing
 ~~~~~~~~~~~
@@ -210,7 +214,9 @@ Status frames
 
 At each slot start clk_core takes the frame and slot that begin,
 MUTE_STATUS, CAL_STATUS, FH_STATUS and the last sequence number received,
-and sends them to clk_sys by ``cdc_bundle``. If STATUS_ENABLE is 1,
+and sends them to clk_sys by ``cdc_bundle``. Only the 83 bits that the
+register map defines cross, and the transmitter puts zeros in the others.
+If STATUS_ENABLE is 1,
 ``status_transmit`` sends:
 
 .. list-table::
@@ -300,16 +306,93 @@ the capture has not been measured from a routed design.
 Implementation
 --------------
 
-Out of context on seeds 1 and 2 (``flow/ooc.tcl`` and nextpnr with
-``flow/ooc_clocks.py``, working tree on commit 51c84f4, 2026-12-21), the unit
-takes 5,073 LUTs, 4,720 flip-flops and 3 EBRs, against 2,500 LUTs and 6 EBRs
-in the plan. Most of the LUTs are in the register block, for the 22 counters,
-the 56 status words and the read paths. rgmii_rxc reaches 179.1 and
-178.9 MHz and clk_core 146.9 and 147.7 MHz against 166.67 and 122.88 MHz.
-clk_sys reaches 164.9 and 165.4 MHz against 166.67 MHz. On one seed the
-whole path is the status RAM's EBR read without its output register, which
-the Yosys mapping does not use. Both misses are on the list of missed
-targets.
+The figures below are from ``flow/ooc.tcl`` and nextpnr with
+``flow/ooc_clocks.py`` (``make ooc UNIT=fronthaul``, seeds 1 to 3), and from
+a Yosys run with ``synth_ecp5 -noflatten`` on the same sources for the split
+by module.
+Both read the working tree on commit 5014aee on 2026-12-21. A LUT is a LUT4,
+and a CCU2C counts as two. The EBRs are the payload FIFO (two) and the status
+RAM (two). The LUT RAMs (``TRELLIS_DPR16X4``) hold the clk_core counters and
+the read copy of the configuration words, 16 each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 10
+
+   * - Module, with what it contains
+     - LUTs
+     - Flip-flops
+     - LUT RAMs
+     - EBRs
+   * - ``register_core``
+     - 1,292
+     - 741
+     - 16
+     - 0
+   * - ``register_bank``
+     - 943
+     - 1,115
+     - 16
+     - 0
+   * - ``registers``, all of the register block
+     - 2,537
+     - 2,277
+     - 32
+     - 2
+   * - ``fronthaul_core``
+     - 564
+     - 251
+     - 0
+     - 0
+   * - ``status_transmit``
+     - 547
+     - 250
+     - 0
+     - 0
+   * - ``frame_parser``
+     - 497
+     - 355
+     - 0
+     - 0
+   * - ``fronthaul``, the whole unit
+     - 4,444
+     - 3,697
+     - 32
+     - 4
+
+Placed alone, the unit takes 4,423 logic cells (``TRELLIS_COMB``), 3,696
+flip-flops, 32 ``TRELLIS_RAMW`` and 4 EBRs. The plan gave it 2,500 LUTs and
+6 EBRs, and the unit's own area target of 3,000 LUTs and 3,000 flip-flops is
+not met either. Most of the LUTs are selects that put many words on one
+port: the status and lane words on the status RAM's write port, the 22
+counter accumulators on their read-modify-write, the status frame's 15 words
+and the register reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Seed
+     - clk_sys (MHz)
+     - rgmii_rxc (MHz)
+     - clk_core (MHz)
+   * - 1
+     - 166.64
+     - 169.41
+     - 139.90
+   * - 2
+     - 168.86
+     - 174.79
+     - 144.65
+   * - 3
+     - 169.32
+     - 172.95
+     - 137.61
+
+The targets are 166.67 MHz for clk_sys and rgmii_rxc and 122.88 MHz for
+clk_core, a third above nominal. Seeds 2 and 3 meet all three, and seed 1
+misses clk_sys by 0.03 MHz on the path from the SPI write address into the
+write checks. sclk_rx and clk_osc pass on every seed.
 
 Ports
 -----

@@ -33,17 +33,19 @@ RGMII side.
        window ports, 32-bit counters, status snapshots
    * - ``status_ram``
      - both
-     - two banks of 128 status words, written in clk_core, read in clk_sys
+     - two banks of 128 status words in two EBRs, written in clk_core, read
+       in clk_sys through the EBR output register
    * - ``mdio_master``
      - clk_sys
      - clause 22 MDIO frames at clk_sys / 64
    * - ``cdc_bundle``
      - both
-     - four-phase request and acknowledge with a held word
+     - four-phase request and acknowledge, with or without its own copies of
+       the word
    * - ``select_item.vh``
      - none
-     - a 32-way select tree as a function, included where a wide read mux
-       is needed
+     - a 32-way select tree as a function, included where a wide mux is
+       needed
 
 Host SPI
 --------
@@ -57,6 +59,12 @@ when the first flop goes metastable. With the 8 ns sampling grid that is
 at most 32 ns, or 40 ns with the extra cycle. The host samples on the next
 rising edge 50 ns after the falling edge at 10 MHz, so we support the 10 MHz
 of "Ports and registers" and no more.
+
+The slave compares its bit count a cycle after the count moves, so
+``host_cs_n`` must fall at least three clk_sys cycles (24 ns) before the
+first rising edge of ``host_sclk``. A mode 0 host at 10 MHz leaves half a
+period there. A read transfer stops shifting ``host_mosi`` in after its
+address, and the read word waits in the same shift register.
 
 A read is requested from the bank at the 24th rising edge and its word must
 be in the slave by the falling edge after the 32nd, eight bit times or
@@ -95,14 +103,19 @@ A set is in use if BEAM_SELECT names it, if the last shadow copy sent to
 clk_core named it, or if the shadowed select that clk_core reports does. The
 last two differ only while a copy is on its way.
 
-Configuration words 0x000 to 0x064 are read in two registered stages
-through select trees, the clk_sys counters and the interrupt registers
-through a small case, status words from the status RAM, and the beam memory
-and calibration table through the window. Yosys maps a wide case statement
-into a one-hot select about twice the size of a tree, and a function keeps
-the tree inside the caller, so constant items drop out even with the unit
-hierarchy kept. The address class of a read and the register selected by a
-write are registered first, to keep the decode off the long paths.
+Configuration words 0x000 to 0x07C are read from a 32-word LUT RAM that
+holds each word as its register reads. Every accepted write also writes its
+word there, with the undefined bits cleared, and after a clk_sys reset the
+bank writes the 32 reset values within 34 cycles. No read can come that early,
+because the SPI slave needs 24 ``host_sclk`` edges before it asks, 2.4 us
+at 10 MHz. CONTROL and MDIO_DATA are read from their flops and the BUSY bit
+of MDIO_COMMAND from the MDIO engine. The flops themselves stay, because
+they feed the crossings. The read takes two registered stages, the copy or
+the decode of the upper registers first, then the choice between them. The
+clk_sys counters and the interrupt registers come through a small case,
+status words from the status RAM, and the beam memory and calibration table
+through the window. The address class of a read and the register selected
+by a write are registered first, to keep the decode off the long paths.
 
 CONTROL.RESET_SYS to RESET_WEIGHT each flip one bit of ``reset_toggle`` and
 read 1 for 1 us after the write, the time the register map gives an
@@ -180,6 +193,17 @@ request. Status and counters cross through the RAM rather than as held
 flops, because 56 words held twice would take over 3,000 flops. The clk_osc
 status is one held copy rather than levels.
 
+Unless told otherwise ``cdc_bundle`` keeps one copy of the word on the
+sending side and another on the receiving side. The shadow copy, the window
+request and the window answer are held still by their senders until the
+handshake ends, so they cross without the sending copy, and their receivers
+take them in the cycle of ``destination_valid``, so they need no receiving
+copy either. The frame results of the fronthaul and the CLOCK_STATUS copy
+keep only the sending copy. In the valid cycle the word is still, because
+the sender sees the acknowledge two of its own cycles later at the
+earliest. The routed delay of such a word must stay under one period of the
+receiving clock, the same limit as for a captured word.
+
 The calibration request is held in clk_sys until clk_core acknowledges it,
 and clk_core holds its acknowledge up for as long as the request is pending,
 so CAL_REQUEST reads 1 from the write until the calibration frame starts.
@@ -214,32 +238,73 @@ register stay consistent. The words are:
    * - 64 to 81
      - LANE_STATUS 0 to 17
    * - 120 to 122
-     - 8-bit event counts of the 12 interrupt bits
+     - event flags of interrupt bits 0 to 3, 4 to 7 and 8 to 11, in bits 3
+       to 0
    * - 123
      - the shadowed BEAM_SELECT fields
    * - all others
      - zero
 
 Words 120 to 123 are outside the host map. After each handover clk_sys reads
-them first, sets each interrupt bit whose event count has moved, and notes
-the shadowed select. The event counts have no reset, so a clk_core reset
-raises no interrupt. MUTE_STATUS bits 0 to 2 come from clk_sys itself:
+them first, sets each interrupt bit whose flag is up, and notes the shadowed
+select. A flag goes up with its event and comes down when the bank that
+carried it is handed over, unless the event came again after the flag was
+written. So a flag reports an event since the same word of the last bank
+that reached clk_sys, and a bank cut short by a clk_core reset clears
+nothing. The flags have no reset, so a clk_core reset raises no interrupt
+and loses none. The first scan after a clk_sys reset sets no interrupt
+bit. MUTE_STATUS bits 0 to 2 come from clk_sys itself:
 the supervisor bit from the clk_osc copy, NOT_CONFIGURED and FORCED from
 CONFIG_VALID and MUTE_FORCE. Until the first bank arrives after a clk_sys
 reset, status words read zero except MUTE_STATUS, which shows NO_TABLE and
 RESYNC as after configuration.
 
-Each counter sits in a 32-word RAM in clk_core. A round robin visits one
-counter per cycle, adds the counter's 14-bit accumulator to its RAM word and
-writes it back, so each counter is brought up to date every 32 cycles. The
-writer of the status RAM enters words 16 to 47 only when the round robin is
-at counter 0 and then takes each counter as it is written back. A clk_core
-reset clears the accumulators, and the first round after it writes every
-counter from its accumulator alone, because the RAM cannot be cleared.
+Each counter sits in a 32-word LUT RAM in clk_core and has an accumulator
+that adds its increment every cycle and simply wraps. A round robin visits
+one counter per cycle. It reads the RAM word, adds the accumulator's step
+since the word's low bits, which the last visit made equal to the
+accumulator, and writes the word back, so each counter is brought up to
+date every 32 cycles. For example, a 13-bit accumulator at 0x0005 and a
+word ending in 0x1FF0 give a step of 0x0015, and the new word ends in
+0x0005. The writer of the status RAM enters words 16 to 47 only when
+the round robin is at counter 0 and then takes each counter as it is
+written back. A clk_core reset clears the accumulators, and the first round
+after it reads every word as zero, because the RAM cannot be cleared.
 
-Every counter increment is at most 255 a cycle, so 32 cycles fit the 14-bit
-accumulator. The interface therefore carries 8-bit increments, not the
-16-bit ones the first plan assumed.
+A counter can move by at most 32 times its largest increment between two
+visits, and its accumulator is just wide enough to hold that step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Counters
+     - Largest increment
+     - Accumulator
+   * - FH_ACCEPTED, FH_DROP_CRC, FH_DROP_LATE, FH_DROP_UNSCHEDULED,
+       FH_DROP_DUPLICATE
+     - 1
+     - 6 bits
+   * - FH_DROP_FORMAT, FH_MISSING
+     - 5 and 4
+     - 8 bits
+   * - all others
+     - 255
+     - 13 bits
+
+The fronthaul counters get their increments from inside the unit, so their
+widths are fixed by its own logic. The others take the 8-bit increments of
+the status bundle.
+
+The status RAM is two DP16KD in their 1,024 x 18 form, one for each half of
+the word, with the read port's output register (``REGMODE_B`` of
+``OUTREG``). Without that register the EBR's clock to output alone is
+5.05 ns, too slow for 166.67 MHz, and Yosys never sets it when it infers a
+RAM, so ``status_ram`` places the primitives when ``SYNTHESIS`` is defined.
+Simulation and lint see a behavioural RAM with the same two cycles from
+address to word. The project has no simulation model of DP16KD, so the
+primitive's two cycles rest on its documented output register and have not
+been simulated.
 
 A full snapshot takes 128 writes, up to 31 cycles of waiting for counter 0
 and the handover of about 10 cycles, so a counter read returns a value that

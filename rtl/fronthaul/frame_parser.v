@@ -107,12 +107,18 @@ module frame_parser (
     reg        match;
     reg        check_byte;
     reg [7:0]  expected_byte;
-    reg [7:0]  version_type;
+    reg        version_ok;
+    reg        is_data;
+    reg        is_keepalive;
     reg [7:0]  header_frame;
-    reg [7:0]  header_slot;
-    reg [7:0]  header_user;
-    reg [7:0]  header_modulation;
-    reg [7:0]  header_zero;
+    reg [4:0]  header_slot;
+    reg        slot_ok;
+    reg [1:0]  user;
+    reg        symbol;
+    reg        user_ok;
+    reg [1:0]  header_modulation;
+    reg        modulation_ok;
+    reg        zero_ok;
     reg [15:0] header_length;
     reg [31:0] sequence_number;
 
@@ -130,15 +136,11 @@ module frame_parser (
     // Targets change only between frames and the duplicate flags only at a
     // frame's end, so we judge the header over bytes 22 to 24 and keep the
     // verdict ready for the last header byte.
-    wire        is_data = version_type[3:0] == 4'd0;
-    wire        is_keepalive = version_type[3:0] == 4'd1;
-    wire [1:0]  user = header_user[1:0];
-    wire        symbol = header_user[4];
     wire [2:0]  region = {user, symbol};
     reg  [15:0] expected_length;
 
     always @(*)
-        case (header_modulation[1:0])
+        case (header_modulation)
             2'd0:    expected_length = 16'd300;
             2'd1:    expected_length = 16'd600;
             default: expected_length = 16'd900;
@@ -159,13 +161,12 @@ module frame_parser (
     always @(posedge rgmii_rxc)
         if (byte_valid) begin
             if (position == 11'd22) begin
-                fields_ok <= version_type[7:4] == 4'd1 && header_user[7:5] == 3'd0 && header_user[3:2] == 2'd0
-                             && header_zero == 8'd0 && header_slot < 8'd20 && header_modulation < 8'd3;
+                fields_ok <= version_ok && user_ok && zero_ok && slot_ok && modulation_ok;
                 data_length_ok <= header_length == expected_length;
                 empty_length_ok <= header_length == 16'd0;
-                late_match <= late_valid && header_frame == late_frame && header_slot[4:0] == late_slot;
+                late_match <= late_valid && header_frame == late_frame && header_slot == late_slot;
                 unscheduled <= !target_valid || !target_scheduled || header_frame != target_frame
-                               || header_slot[4:0] != target_slot;
+                               || header_slot != target_slot;
                 duplicate <= received[region];
                 needed <= {2'd0, header_length[15:2]} + 16'd2;
             end
@@ -176,7 +177,7 @@ module frame_parser (
             if (position == 11'd23) begin
                 has_room <= {5'd0, fifo_free} >= needed;
                 format_ok <= (is_data && fields_ok && data_length_ok)
-                             || (is_keepalive && version_type[7:4] == 4'd1 && empty_length_ok);
+                             || (is_keepalive && version_ok && empty_length_ok);
             end
 
             if (position == 11'd24) begin
@@ -247,9 +248,9 @@ module frame_parser (
     always @(posedge rgmii_rxc) begin
         fifo_write <= take_now || (!rst_rgmii && (start_now || payload_now || end_now));
         fifo_entry <= ({36{take_now}} & {ENTRY_TAKE, 12'd0, target_word[36:29], target_word[13:0]})
-                      | ({36{start_now}} & {ENTRY_START, 18'd0, header_slot[4:0], header_frame, symbol, user})
+                      | ({36{start_now}} & {ENTRY_START, 18'd0, header_slot, header_frame, symbol, user})
                       | ({36{payload_now}} & {ENTRY_PAYLOAD, 2'd0, word_bytes, byte_data})
-                      | ({36{end_now}} & {ENTRY_END, 18'd0, header_slot[4:0], header_frame, header_modulation[1:0],
+                      | ({36{end_now}} & {ENTRY_END, 18'd0, header_slot, header_frame, header_modulation,
                                           outcome == RESULT_ACCEPTED});
     end
 
@@ -283,12 +284,26 @@ module frame_parser (
                 expected_byte <= address_byte;
 
                 case (position)
-                    11'd14: version_type <= byte_data;
+                    11'd14: begin
+                        version_ok <= byte_data[7:4] == 4'd1;
+                        is_data <= byte_data[3:0] == 4'd0;
+                        is_keepalive <= byte_data[3:0] == 4'd1;
+                    end
                     11'd15: header_frame <= byte_data;
-                    11'd16: header_slot <= byte_data;
-                    11'd17: header_user <= byte_data;
-                    11'd18: header_modulation <= byte_data;
-                    11'd19: header_zero <= byte_data;
+                    11'd16: begin
+                        header_slot <= byte_data[4:0];
+                        slot_ok <= byte_data < 8'd20;
+                    end
+                    11'd17: begin
+                        user <= byte_data[1:0];
+                        symbol <= byte_data[4];
+                        user_ok <= byte_data[7:5] == 3'd0 && byte_data[3:2] == 2'd0;
+                    end
+                    11'd18: begin
+                        header_modulation <= byte_data[1:0];
+                        modulation_ok <= byte_data < 8'd3;
+                    end
+                    11'd19: zero_ok <= byte_data == 8'd0;
                     11'd20: header_length[15:8] <= byte_data;
                     11'd21: header_length[7:0] <= byte_data;
                     default: ;
@@ -323,7 +338,7 @@ module frame_parser (
     // a header end at least 46 rgmii_rxc cycles apart and a crossing takes
     // under 20, so legal traffic never finds both full.
     wire        result_taken = result_send && !result_busy;
-    wire [40:0] result = {sequence_number, header_slot[4:0], frame_valid, outcome};
+    wire [40:0] result = {sequence_number, header_slot, frame_valid, outcome};
 
     always @(posedge rgmii_rxc) begin
         if (result_taken) begin

@@ -167,13 +167,13 @@ module fronthaul (
     wire [2:0]   mute_low_bits;
     wire         status_frame_sent;
     wire [7:0]   buffer_state;
-    wire [63:0]  frame_increment;
-    // MUTE_STATUS bits 2:0 are always zero from clk_core, clk_sys fills them.
+    wire [18:0]  frame_increment;
+    // The status frame takes only the defined bits of these words.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0]  mute_word;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [31:0]  calibration_word;
     wire [31:0]  link_word;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     registers registers (
         .clk_sys              (clk_sys),
@@ -373,7 +373,7 @@ module fronthaul (
 
     // The result crossing has no source reset, like the parser's queue, so
     // a frame that has ended reaches clk_core even if rst_rgmii follows.
-    cdc_bundle #(.WIDTH(41)) cross_result (
+    cdc_bundle #(.WIDTH(41), .DESTINATION_REGISTER(0)) cross_result (
         .source_clock      (rgmii_rxc),
         .source_reset      (1'b0),
         .send              (result_send),
@@ -428,14 +428,16 @@ module fronthaul (
     );
 
     // status frames, content taken at each slot start
-    wire         content_valid;
-    wire [137:0] content;
+    // Only the bits that the register map defines cross.
+    wire        content_valid;
+    wire [82:0] content;
 
-    cdc_bundle #(.WIDTH(138)) cross_status_frame (
+    cdc_bundle #(.WIDTH(83)) cross_status_frame (
         .source_clock      (clk_core),
         .source_reset      (rst_core),
         .send              (slot_start),
-        .source_data       ({last_sequence, link_word, calibration_word, mute_word[31:3], slot, frame}),
+        .source_data       ({last_sequence, link_word[15:8], link_word[0], calibration_word[23:8],
+                             calibration_word[4:0], mute_word[16], mute_word[9:3], slot, frame}),
         .source_busy       (content_busy),
         .source_done       (content_done),
         .destination_clock (clk_sys),

@@ -54,7 +54,7 @@ module fronthaul_core (
     output reg  [4:0]   frame_valid_slot,
     output reg  [31:0]  last_sequence,
     output wire [7:0]   buffer_state,
-    output reg  [63:0]  frame_increment
+    output reg  [18:0]  frame_increment
 );
 
     localparam [2:0] RESULT_ACCEPTED    = 3'd0;
@@ -249,11 +249,12 @@ module fronthaul_core (
     wire        result_good = result_data[3];
     wire [4:0]  result_slot = result_data[8:4];
     wire [31:0] result_sequence = result_data[40:9];
-    reg  [31:0] expected_sequence;
-    reg  [31:0] sequence_step;
+    wire [31:0] step = result_sequence + ~last_sequence;
     reg         step_valid;
+    reg         step_small;
+    reg  [7:0]  step_low;
     reg         have_sequence;
-    wire [7:0]  gap = (sequence_step[31:8] == 24'd0) ? sequence_step[7:0] : 8'd1;
+    wire [7:0]  gap = step_small ? step_low : 8'd1;
 
     function [2:0] count_of;
         input [3:0] users;
@@ -267,41 +268,41 @@ module fronthaul_core (
             last_sequence <= 32'd0;
             have_sequence <= 1'b0;
             step_valid <= 1'b0;
-            frame_increment <= 64'd0;
+            frame_increment <= 19'd0;
         end else begin
             frame_valid <= 1'b0;
             step_valid <= 1'b0;
-            frame_increment <= 64'd0;
+            frame_increment <= 19'd0;
 
             // the gap is worked out over two cycles
             if (step_valid)
-                frame_increment[63:56] <= gap;
+                frame_increment[18:11] <= gap;
 
             if (result_valid) begin
                 case (result_code)
-                    RESULT_ACCEPTED:    frame_increment[7:0] <= 8'd1;
-                    RESULT_CRC:         frame_increment[15:8] <= 8'd1;
-                    RESULT_LATE:        frame_increment[31:24] <= 8'd1;
-                    RESULT_UNSCHEDULED: frame_increment[39:32] <= 8'd1;
-                    RESULT_DUPLICATE:   frame_increment[47:40] <= 8'd1;
+                    RESULT_ACCEPTED:    frame_increment[0] <= 1'b1;
+                    RESULT_CRC:         frame_increment[1] <= 1'b1;
+                    RESULT_LATE:        frame_increment[5] <= 1'b1;
+                    RESULT_UNSCHEDULED: frame_increment[6] <= 1'b1;
+                    RESULT_DUPLICATE:   frame_increment[7] <= 1'b1;
                     default: ;
                 endcase
                 if (result_good) begin
                     frame_valid <= 1'b1;
                     frame_valid_slot <= result_slot;
                     last_sequence <= result_sequence;
-                    expected_sequence <= result_sequence + 32'd1;
-                    sequence_step <= result_sequence - expected_sequence;
+                    step_small <= step[31:8] == 24'd0;
+                    step_low <= step[7:0];
                     step_valid <= have_sequence;
                     have_sequence <= 1'b1;
                 end
             end
 
             // format drops and missing users, the latter from the user map's decision
-            frame_increment[23:16] <= {7'd0, result_valid && result_code == RESULT_FORMAT}
-                                      + (users_valid ? {5'd0, count_of(users_mismatched)} : 8'd0);
+            frame_increment[4:2] <= {2'd0, result_valid && result_code == RESULT_FORMAT}
+                                    + (users_valid ? count_of(users_mismatched) : 3'd0);
             if (users_valid)
-                frame_increment[55:48] <= {5'd0, count_of(users_missing | users_mismatched)};
+                frame_increment[10:8] <= count_of(users_missing | users_mismatched);
         end
 
 endmodule

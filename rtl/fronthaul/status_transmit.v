@@ -5,7 +5,7 @@ module status_transmit (
     input  wire         rst_sys,
 
     input  wire         content_valid,
-    input  wire [137:0] content,
+    input  wire [82:0]  content,
     input  wire [2:0]   mute_low_bits,
     input  wire         status_enable,
     input  wire [111:0] mac_fields,
@@ -32,14 +32,13 @@ module status_transmit (
     reg  [6:0]  index_held;
     reg         byte_valid;
 
-    // content is {last received sequence, FH_STATUS, CAL_STATUS, MUTE_STATUS
-    // bits 31 to 3, slot, frame}
+    // content fields, the undefined register bits left out
     wire [7:0]  frame_number = content[7:0];
     wire [4:0]  slot = content[12:8];
-    wire [31:0] mute_status = {content[41:13], mute_low_bits};
-    wire [31:0] calibration_status = content[73:42];
-    wire [31:0] fronthaul_status = content[105:74];
-    wire [31:0] last_received = content[137:106];
+    wire [31:0] mute_status = {15'd0, content[20], 6'd0, content[19:13], mute_low_bits};
+    wire [31:0] calibration_status = {8'd0, content[41:26], 3'd0, content[25:21]};
+    wire [31:0] fronthaul_status = {16'd0, content[50:43], 7'd0, content[42]};
+    wire [31:0] last_received = content[82:51];
     wire [31:0] crc_next;
 
     crc32_byte step (.crc_in(crc), .data(byte_held), .crc_out(crc_next));

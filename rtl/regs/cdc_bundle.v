@@ -2,7 +2,9 @@
 
 module cdc_bundle #(
     parameter WIDTH = 8,
-    parameter [WIDTH-1:0] INIT = {WIDTH{1'b0}}
+    parameter [WIDTH-1:0] INIT = {WIDTH{1'b0}},
+    parameter SOURCE_HOLDS = 0,
+    parameter DESTINATION_REGISTER = 1
 ) (
     input  wire             source_clock,
     input  wire             source_reset,
@@ -14,7 +16,7 @@ module cdc_bundle #(
     input  wire             destination_clock,
     input  wire             destination_reset,
     input  wire             destination_ready,
-    output reg  [WIDTH-1:0] destination_data,
+    output wire [WIDTH-1:0] destination_data,
     output reg              destination_valid
 );
 
@@ -24,10 +26,8 @@ module cdc_bundle #(
     // Either side may be tied out of reset, so every flop also has its
     // configuration value.
     // verilator lint_off PROCASSINIT
-    reg [WIDTH-1:0] held = INIT;
-    reg             request = 1'b0;
-    reg             acknowledge = 1'b0;
-    initial destination_data = INIT;
+    reg request = 1'b0;
+    reg acknowledge = 1'b0;
     initial destination_valid = 1'b0;
     // verilator lint_on PROCASSINIT
 
@@ -51,25 +51,58 @@ module cdc_bundle #(
         else if (send && !source_busy)
             request <= 1'b1;
 
-    always @(posedge source_clock)
-        if (send && !source_busy && !source_reset)
-            held <= source_data;
+    // With SOURCE_HOLDS the sender keeps source_data still from send until
+    // source_busy falls, and the word crosses without a copy of its own.
+    wire [WIDTH-1:0] word;
+
+    generate
+        if (SOURCE_HOLDS) begin : direct_word
+            assign word = source_data;
+        end else begin : held_word
+            // verilator lint_off PROCASSINIT
+            reg [WIDTH-1:0] held = INIT;
+            // verilator lint_on PROCASSINIT
+
+            always @(posedge source_clock)
+                if (send && !source_busy && !source_reset)
+                    held <= source_data;
+
+            assign word = held;
+        end
+    endgenerate
 
     // destination side
+    wire take = request_seen && !acknowledge && destination_ready;
+
     always @(posedge destination_clock)
         if (destination_reset) begin
             acknowledge <= 1'b0;
             destination_valid <= 1'b0;
         end else begin
-            destination_valid <= request_seen && !acknowledge && destination_ready;
+            destination_valid <= take;
             if (!request_seen)
                 acknowledge <= 1'b0;
             else if (destination_ready)
                 acknowledge <= 1'b1;
         end
 
-    always @(posedge destination_clock)
-        if (request_seen && !acknowledge && destination_ready && !destination_reset)
-            destination_data <= held;
+    // Without DESTINATION_REGISTER the receiver must take destination_data in
+    // the cycle of destination_valid. The word is still then, because the
+    // source cannot see the acknowledge for two more of its own cycles.
+    generate
+        if (DESTINATION_REGISTER) begin : captured_word
+            // verilator lint_off PROCASSINIT
+            reg [WIDTH-1:0] captured = INIT;
+            // verilator lint_on PROCASSINIT
+
+            always @(posedge destination_clock)
+                if (take && !destination_reset)
+                    captured <= word;
+
+            assign destination_data = captured;
+        end else begin : open_word
+            assign destination_data = word;
+        end
+    endgenerate
 
 endmodule

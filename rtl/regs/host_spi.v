@@ -16,10 +16,11 @@ module host_spi (
     output reg         host_miso,
 
     output reg         write_valid,
-    output reg  [13:0] write_address,
-    output reg  [31:0] write_data,
+    output wire [13:0] write_address,
+    output wire [31:0] write_data,
     output reg         read_valid,
     output reg  [13:0] read_address,
+    output wire [13:0] address_next,
     input  wire        read_done,
     input  wire [31:0] read_data,
     output reg         transfer_error
@@ -53,16 +54,13 @@ module host_spi (
     reg        armed;
     reg        active;
     reg  [6:0] bits;
-    reg  [7:0] command;
+    reg        is_read;
+    reg        is_write;
     reg [47:0] shift;
     reg        read_pending;
     reg        read_loaded;
-    reg [31:0] read_buffer;
-    reg [31:0] out_shift;
 
     wire selected = !cs_n && (active || armed);
-    wire is_read = command == COMMAND_READ;
-    wire is_write = command == COMMAND_WRITE;
 
     always @(posedge clk_sys)
         if (rst_sys) begin
@@ -70,7 +68,8 @@ module host_spi (
             armed <= 1'b0;
             active <= 1'b0;
             bits <= 7'd0;
-            command <= 8'hff;
+            is_read <= 1'b0;
+            is_write <= 1'b0;
             write_valid <= 1'b0;
             read_valid <= 1'b0;
             transfer_error <= 1'b0;
@@ -99,7 +98,8 @@ module host_spi (
                 armed <= 1'b0;
                 active <= 1'b1;
                 bits <= 7'd0;
-                command <= 8'hff;
+                is_read <= 1'b0;
+                is_write <= 1'b0;
                 read_loaded <= 1'b0;
             end
 
@@ -107,8 +107,10 @@ module host_spi (
             if (selected && sclk_rise) begin
                 if (bits != 7'd127)
                     bits <= bits + 7'd1;
-                if (bits == 7'd7)
-                    command <= {shift[6:0], mosi};
+                if (bits == 7'd7) begin
+                    is_read <= {shift[6:0], mosi} == COMMAND_READ;
+                    is_write <= {shift[6:0], mosi} == COMMAND_WRITE;
+                end
                 if (bits == 7'd23 && is_read) begin
                     read_valid <= 1'b1;
                     read_address <= shift[14:1];
@@ -125,12 +127,12 @@ module host_spi (
             // bits out
             if (selected && sclk_fall && is_read) begin
                 if (bits == 7'd32) begin
-                    host_miso <= read_loaded && read_buffer[31];
+                    host_miso <= read_loaded && shift[31];
                     read_pending <= 1'b0;
                     if (!read_loaded)
                         transfer_error <= 1'b1;
                 end else if (bits > 7'd32 && bits < 7'd64) begin
-                    host_miso <= out_shift[31];
+                    host_miso <= shift[31];
                 end else begin
                     host_miso <= 1'b0;
                 end
@@ -138,24 +140,35 @@ module host_spi (
         end
 
     // datapath
+    // A read stops taking host_mosi after its address, and the read word
+    // waits in the low half of shift, which moves out from bit 32 on. A write
+    // is taken from shift itself, which stands still while host_cs_n is high.
+    assign write_address = shift[47:34];
+    assign address_next = shift[14:1];
+    assign write_data = shift[31:0];
+
+    // The bit count moves only at a rising host_sclk edge, at least six
+    // cycles before the next edge, so its compares are registered.
+    reg  taking;
+    reg  sending;
+    reg  sending_first;
+
     always @(posedge clk_sys) begin
-        if (selected && sclk_rise && bits < 7'd56)
-            shift <= {shift[46:0], mosi};
-
-        if (read_pending && read_done)
-            read_buffer <= read_data;
-
-        if (selected && sclk_fall) begin
-            if (bits == 7'd32)
-                out_shift <= read_loaded ? {read_buffer[30:0], 1'b0} : 32'd0;
-            else
-                out_shift <= {out_shift[30:0], 1'b0};
-        end
-
-        if (cs_n) begin
-            write_address <= shift[47:34];
-            write_data <= shift[31:0];
-        end
+        taking <= bits < 7'd56 && !(is_read && bits >= 7'd24);
+        sending <= is_read && bits >= 7'd32;
+        sending_first <= bits == 7'd32;
     end
+
+    wire shift_in = selected && sclk_rise && taking;
+    wire shift_out = selected && sclk_fall && sending;
+    wire clear_out = shift_out && sending_first && !read_loaded;
+
+    always @(posedge clk_sys)
+        if (clear_out)
+            shift[31:0] <= 32'd0;
+        else if (shift_in || shift_out)
+            shift <= {shift[46:0], shift_in && mosi};
+        else if (read_pending && read_done)
+            shift[31:0] <= read_data;
 
 endmodule

@@ -16,6 +16,7 @@ module register_bank (
     input  wire [31:0]  write_data,
     input  wire         read_valid,
     input  wire [13:0]  read_address,
+    input  wire [13:0]  address_next,
     output reg          read_done,
     output reg  [31:0]  read_data,
     input  wire         transfer_error,
@@ -107,7 +108,7 @@ module register_bank (
     localparam [31:0] ID_VALUE      = 32'h424D494D;
     localparam [31:0] VERSION_VALUE = 32'h00010000;
 
-    // Words 120 to 122 of each RAM bank hold the interrupt event counts and
+    // Words 120 to 122 of each RAM bank hold the interrupt event flags and
     // word 123 the shadowed beam select. The host map does not reach them.
     localparam [6:0] INDEX_IRQ_LOW = 7'd120;
 
@@ -206,12 +207,34 @@ module register_bank (
         sets_in_use <= named_sets(current_select) | named_sets(sent_select) | named_sets(core_select);
 
     // address classes
-    wire write_beam_memory = write_address[13:9] == 5'b00010;
-    wire read_beam_memory = read_address[13:9] == 5'b00010;
-    wire read_table = read_address[13:9] >= 5'b00100 && read_address[13:0] <= 14'h0E3F;
-    wire read_ram_status = (read_address >= 14'h0041 && read_address <= 14'h004B)
-                           || (read_address >= 14'h0050 && read_address <= 14'h0065)
-                           || (read_address >= 14'h0080 && read_address <= 14'h0091);
+    // The word of a write stands still in the SPI slave from its last bit,
+    // many cycles before write_valid, so its address decodes are registered.
+    reg write_configuration;
+    reg write_beam_memory;
+    reg write_irq_enable_address;
+    reg write_irq_status_address;
+
+    always @(posedge clk_sys) begin
+        write_configuration <= write_address[13:5] == 9'd0;
+        write_beam_memory <= write_address[13:9] == 5'b00010;
+        write_irq_enable_address <= write_address == ADDRESS_IRQ_ENABLE;
+        write_irq_status_address <= write_address == ADDRESS_IRQ_STATUS;
+    end
+
+    // The class of a read is decoded from the word address that the SPI
+    // slave is collecting, which stands still for many cycles before the
+    // slave takes it into read_address with read_valid.
+    reg read_beam_memory;
+    reg read_table;
+    reg read_ram_status;
+
+    always @(posedge clk_sys) begin
+        read_beam_memory <= address_next[13:9] == 5'b00010;
+        read_table <= address_next[13:9] >= 5'b00100 && address_next <= 14'h0E3F;
+        read_ram_status <= (address_next >= 14'h0041 && address_next <= 14'h004B)
+                           || (address_next >= 14'h0050 && address_next <= 14'h0065)
+                           || (address_next >= 14'h0080 && address_next <= 14'h0091);
+    end
 
     // The address class of a read is registered, and the read goes on from
     // the cycle after the SPI slave asks.
@@ -228,30 +251,33 @@ module register_bank (
     end
 
     // write checks
-    reg write_refused;
+    // The parts that depend on the written word alone are registered with
+    // the address decodes. Only the sets in use and BUSY are taken live.
+    reg refuse_users;
+    reg refuse_length;
+    reg check_length_set;
+    reg refuse_pps;
+    reg refuse_rx;
+    reg check_mdio;
 
-    always @(*) begin
-        write_refused = 1'b0;
-        case (write_address)
-            ADDRESS_USERS:
-                write_refused = write_data[9:8] == 2'd3 || write_data[11:10] == 2'd3
-                                || write_data[13:12] == 2'd3 || write_data[15:14] == 2'd3;
-            14'h0008, 14'h0009, 14'h000A, 14'h000B:
-                write_refused = write_data[9:0] == 10'd0 || write_data[9:0] > 10'd512
-                                || sets_in_use[write_address[1:0]];
-            ADDRESS_PPS_CONTROL:
-                write_refused = write_data[3:0] == 4'd0;
-            ADDRESS_PPS_OFFSET:
-                write_refused = write_data[18:0] >= 19'd307200;
-            ADDRESS_RX_CONTROL:
-                write_refused = write_data[3:0] < 4'd3 || write_data[3:0] > 4'd9
-                                || write_data[11:8] < 4'd3 || write_data[11:8] > 4'd9;
-            ADDRESS_MDIO_COMMAND:
-                write_refused = mdio_busy;
-            default:
-                write_refused = write_beam_memory && sets_in_use[write_address[8:7]];
-        endcase
+    always @(posedge clk_sys) begin
+        refuse_users <= write_address == ADDRESS_USERS
+                        && (write_data[9:8] == 2'd3 || write_data[11:10] == 2'd3
+                            || write_data[13:12] == 2'd3 || write_data[15:14] == 2'd3);
+        check_length_set <= write_address[13:2] == 12'd2;
+        refuse_length <= write_data[9:0] == 10'd0 || write_data[9:0] > 10'd512;
+        refuse_pps <= (write_address == ADDRESS_PPS_CONTROL && write_data[3:0] == 4'd0)
+                      || (write_address == ADDRESS_PPS_OFFSET && write_data[18:0] >= 19'd307200);
+        refuse_rx <= write_address == ADDRESS_RX_CONTROL
+                     && (write_data[3:0] < 4'd3 || write_data[3:0] > 4'd9
+                         || write_data[11:8] < 4'd3 || write_data[11:8] > 4'd9);
+        check_mdio <= write_address == ADDRESS_MDIO_COMMAND;
     end
+
+    wire write_refused = refuse_users || refuse_pps || refuse_rx
+                         || (check_length_set && (refuse_length || sets_in_use[write_address[1:0]]))
+                         || (check_mdio && mdio_busy)
+                         || (write_beam_memory && sets_in_use[write_address[8:7]]);
 
     // A write is decided in the cycle after the SPI slave hands it over and
     // applied in the next, to keep the decode off the register enables.
@@ -271,10 +297,10 @@ module register_bank (
         staged_refused <= write_refused;
         staged_beam_memory <= write_beam_memory;
         write_select <= 32'd0;
-        if (write_valid && write_address[13:5] == 9'd0 && !rst_sys)
+        if (write_valid && write_configuration && !rst_sys)
             write_select[write_address[4:0]] <= 1'b1;
-        write_irq_enable <= write_valid && write_address == ADDRESS_IRQ_ENABLE && !rst_sys;
-        clear_irq <= write_valid && write_address == ADDRESS_IRQ_STATUS && !rst_sys;
+        write_irq_enable <= write_valid && write_irq_enable_address && !rst_sys;
+        clear_irq <= write_valid && write_irq_status_address && !rst_sys;
     end
 
     // window accesses
@@ -361,13 +387,13 @@ module register_bank (
                               && window_is_read && window_read_wanted;
 
     // status RAM port
-    // After each snapshot switch the bank reads the interrupt event counts and
-    // the shadowed beam select from the new bank. That scan goes before host
-    // reads, which have 800 ns to spare. The RAM output is registered once
-    // more before use, because an EBR without its output register is slow.
+    // After each snapshot switch the bank reads the interrupt flags and the
+    // shadowed beam select from the new bank. That scan goes before host
+    // reads, which have 800 ns to spare. A word comes out of the RAM two
+    // cycles after its address.
     reg        have_snapshot;
     reg        read_bank;
-    reg [31:0] status_held;
+    wire [31:0] status_held;
     reg        scan_held_valid;
     reg [1:0]  scan_held_word;
     reg [2:0]  scan_step;
@@ -377,14 +403,12 @@ module register_bank (
     reg [1:0]  scan_result_word;
     reg        ram_read_pending;
     reg [1:0]  ram_read_stage;
-    reg [95:0] event_counts;
     reg        events_known;
     reg [11:0] core_irq_events;
 
     wire [6:0] ram_index = {read_address[7], read_address[5:0]};
 
-    always @(posedge clk_sys)
-        status_held <= status_word;
+    assign status_held = status_word;
     reg        read_is_mute;
 
     always @(posedge clk_sys)
@@ -436,37 +460,19 @@ module register_bank (
             end
 
             if (scan_held_valid) begin
-                case (scan_held_word)
-                    2'd0: event_counts[31:0] <= status_held;
-                    2'd1: event_counts[63:32] <= status_held;
-                    2'd2: event_counts[95:64] <= status_held;
-                    default: core_select <= status_held[5:0];
-                endcase
+                if (scan_held_word == 2'd3)
+                    core_select <= status_held[5:0];
                 if (scan_held_word == 2'd2)
                     events_known <= 1'b1;
                 if (events_known)
-                    core_irq_events <= new_events(scan_held_word, status_held, event_counts);
+                    case (scan_held_word)
+                        2'd0:    core_irq_events <= {8'd0, status_held[3:0]};
+                        2'd1:    core_irq_events <= {4'd0, status_held[3:0], 4'd0};
+                        2'd2:    core_irq_events <= {status_held[3:0], 8'd0};
+                        default: ;
+                    endcase
             end
         end
-
-    // Interrupt bits whose 8-bit event count moved since the last scan
-    function [11:0] new_events;
-        input [1:0]  word;
-        input [31:0] counts;
-        input [95:0] previous;
-        integer      lane;
-        begin
-            new_events = 12'd0;
-            for (lane = 0; lane < 4; lane = lane + 1) begin
-                if (word == 2'd0 && counts[8*lane +: 8] != previous[8*lane +: 8])
-                    new_events[lane] = 1'b1;
-                if (word == 2'd1 && counts[8*lane +: 8] != previous[32 + 8*lane +: 8])
-                    new_events[4 + lane] = 1'b1;
-                if (word == 2'd2 && counts[8*lane +: 8] != previous[64 + 8*lane +: 8])
-                    new_events[8 + lane] = 1'b1;
-            end
-        end
-    endfunction
 
     // clk_osc mirror
     reg  [17:0] clock_mirror;
@@ -706,61 +712,104 @@ module register_bank (
     wire [28:0] core_mute_bits = have_snapshot ? status_held[31:3] : 29'h18;
     wire [31:0] mute_status = {core_mute_bits, mute_low_bits};
 
-    `include "select_item.vh"
-
-    // configuration words 0x00 to 0x1F, then the few registers above them
-    wire [1023:0] configuration_items = {
-        192'd0,
-        {15'd0, mdio_result_valid, mdio_result},
-        {mdio_busy, mdio_read, 4'd0, mdio_phy, mdio_register, mdio_write_data},
-        {16'd0, ethertype},
-        peer_mac[31:0],
-        {16'd0, peer_mac[47:32]},
-        own_mac[31:0],
-        {16'd0, own_mac[47:32]},
-        {30'd0, phy_reset_bit, status_enable_bit},
-        {9'd0, eye_min, 4'd0, word_cut1, 4'd0, word_cut0},
-        {13'd0, pps_offset},
-        {28'd0, pps_window},
-        coupling_threshold,
-        {7'd0, cal_amplitude, 13'd0, ref_chain},
-        {7'd0, pn_amplitude, 8'd0, pn_chain_mask},
-        {8'd0, tx_scale[3], 6'd0, beam_length[3]},
-        {8'd0, tx_scale[2], 6'd0, beam_length[2]},
-        {8'd0, tx_scale[1], 6'd0, beam_length[1]},
-        {8'd0, tx_scale[0], 6'd0, beam_length[0]},
-        {22'd0, calibration_set, 2'd0, broadcast_set, 2'd0, data_set},
-        {5'd0, ifft_mask, 5'd0, fft_mask},
-        {16'd0, pivot_floor},
-        {16'd0, beta},
-        {16'd0, modulation, 4'd0, active_mask},
-        {19'd0, reset_busy, 3'd0, calibration_busy, 1'b0, shadow_hold, mute_force, config_valid},
-        VERSION_VALUE,
-        ID_VALUE
+    // configuration read copy
+    // Words 0x00 to 0x1F are read from a LUT RAM that holds each word as its
+    // register would read, written with every accepted write. After rst_sys
+    // the reset values are written word by word in 32 cycles, long before an
+    // SPI read can follow, because a read needs 24 host_sclk edges at 10 MHz
+    // or less. CONTROL and MDIO_DATA are taken from their flops, and the BUSY
+    // bit of MDIO_COMMAND from the MDIO engine.
+    // reset values and defined bits of words 31 down to 0, as tables, so
+    // that a word is one LUT lookup per bit
+    localparam [1023:0] RESET_WORDS = {
+        32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'h0000_0000,
+        32'h0000_88B5, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_0001,
+        32'h0000_0200, 32'h0000_0001, 32'h0018_0606, 32'h0000_0000,
+        32'h0000_0003, 32'h0000_0000, 32'h0100_0000, 32'h0100_00FF,
+        32'h0000_0200, 32'h0000_0200, 32'h0000_0200, 32'h0000_0200,
+        32'h0000_0210, 32'h0155_0600, 32'h0000_0000, 32'h0000_0000,
+        32'h0000_0000, 32'h0000_0000, VERSION_VALUE, ID_VALUE
     };
-    // The read is two stages long: four groups of eight words and the
-    // decode of the upper registers, then one of the four or an upper
-    // register. The SPI slave leaves 800 ns for it.
-    reg [127:0] configuration_groups;
-    reg [1:0]   group_index;
-    reg         configuration_read;
-    reg [5:0]   upper_read;
-    reg [31:0]  register_word;
-    reg [1:0]   register_stage;
-    integer     group;
+    localparam [1023:0] WRITE_MASKS = {
+        32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'h43FF_FFFF,
+        32'h0000_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF,
+        32'h0000_FFFF, 32'h0000_0003, 32'h007F_0F0F, 32'h0007_FFFF,
+        32'h0000_000F, 32'hFFFF_FFFF, 32'h01FF_0007, 32'h01FF_00FF,
+        32'h00FF_03FF, 32'h00FF_03FF, 32'h00FF_03FF, 32'h00FF_03FF,
+        32'h0000_0333, 32'h07FF_07FF, 32'h0000_FFFF, 32'h0000_FFFF,
+        32'h0000_FF0F, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000
+    };
+
+    reg [31:0] configuration_copy [0:31];
+    reg [4:0]  copy_index;
+    reg        copy_filling;
+    reg [4:0]  reset_index;
+    reg [31:0] reset_value;
+    reg        resetting;
+    reg        copy_write;
+    reg [4:0]  copy_address;
+    reg [31:0] copy_data;
+
+    always @(posedge clk_sys)
+        if (rst_sys) begin
+            copy_index <= 5'd0;
+            copy_filling <= 1'b1;
+        end else if (copy_filling) begin
+            copy_index <= copy_index + 5'd1;
+            copy_filling <= copy_index != 5'd31;
+        end
 
     always @(posedge clk_sys) begin
-        for (group = 0; group < 4; group = group + 1)
-            configuration_groups[32*group +: 32] <= select_item({2'd0, read_address[2:0]},
-                                                                {768'd0, configuration_items[256*group +: 256]});
-        group_index <= read_address[4:3];
+        resetting <= copy_filling && !rst_sys;
+        reset_index <= copy_index;
+        reset_value <= RESET_WORDS[32*copy_index +: 32];
+    end
+
+    // The copy is written a cycle after its register, to keep the masks off
+    // the write decode. No read comes within microseconds of a write.
+    always @(posedge clk_sys) begin
+        copy_write <= resetting || (!staged_refused && (write_select & 32'h01FF_FFF8) != 32'd0);
+        copy_address <= resetting ? reset_index : staged_address[4:0];
+        copy_data <= resetting ? reset_value : staged_data & WRITE_MASKS[32*staged_address[4:0] +: 32];
+        if (copy_write)
+            configuration_copy[copy_address] <= copy_data;
+    end
+
+    wire [31:0] control_word = {19'd0, reset_busy, 3'd0, calibration_busy, 1'b0, shadow_hold, mute_force, config_valid};
+    wire [31:0] copy_word = configuration_copy[read_address[4:0]];
+
+    // The read is two stages long: the configuration word and the decode of
+    // the upper registers, then one of them. The SPI slave leaves 800 ns.
+    reg [31:0] configuration_word;
+    reg        configuration_read;
+    reg [5:0]  upper_read;
+    reg [31:0] register_word;
+    reg [1:0]  register_stage;
+
+    // The word is taken two cycles after read_address settles, so the
+    // choice of source is decoded a cycle ahead.
+    reg read_control;
+    reg read_mdio_command;
+    reg read_mdio_data;
+
+    always @(posedge clk_sys) begin
+        read_control <= read_address[4:0] == 5'd2;
+        read_mdio_command <= read_address[4:0] == 5'd24;
+        read_mdio_data <= read_address[4:0] == 5'd25;
+
+        if (read_control)
+            configuration_word <= control_word;
+        else if (read_mdio_data)
+            configuration_word <= {15'd0, mdio_result_valid, mdio_result};
+        else
+            configuration_word <= {read_mdio_command ? mdio_busy : copy_word[31], copy_word[30:0]};
         configuration_read <= read_address[13:5] == 9'd0;
         upper_read <= {read_address == ADDRESS_IRQ_ENABLE, read_address == ADDRESS_IRQ_STATUS,
                        read_address == ADDRESS_STATUS_FRAMES_SENT, read_address == ADDRESS_REFUSED_WRITES,
                        read_address == ADDRESS_ACCESS_ERRORS, read_address == ADDRESS_CLOCK_STATUS};
 
         if (configuration_read)
-            register_word <= configuration_groups[32*group_index +: 32];
+            register_word <= configuration_word;
         else
             register_word <= ({32{upper_read[0]}} & clock_status)
                              | ({32{upper_read[1]}} & access_errors)
@@ -773,31 +822,29 @@ module register_bank (
     always @(posedge clk_sys)
         if (rst_sys) begin
             read_done <= 1'b0;
-            read_data <= 32'd0;
             register_stage <= 2'd0;
         end else begin
             read_done <= 1'b0;
             if (register_stage != 2'd0)
                 register_stage <= register_stage - 2'd1;
 
-            if (read_register_request) begin
+            if (read_register_request)
                 register_stage <= 2'd2;
-            end else if (register_stage == 2'd1) begin
+            else if (register_stage == 2'd1 || ram_read_stage == 2'd1
+                     || (window_read_answer && !read_request) || window_refusal)
                 read_done <= 1'b1;
-                read_data <= register_word;
-            end else if (ram_read_stage == 2'd1) begin
-                read_done <= 1'b1;
-                if (read_is_mute)
-                    read_data <= mute_status;
-                else
-                    read_data <= have_snapshot ? status_held : 32'd0;
-            end else if (window_read_answer && !read_request) begin
-                read_done <= 1'b1;
-                read_data <= window_response;
-            end else if (window_refusal) begin
-                read_done <= 1'b1;
-                read_data <= 32'd0;
-            end
         end
+
+    // The SPI slave takes read_data only with read_done, so the word is
+    // chosen every cycle without an enable or a reset.
+    always @(posedge clk_sys)
+        if (register_stage == 2'd1)
+            read_data <= register_word;
+        else if (ram_read_stage == 2'd1)
+            read_data <= read_is_mute ? mute_status : have_snapshot ? status_held : 32'd0;
+        else if (window_read_answer && !read_request)
+            read_data <= window_response;
+        else
+            read_data <= 32'd0;
 
 endmodule

@@ -4,9 +4,10 @@
 // comes back in time, other fields are taken at the frame boundary or at
 // the start of a calibration frame. The 32-bit counters sit in a small RAM
 // that a round-robin read-modify-write brings up to date every 32 cycles
-// from one narrow accumulator per counter. The status words and counters are
-// written word by word into one bank of the status RAM, and the bank is
-// handed to clk_sys when it is complete, so a word never crosses torn.
+// from one free-running accumulator per counter. The status words and
+// counters are written word by word into one bank of the status RAM, and the
+// bank is handed to clk_sys when it is complete, so a word never crosses
+// torn.
 
 module register_core (
     input  wire          clk_core,
@@ -97,7 +98,7 @@ module register_core (
 
     // counter increments and interrupt events
     input  wire [111:0]  counter_increment,
-    input  wire [63:0]   frame_increment,
+    input  wire [18:0]   frame_increment,
     input  wire [11:0]   irq_event,
 
     // status RAM write port and bank handover
@@ -270,63 +271,89 @@ module register_core (
 
     // counters
     // Counter c sits at 0x140 + 4c. The fronthaul counters are c = 12 to 19.
-    // Each increment is at most 255 a cycle, so 32 cycles fit 14 bits.
-    reg [13:0] accumulator [0:21];
+    // Each accumulator runs free and wraps, and a visit adds to the RAM word
+    // the accumulator's step since the word's own low bits, which the last
+    // visit set equal to it. A counter moves by at most 32 x 255 between
+    // visits, so 13 bits cover it, and fewer where the increment is narrower.
     reg [4:0]  visit;
     reg [4:0]  visited;
     reg        visited_valid;
-    reg [31:0] taken;
-    reg        counters_fresh;
+    reg        first_round;
+    reg [12:0] taken;
     reg [31:0] counter_ram [0:31];
     reg [31:0] counter_read;
     reg [31:0] counter_sum;
     reg        counter_sum_valid;
     reg [4:0]  counter_sum_index;
 
-    function [7:0] increment_of;
+    function integer width_of;
         input integer index;
         begin
-            if (index < 12)
-                increment_of = counter_increment[8*index +: 8];
-            else if (index < 20)
-                increment_of = frame_increment[8*(index - 12) +: 8];
+            if (index == 12 || index == 13 || (index >= 15 && index <= 17))
+                width_of = 6;
+            else if (index == 14 || index == 18)
+                width_of = 8;
             else
-                increment_of = counter_increment[8*(index - 8) +: 8];
+                width_of = 13;
         end
     endfunction
 
-    integer c;
+    // increments in counter order, the narrow fronthaul ones widened to 8 bits
+    wire [175:0] increments = {counter_increment[111:96], frame_increment[18:11], 5'd0, frame_increment[10:8],
+                               7'd0, frame_increment[7], 7'd0, frame_increment[6], 7'd0, frame_increment[5],
+                               5'd0, frame_increment[4:2], 7'd0, frame_increment[1], 7'd0, frame_increment[0],
+                               counter_increment[95:0]};
+
+    function [12:0] mask_of;
+        input [4:0] index;
+        mask_of = {13{1'b1}} >> (13 - width_of({27'd0, index}));
+    endfunction
 
     wire [1023:0] accumulator_items;
-    wire [31:0]   accumulator_item;
 
     genvar item;
 
     generate
         for (item = 0; item < 32; item = item + 1) begin : accumulators
             if (item < 22) begin : used
-                assign accumulator_items[32*item +: 32] = {18'd0, accumulator[item]};
+                localparam WIDTH = width_of(item);
+
+                reg [WIDTH-1:0] accumulator;
+
+                // A narrow counter's increment fits its width, and the bits
+                // above are always zero.
+                /* verilator lint_off UNUSEDSIGNAL */
+                wire [12:0] increment = {5'd0, increments[8*item +: 8]};
+                /* verilator lint_on UNUSEDSIGNAL */
+
+                always @(posedge clk_core)
+                    if (rst_core)
+                        accumulator <= {WIDTH{1'b0}};
+                    else
+                        accumulator <= accumulator + increment[WIDTH-1:0];
+
+                assign accumulator_items[32*item +: 32] = {{(32 - WIDTH){1'b0}}, accumulator};
             end else begin : unused
                 assign accumulator_items[32*item +: 32] = 32'd0;
             end
         end
     endgenerate
 
-    assign accumulator_item = select_item(visit, accumulator_items);
+    `include "select_item.vh"
 
-    always @(posedge clk_core)
-        for (c = 0; c < 22; c = c + 1)
-            if (rst_core)
-                accumulator[c] <= 14'd0;
-            else if (visit == c[4:0])
-                accumulator[c] <= {6'd0, increment_of(c)};
-            else
-                accumulator[c] <= accumulator[c] + {6'd0, increment_of(c)};
+    // The tree is 32 bits wide and the accumulators fill the low 13.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] accumulator_item = select_item(visit, accumulator_items);
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [12:0] step = (taken - counter_read[12:0]) & mask_of(visited);
 
-    // A clk_core reset cannot clear the RAM, so the first round after it
-    // writes each counter from its accumulator alone.
+    // The RAM cannot be cleared, so the round after a clk_core reset reads
+    // every word as zero and writes back the accumulator alone.
     always @(posedge clk_core) begin
-        counter_read <= counter_ram[visit];
+        if (rst_core || first_round)
+            counter_read <= 32'd0;
+        else
+            counter_read <= counter_ram[visit];
         if (counter_sum_valid)
             counter_ram[counter_sum_index] <= counter_sum;
     end
@@ -336,32 +363,32 @@ module register_core (
             visit <= 5'd0;
             visited <= 5'd0;
             visited_valid <= 1'b0;
-            counters_fresh <= 1'b1;
+            first_round <= 1'b1;
             counter_sum_valid <= 1'b0;
         end else begin
             visit <= visit + 5'd1;
             visited <= visit;
             visited_valid <= visit < 5'd22;
-            taken <= accumulator_item;
+            taken <= accumulator_item[12:0];
             counter_sum_valid <= visited_valid;
             counter_sum_index <= visited;
-            counter_sum <= (counters_fresh ? 32'd0 : counter_read) + taken;
-            if (visited == 5'd31)
-                counters_fresh <= 1'b0;
+            counter_sum <= counter_read + {19'd0, step};
+            if (visit == 5'd31)
+                first_round <= 1'b0;
         end
 
-    // Interrupt event counts wrap and have no reset, so clk_sys never sees
-    // a jump that did not come from an event.
+    // interrupt events
+    // A flag per interrupt bit records an event since the flags went into the
+    // last bank that was handed over. Flags have no reset, so a clk_core reset
+    // neither raises nor loses an interrupt, and a bank cut by the reset
+    // clears nothing.
     // verilator lint_off PROCASSINIT
-    reg [95:0] event_count = 96'd0;
+    reg [11:0] event_flags = 12'd0;
+    reg [11:0] event_written = 12'd0;
     // verilator lint_on PROCASSINIT
 
-    integer bit_index;
-
-    always @(posedge clk_core)
-        for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1)
-            if (irq_event[bit_index] && !rst_core)
-                event_count[8*bit_index +: 8] <= event_count[8*bit_index +: 8] + 8'd1;
+    wire [11:0] event_now = rst_core ? 12'd0 : irq_event;
+    wire [11:0] event_writing;
 
     // status words
     assign mute_word = status_mute & MASK_MUTE;
@@ -370,8 +397,6 @@ module register_core (
 
     reg  [6:0]  snapshot_index;
     wire [31:0] word;
-
-    `include "select_item.vh"
 
     // status words 0 to 15 and lanes 64 to 81
     wire [511:0] status_items = {128'd0,
@@ -402,14 +427,14 @@ module register_core (
     assign lane_item = select_item(snapshot_index[4:0], lane_items);
     assign word = snapshot_index[6] ? lane_item : status_item;
 
-    // interrupt counts and the shadowed beam select go at words 120 to 123
+    // interrupt flags and the shadowed beam select go at words 120 to 123
     reg [31:0] internal_word;
 
     always @(*)
         case (snapshot_index[1:0])
-            2'd0:    internal_word = event_count[31:0];
-            2'd1:    internal_word = event_count[63:32];
-            2'd2:    internal_word = event_count[95:64];
+            2'd0:    internal_word = {28'd0, event_flags[3:0]};
+            2'd1:    internal_word = {28'd0, event_flags[7:4]};
+            2'd2:    internal_word = {28'd0, event_flags[11:8]};
             default: internal_word = {26'd0, calibration_set, broadcast_set, data_set};
         endcase
 
@@ -451,5 +476,22 @@ module register_core (
     always @(posedge clk_core)
         if (snapshot_send)
             snapshot_bank <= !snapshot_bank;
+
+    // An event after its flag was written keeps the flag past the handover.
+    wire writing_flags = writer_go && !rst_core && snapshot_index[6:2] == 5'd30;
+
+    assign event_writing = !writing_flags ? 12'd0
+                         : snapshot_index[1:0] == 2'd0 ? 12'h00f
+                         : snapshot_index[1:0] == 2'd1 ? 12'h0f0
+                         : snapshot_index[1:0] == 2'd2 ? 12'hf00 : 12'd0;
+
+    always @(posedge clk_core)
+        if (snapshot_send) begin
+            event_flags <= (event_flags & ~event_written) | event_now;
+            event_written <= 12'd0;
+        end else begin
+            event_flags <= event_flags | event_now;
+            event_written <= ((event_written & ~event_writing) | (event_flags & event_writing)) & ~event_now;
+        end
 
 endmodule

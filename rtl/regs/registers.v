@@ -109,7 +109,7 @@ module registers (
     input  wire          frames_seen,
     input  wire [7:0]    buffer_state,
     input  wire [111:0]  counter_increment,
-    input  wire [63:0]   frame_increment,
+    input  wire [18:0]   frame_increment,
     input  wire [11:0]   irq_event,
     output wire [31:0]   mute_word,
     output wire [31:0]   calibration_word,
@@ -122,6 +122,7 @@ module registers (
     wire [31:0] write_data;
     wire        read_valid;
     wire [13:0] read_address;
+    wire [13:0] address_next;
     wire        read_done;
     wire [31:0] read_data;
     wire        transfer_error;
@@ -138,6 +139,7 @@ module registers (
         .write_data     (write_data),
         .read_valid     (read_valid),
         .read_address   (read_address),
+        .address_next   (address_next),
         .read_done      (read_done),
         .read_data      (read_data),
         .transfer_error (transfer_error)
@@ -180,6 +182,7 @@ module registers (
         .write_data            (write_data),
         .read_valid            (read_valid),
         .read_address          (read_address),
+        .address_next          (address_next),
         .read_done             (read_done),
         .read_data             (read_data),
         .transfer_error        (transfer_error),
@@ -380,7 +383,7 @@ module registers (
         .destination_valid (shadow_request_sys)
     );
 
-    cdc_bundle #(.WIDTH(145)) cross_shadow (
+    cdc_bundle #(.WIDTH(145), .SOURCE_HOLDS(1), .DESTINATION_REGISTER(0)) cross_shadow (
         .source_clock      (clk_sys),
         .source_reset      (rst_sys),
         .send              (shadow_send),
@@ -425,7 +428,7 @@ module registers (
 
     // A window access is withdrawn when clk_core enters reset, before the
     // reset can end, so an access that clk_sys has refused never lands later.
-    cdc_bundle #(.WIDTH(45)) cross_window (
+    cdc_bundle #(.WIDTH(45), .SOURCE_HOLDS(1), .DESTINATION_REGISTER(0)) cross_window (
         .source_clock      (clk_sys),
         .source_reset      (rst_sys || window_abort),
         .send              (window_send),
@@ -439,7 +442,7 @@ module registers (
         .destination_valid (window_valid)
     );
 
-    cdc_bundle #(.WIDTH(32)) cross_window_response (
+    cdc_bundle #(.WIDTH(32), .SOURCE_HOLDS(1), .DESTINATION_REGISTER(0)) cross_window_response (
         .source_clock      (clk_core),
         .source_reset      (rst_core),
         .send              (window_response_send),
@@ -485,7 +488,7 @@ module registers (
             unlock_seen <= (|(lock_last & ~lock_status)) || (unlock_seen && !clock_taken);
         end
 
-    cdc_bundle #(.WIDTH(19)) cross_clock (
+    cdc_bundle #(.WIDTH(19), .DESTINATION_REGISTER(0)) cross_clock (
         .source_clock      (clk_osc),
         .source_reset      (rst_osc),
         .send              (1'b1),

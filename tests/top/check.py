@@ -483,8 +483,10 @@ def check_fronthaul(report, plan, reads, log, frame_zero):
         end, start = reads.get(f"end_{name}"), reads.get(f"{base}_{name}")
         return None if end is None or start is None else (end - start) % (1 << 32)
 
+    # The duplicate repeats a sequence number and the keep-alive skips one,
+    # and each counts one gap.
     wanted = {"FH_ACCEPTED": plan["expected_accepted"], "FH_DROP_LATE": 1, "FH_DROP_UNSCHEDULED": 1,
-              "FH_DROP_DUPLICATE": 1, "FH_MISSING": 0, "FH_SEQUENCE_GAPS": 1} if plan["errors"] else \
+              "FH_DROP_DUPLICATE": 1, "FH_MISSING": 0, "FH_SEQUENCE_GAPS": 2} if plan["errors"] else \
              {"FH_ACCEPTED": plan["expected_accepted"], "FH_MISSING": 0}
     alive = bus_alive(log)
     dead = "" if alive else ", and ID never read back"
