@@ -505,7 +505,9 @@ requirement, so a project script checks the limits against the routed delays.
      - clk_core, clk_sys and back
      - shadowed registers
      - a one-bit request from clk_core at sample 13,168, then the held copy
-       back, both by request and acknowledge
+       back, both by request and acknowledge. clk_sys holds the copy still
+       and clk_core takes it in the valid cycle, so neither side keeps a
+       second copy.
      - one coherent snapshot per slot, taken only if it returns within 160
        clk_core cycles of the request, else the old copy stays. Writes
        during the crossing land in this snapshot or the next.
@@ -522,7 +524,9 @@ requirement, so a project script checks the limits against the routed delays.
    * - 15
      - clk_sys, clk_core and back
      - beam memory and calibration table accesses
-     - request and acknowledge, held address and data
+     - request and acknowledge, held address and data. Request and answer
+       are held still by their senders and taken in the valid cycle, with
+       no copy in the crossing.
      - one access per SPI transfer (5.6 us at 10 MHz) against a round trip
        under 200 ns
      - 8 ns
@@ -546,7 +550,8 @@ requirement, so a project script checks the limits against the routed delays.
    * - 18
      - rgmii_rxc, clk_core
      - frame result (counter, watchdog restart, slot, sequence number)
-     - request and acknowledge, held data, with a one-deep queue
+     - request and acknowledge, with a one-deep queue. The word is held in
+       rgmii_rxc only and clk_core takes it in the valid cycle.
      - frames with a header end at least 46 rgmii_rxc cycles apart against
        a crossing of under 20, so legal traffic never fills the queue
      - 10.85 ns
@@ -574,8 +579,8 @@ requirement, so a project script checks the limits against the routed delays.
    * - 22
      - clk_osc, clk_sys
      - CLOCK_STATUS and the supervisor mute
-     - request and acknowledge, held data, resent as soon as the last is
-       taken
+     - request and acknowledge, resent as soon as the last is taken. The word
+       is held in clk_osc only and clk_sys takes it in the valid cycle.
      - a new copy about every 300 ns
      - 8 ns
    * - 23
