@@ -274,7 +274,9 @@ are ORed into one register, and the group's ``L`` is known eleven cycles after
 its last product is issued. The rails wait in a 32-deep LUT RAM in each lane,
 and the final normalization reads them back through a four-stage shifter that
 rounds half up and saturates symmetrically. Its first stage takes the LUT RAM's
-output directly, and its last register only keeps the latency.
+output directly, and its last register only keeps the latency. Rounding and
+saturation share one adder. Only two 19-bit windows round to ``+-2^17``, so
+the top one keeps its increment back and the bottom one always takes it.
 A word may start in the lanes only if its rails fit in that FIFO, counting
 the reads the final stage is certain to make before they land. An earlier,
 uncommitted testbench saw at most 21 rails in a FIFO. The committed one does
@@ -304,11 +306,15 @@ both coupling powers from 18-bit parts (``y = 16 yh + yl``), normalizes ``a``
 and ``b`` together, forms ``a conj(b)`` and ``|b|^2``, normalizes and inverts
 ``|b|^2`` with the seed ROM and two Newton-Raphson steps, and rounds the
 normalized numerator times the reciprocal to Q4.14, with the model's flags. It
-has one multiplier of its own and two serial rounders that shift by eight or
-by one bit a cycle, and it takes about 100 cycles a pair. It writes every
-result to the idle bank. If no pair was flagged, the banks swap at the next
-frame boundary. Otherwise the idle bank is left as it is and the old table
-stays active.
+has one multiplier of its own and one serial rounder, which shifts both rails
+together by eight or by one bit a cycle in 37 bits, and it takes about 100
+cycles a pair. It writes every result to the idle bank. The four sum memories
+are read at one address, and for the cycle in which ``a`` or ``b`` arrives the
+cores that do not hold it load zeros into their read register, so the solver
+ORs the four words instead of selecting one. An abort drops the clear at
+once, so it never meets a pilot's first reads. If no pair was flagged, the
+banks swap at the next frame boundary. Otherwise the idle bank is left as it
+is and the old table stays active.
 
 The solver needs the sum memories until it ends, so it must finish before the
 pilot of slot 6 starts to leave the FFT cores. The last burst (window symbol
@@ -447,43 +453,45 @@ configuration. A window that a reset interrupts gives no result event.
 Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-Yosys 0.69 ``synth_ecp5 -noflatten`` of ``pilot_est`` alone, working tree on
-top of commit 5014aee on 2026-12-21 (run record ``2026-12-21-pilot-est-area-2``).
-LUTs count each CCU2C as two, and every figure is per instance.
+Yosys 0.69 ``synth_ecp5 -noflatten`` of ``rtl/pilot_est`` alone, working tree
+on top of commit 1db3af6 on 2026-12-21 (run record
+``2026-12-21-pilot-est-area-2``, section "Third pass, LUTs"). LUTs count each
+CCU2C as two, and every figure is per instance.
 
-=============================  =====  =====  =====  ====  =====
-Module                         Count  LUTs   FFs    EBRs  Mults
-=============================  =====  =====  =====  ====  =====
-``pilot_est`` (control)        1      1,440  1,676  9     0
-accumulator and sum memory     4      393    355    3     0
-``pilot_est_lane``             4      292    367    0     2
-``pilot_est_normalize``        4      267    84     0     0
-``pilot_est_solve``            1      1,959  783    0     1
-``pilot_est_round``            2      373    73     0     0
-bin ROM                        1      0      18     2     0
-Total                                 7,953  5,847  23    9
-=============================  =====  =====  =====  ====  =====
+================================  =====  =====  =====  ====  =====
+Module                            Count  LUTs   FFs    EBRs  Mults
+================================  =====  =====  =====  ====  =====
+``pilot_est`` (control)           1      1,425  1,676  9     0
+accumulator and sum memory        4      393    355    3     0
+``pilot_est_lane``                4      292    367    0     2
+``pilot_est_normalize``           4      219    84     0     0
+``pilot_est_solve``               1      1,825  783    0     1
+``pilot_est_round``               1      68     12     0     0
+``pilot_est_round_rail``          2      329    58     0     0
+bin ROM                           1      0      18     2     0
+Total                                    7,592  5,829  23    9
+================================  =====  =====  =====  ====  =====
 
 The total also counts 74 TRELLIS_DPR16X4 (the lane FIFOs and two in the
 control). The control's EBRs are the four calibration tables, the four blocks
-of the sample store and the peak memory. Flattened for place and route it is
-5,749 LUT4 and 778 CCU2C, and nextpnr packs it into 8,111 TRELLIS_COMB and
-5,590 registers. Out of context on the LFE5U-85F, speed grade 7, against
-122.88 MHz
-(``make -j2 ooc UNIT=pilot_est BUILD=build/pilot_area2/ooc_i OOC_SEEDS="1 2"``,
-then ``OOC_SEEDS="3 4"``, same tree), we got:
+of the sample store and the peak memory. Flattened for place and route
+(``flow/ooc.tcl``) it is 5,614 LUT4 and 772 CCU2C, and nextpnr packs it into
+7,960 TRELLIS_COMB and 5,572 registers. Out of context on the LFE5U-85F, speed
+grade 7, against 122.88 MHz
+(``make -j2 ooc UNIT=pilot_est BUILD=build/pilot_area3 OOC_SEEDS="1 2"``,
+then ``OOC_SEEDS="3 4"``, same netlist), we got:
 
 =====  ==========  =====  ===================================================
 Seed   Fmax (MHz)  Hold   Worst path
 =====  ==========  =====  ===================================================
-1      123.37      met    lane 3, operand register through its multiplier
-2      137.68      met    solver, a rounder's shift register to its result
-3      133.90      met    solver, Newton-Raphson correction into ``x``
-4      108.93      met    lane 0, operand register through its multiplier
+1      139.53      met    control, group ``spread`` into ``length_held``
+2      111.96      met    solver, ``mul_x`` through the solver's multiplier
+3      129.50      met    control, group ``spread`` into ``length_held``
+4      131.75      met    solver, step counter into ``mul_x``
 =====  ==========  =====  ===================================================
 
-Three of the four seeds meet 122.88 MHz. In seed 4 the placer put lane 0's
-multiplier far from both its operand and its product registers, so 5.2 ns of
+Three of the four seeds meet 122.88 MHz. In seed 2 the placer put the
+solver's multiplier far from its operand and product registers, so 5.0 ns of
 the path is routing.
 
 Against the budgets
@@ -507,9 +515,9 @@ calibration multiply (section "Main path budget"). The EBRs are within it
   after the last output in the same testbench, still over. From the
   completion times, meeting 338 needs about 24 multipliers and roughly twice
   the lane logic.
-* LUTs. 7,953 in Yosys and 8,111 after packing. The solver is 2,705 with its
-  rounders, and the four final normalizers are 1,068, because a full-range
-  variable shift of a 36-bit rail costs about 270 LUTs on this device. The
+* LUTs. 7,592 in Yosys and 7,960 after packing. The solver is 2,551 with its
+  rounder, and the four final normalizers are 876, because a full-range
+  variable shift of a 36-bit rail costs over 200 LUTs on this device. The
   normalizers cannot be shared, because the Hc writes take four rails a cycle.
   Their range cannot be narrowed either, because a coefficient written through
   the table window can have any value, so a group's product can have any bit

@@ -140,6 +140,7 @@ module pilot_est (
     // Calibration solve
     wire        solve_reading;
     wire [8:0]  solve_read_address;
+    wire [3:0]  solve_read_clear;
     wire        solve_write;
     wire [2:0]  solve_chain;
     wire [6:0]  solve_group;
@@ -438,6 +439,7 @@ module pilot_est (
                 .sample_re(sample_data[36 * index + 18 +: 18]),
                 .sample_im(sample_data[36 * index +: 18]),
                 .read_address(sum_read_address),
+                .read_clear(solve_read_clear[index]),
                 .read_data(sum_data[index]),
                 .peak_read(peak_read[index]),
                 .peak_read_group(peak_read_group[index]),
@@ -1006,6 +1008,7 @@ module pilot_est (
         .reading(solve_reading),
         .read_address(solve_read_address),
         .read_data({sum_data[3], sum_data[2], sum_data[1], sum_data[0]}),
+        .read_clear(solve_read_clear),
         .write(solve_write),
         .write_chain(solve_chain),
         .write_group(solve_group),

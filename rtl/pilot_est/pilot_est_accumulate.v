@@ -29,6 +29,7 @@ module pilot_est_accumulate (
 
     // Other readers, served in cycles without a chain-0 arrival
     input  wire [8:0]         read_address,
+    input  wire               read_clear,
     output wire [87:0]        read_data,
 
     // Group peak memory, shared by the four cores and outside this module
@@ -86,7 +87,7 @@ module pilot_est_accumulate (
         if (write_enable)
             sums[write_address][87:44] <= latest;
         sums_out <= sums[rmw_read ? arrive_address : read_address];
-        memory_data <= sums_out;
+        memory_data <= read_clear ? 88'd0 : sums_out;
     end
 
     assign read_data = memory_data;

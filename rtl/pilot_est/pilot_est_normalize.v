@@ -28,7 +28,6 @@ module pilot_est_normalize (
 
     // Fine shift and round half up
     reg  [18:0]        window;
-    reg  signed [18:0] rounded;
 
     always @* begin
         case (fine_shift)
@@ -43,21 +42,21 @@ module pilot_est_normalize (
         endcase
     end
 
-    // (w + 1) >> 1 is (w >> 1) plus the bit shifted out
-    always @(posedge clk)
-        rounded <= $signed({window[18], window[18:1]}) + $signed({18'd0, window[0]});
+    // Round half up and saturate with one adder. Of the two values that would
+    // round to +-2^17, the top one keeps its increment back and the bottom one
+    // always takes it, which gives sat18 exactly.
+    reg  [18:0]        window_held;
+    wire signed [17:0] half = window_held[18:1];
+    wire               increment = (half == 18'sd131071) ? 1'b0
+                                 : (half == -18'sd131072) ? 1'b1 : window_held[0];
 
-    // Symmetric saturation, and a register to keep the latency of the lane's
-    // former FIFO output register
+    // A second register keeps the latency of the lane's former FIFO output
+    // register
     reg signed [17:0] saturated;
 
     always @(posedge clk) begin
-        if (rounded == 19'sd131072)
-            saturated <= 18'sd131071;
-        else if (rounded == -19'sd131072)
-            saturated <= -18'sd131071;
-        else
-            saturated <= rounded[17:0];
+        window_held <= window;
+        saturated <= half + $signed({17'd0, increment});
         result <= saturated;
     end
 

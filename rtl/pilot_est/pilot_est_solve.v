@@ -6,7 +6,7 @@
 // together, forms a conj(b) and |b|^2, inverts the normalized |b|^2 from a seed
 // and two Newton-Raphson steps, and rounds the normalized a conj(b) times that
 // reciprocal to Q4.14 for the idle bank. It works one step at a time, with one
-// multiplier, two serial rounders and a bit-length unit.
+// multiplier, one serial rounder for both rails and a bit-length unit.
 
 module pilot_est_solve (
     input  wire         clk,
@@ -18,6 +18,7 @@ module pilot_est_solve (
     output wire         reading,
     output wire [8:0]   read_address,
     input  wire [351:0] read_data,
+    output reg  [3:0]   read_clear,
     output reg          write,
     output reg  [2:0]   write_chain,
     output reg  [6:0]   write_group,
@@ -60,25 +61,25 @@ module pilot_est_solve (
     assign reading = state == READ_A || state == READ_B;
     assign read_address = word_address;
 
-    // a and b come back in successive cycles, so one selection serves both
-    reg  [1:0]  take_core;
+    // a and b come back in successive cycles. For each, the cores that do not
+    // hold it load zeros into their read register, so an OR of the four words
+    // replaces the core select. An abort drops the clear at once, so it cannot
+    // reach a pilot's first reads.
     reg         take_half;
-    reg  [87:0] take_word;
 
     always @(posedge clk) begin
-        take_core <= (state == READ_B) ? a_core : chain[2:1];
         take_half <= (state == READ_B) ? ref_chain[0] : chain[0];
+        if (rst || abort)
+            read_clear <= 4'b0000;
+        else if (state == READ_A)
+            read_clear <= ~(4'b0001 << a_core);
+        else if (state == READ_B)
+            read_clear <= ~(4'b0001 << chain[2:1]);
+        else
+            read_clear <= 4'b0000;
     end
 
-    always @* begin
-        case (take_core)
-            2'd0:    take_word = read_data[87:0];
-            2'd1:    take_word = read_data[175:88];
-            2'd2:    take_word = read_data[263:176];
-            default: take_word = read_data[351:264];
-        endcase
-    end
-
+    wire [87:0] take_word = read_data[87:0] | read_data[175:88] | read_data[263:176] | read_data[351:264];
     wire [43:0] taken = take_half ? take_word[87:44] : take_word[43:0];
 
     // Operands and intermediate results
@@ -157,53 +158,46 @@ module pilot_est_solve (
         spread_length <= bit_length(spread);
     end
 
-    // Two rounders, for the real and imaginary rails
+    // One rounder for both rails
     reg                round_start;
-    reg signed [39:0]  round_value_re, round_value_im;
+    reg signed [36:0]  round_value_re, round_value_im;
 
-    // Each rounding state starts its rounders in its first cycle, with operands
-    // that stay put until the rounders have taken them.
+    // Each rounding state starts the rounder in its first cycle, with operands
+    // that stay put until the rounder has taken them.
     always @* begin
         case (state)
             ROUND_A: begin
-                round_value_re = {{18{a_re[21]}}, a_re};
-                round_value_im = {{18{a_im[21]}}, a_im};
+                round_value_re = {{15{a_re[21]}}, a_re};
+                round_value_im = {{15{a_im[21]}}, a_im};
             end
             ROUND_B: begin
-                round_value_re = {{18{b_re[21]}}, b_re};
-                round_value_im = {{18{b_im[21]}}, b_im};
+                round_value_re = {{15{b_re[21]}}, b_re};
+                round_value_im = {{15{b_im[21]}}, b_im};
             end
             ROUND_DEN: begin
-                round_value_re = {4'd0, den};
-                round_value_im = 40'sd0;
+                round_value_re = {1'b0, den};
+                round_value_im = 37'sd0;
             end
             ROUND_NUM: begin
-                round_value_re = {{3{num_re[36]}}, num_re};
-                round_value_im = {{3{num_im[36]}}, num_im};
+                round_value_re = num_re;
+                round_value_im = num_im;
             end
             default: begin
-                round_value_re = {{4{p_re[35]}}, p_re};
-                round_value_im = {{4{mul_p[35]}}, mul_p};
+                round_value_re = {p_re[35], p_re};
+                round_value_im = {mul_p[35], mul_p};
             end
         endcase
     end
 
-    wire               round_done_re, round_done_im;
+    wire               round_both;
     wire signed [17:0] round_re, round_im;
     wire               overflow_re, overflow_im;
-    reg                got_re, got_im;
 
-    pilot_est_round rounder_re (
-        .clk(clk), .rst(rst), .start(round_start), .value(round_value_re), .shift(shift),
-        .done(round_done_re), .result(round_re), .overflow(overflow_re)
+    pilot_est_round rounder (
+        .clk(clk), .rst(rst), .start(round_start), .value_re(round_value_re), .value_im(round_value_im),
+        .shift(shift), .done(round_both), .result_re(round_re), .result_im(round_im),
+        .overflow_re(overflow_re), .overflow_im(overflow_im)
     );
-
-    pilot_est_round rounder_im (
-        .clk(clk), .rst(rst), .start(round_start), .value(round_value_im), .shift(shift),
-        .done(round_done_im), .result(round_im), .overflow(overflow_im)
-    );
-
-    wire round_both = (got_re || round_done_re) && (got_im || round_done_im);
 
     // Newton-Raphson, e = 2^17 - rnd(dn x, 16) and x + rnd(x e, 17)
     // dn x is positive and near 2^33, so its rounding needs no sign handling
@@ -227,10 +221,6 @@ module pilot_est_solve (
         round_start <= 1'b0;
         write <= 1'b0;
         done <= 1'b0;
-        if (round_done_re)
-            got_re <= 1'b1;
-        if (round_done_im)
-            got_im <= 1'b1;
 
         if (rst || abort) begin
             state <= IDLE;
@@ -322,8 +312,6 @@ module pilot_est_solve (
                     if (step == 5'd6) begin
                         shift <= $signed({1'b0, spread_length}) - 7'sd17;
                         round_start <= 1'b1;
-                        got_re <= 1'b0;
-                        got_im <= 1'b0;
                         state <= ROUND_A;
                     end
                 end
@@ -333,8 +321,6 @@ module pilot_est_solve (
                         a18_re <= round_re;
                         a18_im <= round_im;
                         round_start <= 1'b1;
-                        got_re <= 1'b0;
-                        got_im <= 1'b0;
                         state <= ROUND_B;
                     end
 
@@ -386,8 +372,6 @@ module pilot_est_solve (
                         den_length <= spread_length;
                         shift <= $signed({1'b0, spread_length}) - 7'sd17;
                         round_start <= 1'b1;
-                        got_re <= 1'b0;
-                        got_im <= 1'b0;
                         state <= ROUND_DEN;
                     end
                 end
@@ -430,8 +414,6 @@ module pilot_est_solve (
                     if (step == 5'd4) begin
                         shift <= $signed({1'b0, spread_length}) - 7'sd17;
                         round_start <= 1'b1;
-                        got_re <= 1'b0;
-                        got_im <= 1'b0;
                         state <= ROUND_NUM;
                     end
                 end
@@ -460,8 +442,6 @@ module pilot_est_solve (
                         p_re <= mul_p;
                     if (step == 5'd3) begin
                         round_start <= 1'b1;
-                        got_re <= 1'b0;
-                        got_im <= 1'b0;
                         state <= ROUND_Q;
                     end
                 end

@@ -158,3 +158,121 @@ We did not simulate the synthesized netlist, because the Yosys ECP5 library has 
 the two-enable sum memory, the sample store and the shared peak memory rely on Yosys's own mapping
 of them. We did not run the top-level testbench or the whole-image synthesis. Seed 4 misses timing
 as described above.
+
+## Third pass, LUTs
+
+After the register pass the unit stood at 7,879 LUTs without flattening, by our own count of
+commit 1db3af6 with `synth_ecp5 -top pilot_est -noflatten` over `rtl/pilot_est/` alone (the
+table above has 7,953 for the same RTL, from a run that read the whole tree, and we did not track
+down the difference). The target was 5,000 LUTs with at most 6,000 registers. We went for the
+solver, the rounders and the final normalizers, as the largest items. Three changes were kept,
+all inside `rtl/pilot_est/`, and none of them moves an output bit or cycle.
+
+1. The solver's 44-bit read took one of eight halves from the four cores' 352 bits through a
+   select that cost about 280 LUTs. The solver now pulses a 4-bit `read_clear`, and each
+   accumulator loads zeros into its fabric read register (`memory_data`, a synchronous reset)
+   when it holds neither `a` nor `b`. The solver ORs the four words and keeps only the 2:1 half
+   select. An abort drops the clear at once. A pilot's first read reaches that register two
+   cycles after the abort at the earliest, so this is a margin rather than a need.
+2. The final normalizer rounds and saturates with one adder. Of the two windows that would round
+   to `+-2^17`, the top one keeps its increment back and the bottom one always takes it, which is
+   `sat18(rnd())` for every 19-bit window. We checked that identity over all 2^19 windows with a
+   throwaway script. Each normalizer went from 267 to 219 LUTs.
+3. The two serial rounders became one rounder with two rails (`pilot_est_round` with two
+   `pilot_est_round_rail`), sharing the state and count, and 37 bits wide instead of 40. Every
+   operand fits 37 bits (the numerator is 37, `|b|^2` below `2^35`), and a bit lost off the top of
+   a left shift means an overflow at any width. The `got_re` and `got_im` handshake went. This
+   one is neutral on LUTs (726 against 688 unflattened, 22 fewer flattened) and saves 18
+   registers. We kept it because it was already timed and it simplifies the solver.
+
+The safety net passed on the final tree, and the solve times of the six complete windows are
+still 68,945 to 75,993 cycles.
+
+```
+python3 -m pytest tests/test_unit_pilot_est.py tests/model -k "pilot or calibration" -q
+43 passed, 106 deselected in 34.41s
+python3 tools/lint.py --out build/pilot_area3/lint          (lint pilot_est/pilot_est: pass)
+```
+
+To see that the testbench reaches the new logic we planted faults by hand in the final files, ran
+`python3 -m pytest tests/test_unit_pilot_est.py -q -x` on each, and put the files back. Keeping the wrong core's word (chain m's core in place of `a`'s) failed the
+calibration case. A normalizer that kept back the increment at `131070` instead of `131071`
+failed the pilots case. Two faults passed: a normalizer that did not force the increment at
+`-2^17`, and a rounder whose positive overflow test ignored bit 36. The testbench never drives
+those corners, so the first rests on the exhaustive check above and the second only on the
+argument in item 3.
+
+### Result
+
+Timing used `make -j2 ooc UNIT=pilot_est BUILD=build/pilot_area3 OOC_SEEDS="1 2"`, then
+`OOC_SEEDS="3 4"` on the same netlist.
+
+```
+Info: Max frequency for clock 'clk_core': 139.53 MHz (PASS at 122.88 MHz)     seed 1
+ERROR: Max frequency for clock 'clk_core': 111.96 MHz (FAIL at 122.88 MHz)    seed 2
+Info: Max frequency for clock 'clk_core': 129.50 MHz (PASS at 122.88 MHz)     seed 3
+Info: Max frequency for clock 'clk_core': 131.75 MHz (PASS at 122.88 MHz)     seed 4
+Info: 	          TRELLIS_FF:    5572/  83640     6%
+Info: 	        TRELLIS_COMB:    7960/  83640     9%
+```
+
+Seeds 1, 3 and 4 meet 122.88 MHz, and no seed has a hold violation. Seed 2 misses on the
+solver's multiplier, which the placer put 3.02 ns of routing away from its operand register
+(`mul_x`) and 1.96 ns from its product register, around 3.50 ns inside the MULT18X18D. That is the
+same kind of path that failed seed 4 of the second pass in lane 0. Seeds 1 and 3 end at the
+control's group length (`spread` to `length_held`), seed 4 at the solver's step counter into
+`mul_x`.
+
+| Figure | Before (1db3af6) | After |
+|---|---|---|
+| Yosys LUTs, CCU2C as two (`-noflatten`, `rtl/pilot_est` only) | 7,879 | 7,592 |
+| Yosys registers (`-noflatten`) | 5,847 | 5,829 |
+| Flattened LUT4 and CCU2C (`flow/ooc.tcl`) | 5,749 and 778 | 5,614 and 772 |
+| Flattened registers | 5,590 | 5,572 |
+| TRELLIS_COMB after packing | 8,111 | 7,960 |
+| TRELLIS_DPR16X4 | 74 | 74 |
+| DP16KD | 23 | 23 |
+| MULT18X18D | 9 | 9 |
+| Fmax (MHz), seeds 1 to 4 | 123.37, 137.68, 133.90, 108.93 | 139.53, 111.96, 129.50, 131.75 |
+
+The "before" flattened, packed and Fmax figures are those of the second pass above, which ran on
+the same RTL.
+
+| Module | Count | LUTs before | LUTs after | Registers before | Registers after |
+|---|---|---|---|---|---|
+| `pilot_est` (control) | 1 | 1,423 | 1,425 | 1,676 | 1,676 |
+| accumulator with sum memory | 4 | 393 | 393 | 355 | 355 |
+| `pilot_est_lane` | 4 | 292 | 292 | 367 | 367 |
+| `pilot_est_normalize` | 4 | 267 | 219 | 84 | 84 |
+| `pilot_est_solve` | 1 | 1,960 | 1,825 | 783 | 783 |
+| `pilot_est_round` | 2, then 1 | 344 | 68 | 73 | 12 |
+| `pilot_est_round_rail` | 0, then 2 | | 329 | | 58 |
+| bin ROM | 1 | 0 | 0 | 18 | 18 |
+| Total | | 7,879 | 7,592 | 5,847 | 5,829 |
+
+### What failed or was not checked
+
+The target is not met. LUTs came down by 287 (4%) without flattening and by 151 packed logic
+cells (2%), against the 2,600 needed. Registers stay under 6,000. What is left is made of parts
+that this unit needs at its present port timing: four accumulators (two 22-bit adder pairs, two
+magnitudes and a length encoder each), four lanes, four full-range final normalizers that must
+each take a rail every cycle, the control's 144-bit borrow select of the sample (three of the seven
+non-reference bursts take the partner core's sample) and the lanes' 4:1 rail selects, and a
+solver whose operand selects and 48-bit accumulator serve twelve different products. The solver
+cannot be made much slower either. Its worst window took 75,993 of the 81,384 cycles, so a second
+pass of the rounder for each rail (about 26 more cycles a pair, 18,000 a window) does not fit.
+
+Tried and taken out:
+
+* A binary-search length encoder in place of the solver's loop. Yosys already maps the loop as
+  well (2,506 against 2,495 LUTs for the solver with its rounders, flattened).
+* Narrowing the solver's feed, magnitude and length encoder from 40 to 37 bits. It is exact, but
+  the solver grew from 2,260 to 2,363 LUTs flattened, so it went back.
+* Folding the saturation of the lane's first normalization into its incrementer, the same
+  identity as in the final normalizer. It saved 7 LUTs flattened and cost 4 unflattened, so it
+  went back.
+
+The solve time was not changed and is still 68,945 to 75,993 cycles. We did not simulate the
+synthesized netlist (there is no DP16KD model). The new synchronous clear of the accumulators'
+read registers went into the registers' LSR, as the unchanged accumulator LUT count shows. We did not run the
+top-level testbench or the whole-image synthesis. Seed 2 misses timing as described above.
