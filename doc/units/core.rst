@@ -23,6 +23,18 @@ FFT cores as an IFFT. The transform outputs go to the transmit stores, and
 ``lvds_tx`` sends them at the deadlines of symbols 4 and 5 unless the slot is
 muted.
 
+A calibration frame takes the same path with bursts in place of the pilot.
+``timing`` raises ``calibration_start`` for one cycle at the frame start, and
+the register block loads REF_CHAIN, CAL_AMPLITUDE and COUPLING_THRESHOLD at
+the end of that cycle. One cycle later the core opens the estimator's window.
+Every burst symbol of slots 2 to 5 has use 5 and its transmitting chain in
+the table word, and ``fft_share`` queues both with the frame, so the estimator
+gets them with the frame's first output. After the eighth burst the estimator
+solves the new table into its idle bank. If no pair is flagged, the banks
+swap at the next frame start, ``table_valid`` clears NO_TABLE, and
+``lvds_rx`` compares its measured distance with the one stored with the
+table.
+
 Modules
 -------
 
@@ -163,7 +175,7 @@ unit, and the table names them where the signal passes.
      - ``lvds_tx.ifft_*``
      - clk_core
      - \-
-   * - ``timing.calibration_start`` (second cycle), ``frame_start``
+   * - ``timing.calibration_start`` (one cycle late), ``frame_start``
      - ``pilot_est.window_open``, ``frame_boundary``
      - clk_core
      - \-
@@ -419,9 +431,10 @@ Smaller adaptations
 * The precoder reads ``e_w`` from bits 9 to 0 of the group status word, at
   ``{weight_bank, weight_address[8:2]}``, with the same strobe as the weights.
 * TX_SCALE is taken from the set that the shadowed DATA_SET names.
-* The estimator takes REF_CHAIN and THRESHOLD in the cycle its window opens,
-  and the register block loads them on the first cycle of
-  ``calibration_start``, so the window opens on the second.
+* The estimator takes REF_CHAIN and THRESHOLD in the cycle its window opens.
+  ``calibration_start`` is high for one cycle and the register block loads
+  both at the end of that cycle, so the core delays the pulse by one flop and
+  opens the window in the cycle after it.
 * ``rx_bitslip`` is zero, because ``lvds_rx`` cuts the words in the fabric.
 
 Status and counters
@@ -475,6 +488,93 @@ samples only, so CAL_DISTANCE.CYCLES reads zero. ``lvds_rx`` takes a training
 pattern and a data-lane training switch that no register sets, and the core
 ties them to the frame clock pattern and to frame-lane training.
 
+Top-level run
+-------------
+
+We ran the top-level testbench on 2026-12-21 (``python3 -m pytest
+tests/test_top.py``, short case, seed 1, working tree on top of commit
+5014aee). The run included two simulation changes outside the RTL:
+the EHXPLLL model follows the phase of every reference edge while locked,
+and under Verilator each ADC lane change is delayed in its own thread.
+In the same case without the first change, the transmit reference copy,
+whose skew drifts by 400 ps over a 3 ms sine, locked PLL_TX about 0.8 ppm
+off. clk_core then walked against sclk_rx by a whole cycle every 13 ms,
+RX_DISTANCE.CYCLES went from 9 and 10 through 10 and 11 to 11 and 12, and
+CHANGED muted every data slot. Without the second, ADC group 1 of seed 1
+arrives 1.2 bits late, Verilator drops any lane change that comes while the
+previous one is still being delayed, and the calibration coefficients of
+chains 4 to 7 came out wrong.
+
+The run passed 94 of 95 checks. The one failure is FH_SEQUENCE_GAPS, which
+counts 2 for one skipped sequence number. In frame 1 every DAC sample of
+slots 0 to 6 equals the model bit for bit, except symbols 4 and 5 of slot 5,
+which must be zero after the clk_weight reset and were. The data slots had
+these shadowed registers (modulation 0 is QPSK, 1 is 16-QAM and 2 is 64-QAM).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 34 14 16
+
+   * - Slot
+     - Active users
+     - Modulation of the active users
+     - Beta
+     - DAC check
+   * - 2
+     - 0, 2
+     - 0, 1
+     - 0
+     - all symbols
+   * - 3
+     - 1, 2
+     - 1, 0
+     - 300
+     - all symbols
+   * - 4
+     - 3
+     - 2
+     - 0
+     - all symbols
+   * - 5
+     - 1, 3
+     - 2, 1
+     - 300
+     - symbols 4 and 5 zero after the clk_weight reset
+   * - 6
+     - 0, 1
+     - 1, 1
+     - 0
+     - all symbols
+
+A temporary ``$display`` trace in ``barrage_core``, in an otherwise equal
+run of the same case (``python3 tests/top/run.py --case short``), gave the
+calibration window of frame 0, counted in clk_core cycles from its frame
+start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycle
+   * - window opens
+     - 1
+   * - burst of chain 7 summed, solve starts two cycles later
+     - 201,701
+   * - solve done, no pair flagged
+     - 273,703
+   * - pilot of slot 6 reaches the estimator
+     - 283,177
+   * - table swapped in, at the start of frame 1
+     - 921,600
+
+The solve took 72,000 cycles and ended 9,474 cycles before the pilot that
+would have aborted it. Every engine pass took 5,684 clk_weight cycles
+(ENGINE_STATUS.CYCLES and ENGINE_CYCLES_MAX). The symbol 4 stores were
+complete 1,645 or 1,646 clk_core cycles before their symbol started, and the
+symbol 5 stores 4,125 or 4,126 cycles before. The bench reports one margin
+per symbol, not per chain.
+
 Open points
 -----------
 
@@ -486,8 +586,9 @@ Open points
 * ``fft_share`` relies on the frame table keeping receive windows at least
   1,365 samples apart and on passes starting after the flush. Neither is
   checked in hardware beyond the collision flag.
-* The top-level testbench has not been run on this core, and the glue
-  modules have no committed testbench of their own.
+* The glue modules have no committed testbench of their own. The top-level
+  run above is one seed, and its passing result depends on the two
+  simulation changes it names.
 * The core has not been placed and routed to completion. The first attempt
   is the run record "Full design place and route, first attempt,
   2026-12-21".

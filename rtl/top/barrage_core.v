@@ -144,17 +144,16 @@ module barrage_core (
     // slot points, as the fronthaul derives them
     wire slot_start = sample_strobe && slot_sample == 14'd0;
     reg  deadline_point;
-    reg  calibration_start_last;
+
+    // calibration_start is a single cycle, and the register block loads
+    // REF_CHAIN and THRESHOLD at its end. The window opens one cycle later so
+    // that the estimator takes the new values.
+    reg  window_open;
 
     always @(posedge clk_core) begin
         deadline_point <= !rst_core && sample_strobe && slot_sample == 14'd14720;
-        calibration_start_last <= !rst_core && calibration_start;
+        window_open <= !rst_core && calibration_start;
     end
-
-    // The estimator takes the window registers in the cycle the window opens,
-    // and the register block loads them on the first cycle of the calibration
-    // frame, so the window opens one cycle later.
-    wire window_open = calibration_start && calibration_start_last;
 
     // receive side
     wire [3:0]  rx_fft_valid;

@@ -283,8 +283,22 @@ module tb_top #(
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : adc_pins
+`ifdef VERILATOR
+            // Under Verilator 5.046 an intra-assignment delay holds the
+            // process, and a change in the meantime is lost, which corrupts a
+            // lane that arrives more than a bit late. Each change gets its own
+            // thread instead.
+            always @(adc_ideal[lane]) begin : delay_line
+                automatic reg  level = adc_ideal[lane];
+                automatic real delay = lane_delay[lane] + group_jitter[lane < 8 || lane == 16 ? 0 : 1];
+                fork
+                    #(delay) adc_pad[lane] = level;
+                join_none
+            end
+`else
             always @(adc_ideal[lane])
                 adc_pad[lane] <= #(lane_delay[lane] + group_jitter[lane < 8 || lane == 16 ? 0 : 1]) adc_ideal[lane];
+`endif
         end
     endgenerate
 
