@@ -166,7 +166,8 @@ with a few hot groups so that some groups overflow.
 RTL
 ---
 
-The precoder is ``rtl/precoder/precoder.v`` on clk_core. The mapper and the
+The precoder is ``rtl/precoder/precoder.v``, with its adder module
+``rtl/precoder/precoder_sum.v``, on clk_core. The mapper and the
 user buffers in front of it have their own page, "User buffers and mapper".
 
 Pass and bin order
@@ -197,9 +198,16 @@ handover's counts. ``bank_valid`` must already include the beam generation
 check, so that a group of a pass whose beam set has moved is never read.
 The loader then reads the group's four users from the weight store, one user
 a cycle with all eight chains in parallel, together with the group's status
-word, and writes them into a LUT RAM per chain and MAC that holds two groups.
-While the precoder works on one group, the loader fills the other half with
-the next. A group that the precoder is waiting for launches its first bin
+word. Each core has one LUT RAM per user, with room for four groups of its two
+chains. The even chain's word of user ``u`` is written in the cycle after the
+read returns and the odd chain's word a cycle later, so every RAM sees one
+write a cycle. Users 0 and 2 of a core share one write bus and users 1 and 3
+the other. Each bus also forms the 19-bit ``c + d`` of its word, and a cache
+entry holds the weight and that sum (55 bits), so no adder sits between the
+cache and the multipliers. The loader always fills the slot after the one
+being read, and a slot is only written again two groups later, so a slot is
+never overwritten while bins of its group are still in the pipeline. A group
+that the precoder is waiting for launches its first bin
 ``10 + WEIGHT_LATENCY`` cycles after the first cycle in which its count is on
 the lane input, and its first value reaches the IFFT 12 cycles after that.
 
@@ -215,10 +223,11 @@ the OR test alone would pass the group, and the compare zeroes it.
 Multiply and round
 ~~~~~~~~~~~~~~~~~~
 
-Each chain has two MACs. In the first cycle of a bin MAC 0 takes user 0 and
-MAC 1 user 2, in the second cycle users 1 and 3. Each MAC forms one complex
-product with three multipliers, with ``a + jb`` the symbol and ``c + jd`` the
-weight:
+Each core has four MACs, one per user. In the first cycle of a bin they
+take the even chain's weights and in the second cycle the odd chain's, with
+the same symbols, so a core's sum over users is complete in every cycle and
+nothing is accumulated over cycles. Each MAC forms one complex product with
+three multipliers, with ``a + jb`` the symbol and ``c + jd`` the weight:
 
 .. code-block:: text
 
@@ -227,17 +236,73 @@ weight:
 
 ``a + b`` and ``b - a`` fit the 18-bit multiplier port. ``c + d`` needs 19
 bits, so we split it as ``2h + o`` with ``h = (c + d) >> 1`` and ``o`` its low
-bit and form ``k1 = 2 a h + o a``. Every product is exact. The two MACs, the
-``o a`` terms and the two cycles are summed into a 36-bit total per rail,
-which is exact for any 16-bit symbols and weights within +-131,071.
+bit and form ``k1 = 2 a h + o a``. Every product is exact. Per core and cycle
+the four ``a h``, the four ``k2``, the four ``k3`` and the four ``o a`` are
+summed by trees of two-operand adders into ``S``, ``U``, ``V`` and ``C``,
+and then
+
+.. code-block:: text
+
+   common = 2 S + C     re = common - U     im = common + V
+
+The sums wrap at 36 bits. That is exact because every total fits s36 for
+any 16-bit symbols and any s18 weights. The stage after the products forms
+``S``, ``U`` and ``V`` with two adders each, and the next one forms
+``common`` and then ``re`` and ``im``. No stage has more than two adders in
+a row, because the routing between carry chains took 1 to 2 ns a hop out of
+context. Yosys would merge a sum that feeds only another sum into one
+multi-operand adder built from LUTs, so every such sum is a separate module
+(``precoder_sum``) that keeps its own carry chain.
 
 The total is rounded as ``((total >>> k) + 1) >>> 1`` with ``k = 16 - a``
 clamped to 0 to 35, which equals ``rnd(total, 17 - a)`` for every group that
 is not zeroed. A clamp at 35 still rounds any total below ``2^35`` to zero,
-as the model's clamp at 40 does. Each core rounds its even chain in one cycle
-and its odd chain in the next, through a shift by ``8 (k div 8)`` and then by
-``k mod 8``. The result is saturated to +-131,071. With QAM symbols the
-saturation never acts, but it is exact for any symbol values and is counted.
+as the model's clamp at 40 does. The shift is a coarse step by
+``8 (k div 8)`` and a fine step by ``k mod 8``. Only 27 bits are kept after
+the coarse step and 20 after the fine one, because a group that is not
+zeroed has ``|total| < 2^(k + 19)``. Its largest weight rail ``P`` has
+``bitlength(P) <= k + 1``, and a total is at most ``8 * 2^15 * P = 2^18 P``.
+For example, a group with ``P = 90,000`` (17 bits) that is not zeroed has
+``k >= 16``, its totals stay below ``2^18 * 90,000 < 2^35``, and
+``total >>> 16`` lies within +-2^19. A zeroed group clears the coarse
+register, so it rounds to zero and never counts as saturated. Both shift
+selects are one-hot registers, so every shifter bit is a two-level AND-OR.
+The result is saturated to +-131,071. With QAM symbols the saturation never
+acts, but it is exact for any symbol values and is counted.
+
+Pipeline
+~~~~~~~~
+
+The latency from a launch to the IFFT ports is fixed at 12 cycles, and the
+datapath needs nine register stages after the symbols are taken. We fill the
+rest with an EBR delay line instead of 130-bit register stages. In every
+cycle the bin that could launch is written into the line, 16 entries deep,
+with its symbols and its group slot. A bin launched in cycle ``I`` is read
+back in cycles ``I + 2`` and ``I + 3``, once for each chain, and the stages
+are then:
+
+============  =====================================================================
+Cycle         Registered at the end of the cycle
+============  =====================================================================
+``I + 3``     line output (symbols and slot of the bin)
+``I + 4``     symbol operands after the pre-add
+``I + 5``     copies of the symbol operands and the even chain's weights
+``I + 6``     even chain's products and ``C``
+``I + 7``     ``S``, ``U``, ``V`` and ``C``
+``I + 8``     ``re`` and ``im``
+``I + 9``     coarse shift, zero for a zeroed group
+``I + 10``    fine shift
+``I + 11``    rounding and saturation into ``ifft_re`` and ``ifft_im``
+============  =====================================================================
+
+The odd chain follows one cycle behind. The symbol operands are registered
+once after the pre-add and then copied, once for cores 0 and 1 and once for
+cores 2 and 3, because one register set driving the multipliers of all four
+cores spent 3.2 to 3.8 ns on routing and missed 122.88 MHz. The zero flag,
+the start flag and the shift wait in a second line, 8 bits wide in LUT RAM,
+which is read in cycles ``I + 7`` and ``I + 8``. The valid and chain flags
+run beside the lines in a reset shift register, so a reset never lets a
+stale bin out of a line.
 
 Ports
 ~~~~~
@@ -380,30 +445,42 @@ which the named signal is high.
 Resources
 ~~~~~~~~~
 
-The figures are from ``make -j2 ooc UNIT=precoder BUILD=build/precoder
-OOC_SEEDS="1 2"`` on 2026-12-21, seed 1, on the working tree between commits
-90b5926 and fb0af6d. The unit reads no other RTL. The run record is "Precoder,
-mapper and transmit side out of context, 2026-12-21" in ``runs/``. The weight
-store and its 16 EBRs belong to the weight engine's RTL, so the plan's EBR
-figure is not measured here.
+The figures are from ``make -j2 ooc UNIT=precoder BUILD=build/precoder_area2
+OOC_SEEDS="1 2"`` and then ``OOC_SEEDS="3"`` on 2026-12-21, on the working
+tree on top of commit 1db3af6, whose precoder RTL is that of commit 5014aee.
+The unit reads no other RTL. The run record is "Precoder area, 2026-12-21"
+in ``runs/``. The LUT row is LUT4 plus two per CCU2C from
+``synth_ecp5 -noflatten``, and the TRELLIS_COMB row is nextpnr's count,
+which also holds the LUT RAMs. The "before" LUTs are a synthesis of commit
+5014aee, and its TRELLIS_COMB count is that of the earlier record "Precoder,
+mapper and transmit side out of context, 2026-12-21", which was not run
+again. The weight store and its 16 EBRs belong to the weight engine's RTL,
+so the plan's EBR figure is not measured here.
 
-===================  ========  =========
-Resource             Measured  Plan
-===================  ========  =========
-LUT4 (TRELLIS_COMB)  8,210     5,600
-Registers            9,243     not given
-DP16KD               0         16
-MULT18X18D           48        48
-16x4 RAMs            146       not given
-===================  ========  =========
+=========================  ==========  ==========  =========
+Resource                   Before      After       Plan
+=========================  ==========  ==========  =========
+LUT (LUT4 + 2 x CCU2C)     6,755       5,552       5,600
+TRELLIS_COMB (nextpnr)     8,210       7,350
+Registers                  9,243       5,480
+DP16KD                     0           4           16
+MULT18X18D                 48          48          48
+16x4 RAMs                  146         228
+=========================  ==========  ==========  =========
 
-Both seeds meet 122.88 MHz, a third above 92.16 MHz, at 134.77 and
-132.22 MHz with no hold violations. The LUTs are 47% over the plan, which
-was an estimate and is not met. Before packing nextpnr counts 3,712 carry
-LUTs, 3,068 logic LUTs and 584 LUTs in the cache RAMs. The carry LUTs are the
-36-bit exact sums, about 415 adder bits per chain. By Yosys, the eight
-rounding shifters with their saturation are about 1,550 of the logic LUTs.
-The three-multiplier form costs the 19-bit pre-add, the ``o a`` correction
-and its two extra 36-bit adds on every chain. We estimate, without having
-built it, that four multipliers per complex product would save about 1,000
-LUTs for 16 more multipliers.
+The target for this change was at most 5,000 LUTs and 5,500 registers. The
+registers meet it and the LUTs do not. Seeds 2 and 3 meet 122.88 MHz, a
+third above 92.16 MHz, at 125.39 and 123.30 MHz, and seed 1 misses it at
+119.98 MHz. No seed has a hold violation. The margin is small. On every
+seed the worst path runs into or out of a multiplier, which takes 3.5 ns of
+the 8.14 ns itself, while the placer leaves 2 to 3 ns of routing on one
+side.
+
+Removing one part at a time in Yosys, on an earlier state of this change
+(run 8 of the run record), put the overflow test at about 600 LUT4, the two shifts
+with their rounding at about 1,300 LUT4 and the two cache write buses per
+core at about 220 LUT4. The carry LUTs are the adder trees (12 wide adds
+per core and cycle), the pre-adds and the rounding. The five extra LUT RAMs
+per MAC hold ``c + d``, which took the adder out of the weight path into the
+multipliers. They cost 320 RAM LUTs in nextpnr's count and save 160 carry
+LUTs.

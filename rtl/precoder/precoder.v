@@ -2,11 +2,12 @@
 //
 // Each pass streams three frames of 2,048 bins into the IFFT in natural order:
 // symbol 4, symbol 5 with the same weights, and a zero frame that pushes
-// symbol 5 out. A used bin takes two cycles, in which each chain's two
-// three-multiplier complex MACs cover the four users, and the sum is rounded
-// once to 18 bits. A group's weights are copied from the weight store into a
-// small LUT RAM only after the handover has counted the group as written, and
-// the group is zeroed there if its aligned weights would not fit 18 bits.
+// symbol 5 out. A used bin takes two cycles, the even chain of each core and
+// then the odd one, and in each cycle a core's four three-multiplier MACs cover
+// the four users of that chain, so the sum needs no accumulation over cycles.
+// A group's weights are copied from the weight store into a small LUT RAM per
+// MAC once the handover has counted the group as written, and the group is
+// zeroed there if its aligned weights would not fit 18 bits.
 
 module precoder #(
     parameter WEIGHT_LATENCY = 1
@@ -69,8 +70,10 @@ module precoder #(
     reg        filling;
     reg [3:0]  tone;
 
-    reg        cur_slot;
+    reg [1:0]  cur_slot;
     reg        next_full;
+
+    wire [1:0] next_slot = cur_slot + 2'd1;
 
     wire [10:0] bin_next = bin + 11'd1;
     wire        next_used = bin_next <= 11'd600 || bin_next >= 11'd1448;
@@ -78,7 +81,7 @@ module precoder #(
     wire        new_group = data_bin && tone == 4'd0;
     wire        launch = busy && !beat && ifft_ready &&
                         (!data_bin || (symbol_valid && (!new_group || next_full)));
-    wire        launch_slot = new_group ? ~cur_slot : cur_slot;
+    wire [1:0]  launch_slot = new_group ? next_slot : cur_slot;
 
     assign symbol_ready = launch && data_bin;
 
@@ -141,14 +144,15 @@ module precoder #(
 
     // Weight loader
     // Groups are loaded in IFFT order, twice per pass. Position p is ready
-    // once lane p mod 2 has finished more than p div 2 groups.
+    // once lane p mod 2 has finished more than p div 2 groups. The position is
+    // counted beside load_count to keep the ready test short.
     reg        loading;
     reg        requesting;
     reg [1:0]  request_user;
     reg [7:0]  load_count;
+    reg [6:0]  load_position;
     reg signed [7:0] pass_scale;
 
-    wire [6:0] load_position = (load_count >= 8'd100) ? load_count[6:0] - 7'd100 : load_count[6:0];
     wire [6:0] load_group = (load_position >= 7'd50) ? load_position - 7'd50 : load_position + 7'd50;
     wire [5:0] lane_count = load_position[0] ? lane_groups1 : lane_groups0;
     wire       load_ready = bank_valid && lane_count > load_position[6:1];
@@ -162,6 +166,7 @@ module precoder #(
             requesting <= 1'b0;
             request_user <= 2'd0;
             load_count <= 8'd0;
+            load_position <= 7'd0;
             weight_read <= 1'b0;
             weight_address <= 9'd0;
             pass_scale <= 8'sd0;
@@ -173,6 +178,7 @@ module precoder #(
                 loading <= 1'b0;
                 requesting <= 1'b0;
                 load_count <= 8'd0;
+                load_position <= 7'd0;
                 pass_scale <= tx_scale;
             end else begin
                 if (load_go) begin
@@ -187,6 +193,7 @@ module precoder #(
                 if (params_done) begin
                     loading <= 1'b0;
                     load_count <= load_count + 8'd1;
+                    load_position <= (load_position == 7'd99) ? 7'd0 : load_position + 7'd1;
                 end
             end
         end
@@ -306,19 +313,19 @@ module precoder #(
                 zeroed_groups <= zeroed_groups + 7'd1;
         end
         if (peak_last) begin
-            param_shift[~cur_slot] <= shift;
-            param_zero[~cur_slot] <= overflow;
+            param_shift[next_slot[0]] <= shift;
+            param_zero[next_slot[0]] <= overflow;
         end
     end
 
     always @(posedge clk_core) begin
         if (rst_core) begin
-            cur_slot <= 1'b0;
+            cur_slot <= 2'd0;
             next_full <= 1'b0;
         end else if (pass_start && !busy) begin
             next_full <= 1'b0;
         end else if (launch && new_group) begin
-            cur_slot <= ~cur_slot;
+            cur_slot <= next_slot;
             next_full <= 1'b0;
         end else if (params_done) begin
             next_full <= 1'b1;
@@ -326,38 +333,27 @@ module precoder #(
     end
 
     // Launched bin
-    reg         launched;
+    // Every cycle writes the bin that could launch, with its symbols and group
+    // parameters, into two delay lines. A bin launched in cycle I is read back
+    // twice from each, once for each chain of a core, its symbols in cycles
+    // I + 2 and I + 3 and its parameters in I + 7 and I + 8. Note that beat is
+    // high exactly in the cycle after a launch.
     reg         launched_late;
-    reg         launched_zero;
-    reg         launched_start;
-    reg  [5:0]  launched_shift;
-    reg         launched_slot;
-    reg  [127:0] symbols;
+    reg  [3:0]  line_write;
 
-    // The bin's values are taken in every cycle that could launch, and hold
-    // through the two operand cycles that follow an launch.
     always @(posedge clk_core) begin
         if (rst_core) begin
-            launched <= 1'b0;
             launched_late <= 1'b0;
+            line_write <= 4'd0;
         end else begin
-            launched <= launch;
-            launched_late <= launched;
-        end
-        if (!beat) begin
-            launched_zero <= !data_bin || param_zero[launch_slot];
-            launched_start <= bin == 11'd0 && frame != 2'd2;
-            launched_shift <= param_shift[launch_slot];
-            launched_slot <= launch_slot;
-            symbols <= symbol_data;
+            launched_late <= beat;
+            line_write <= line_write + 4'd1;
         end
     end
 
-    // Operand cycles, users 0 and 2 first, then 1 and 3
-    wire operand_phase = launched_late;
-
-    // Control pipeline from the operand cycle to the totals
-    localparam DEPTH = 7;
+    // Chain order, even chains first
+    localparam DEPTH = 10;
+    localparam READ = 3;
 
     reg [DEPTH-1:0] flow_valid;
     reg [DEPTH-1:0] flow_phase;
@@ -367,76 +363,179 @@ module precoder #(
             flow_valid <= {DEPTH{1'b0}};
             flow_phase <= {DEPTH{1'b0}};
         end else begin
-            flow_valid <= {flow_valid[DEPTH-2:0], launched || launched_late};
-            flow_phase <= {flow_phase[DEPTH-2:0], operand_phase};
+            flow_valid <= {flow_valid[DEPTH-2:0], beat || launched_late};
+            flow_phase <= {flow_phase[DEPTH-2:0], launched_late};
         end
     end
 
-    // Symbol operands, shared by the eight chains. MAC 0 takes users 0 and 1,
-    // MAC 1 takes users 2 and 3.
-    wire signed [15:0] symbol_a [0:1];
-    wire signed [16:0] symbol_sum [0:1];
-    wire signed [16:0] symbol_difference [0:1];
+    // The symbol line is an EBR because the bin must wait for the fixed latency,
+    // and 130-bit register stages would cost more than the RAM. The read address
+    // trails the write address by 2 or 3, so the two never meet, and no_rw_check
+    // stops Yosys from adding registers of collision logic.
+    wire [129:0] line_in = {launch_slot, symbol_data};
+    wire [7:0]   params_in = {!data_bin || param_zero[launch_slot[0]], bin == 11'd0 && frame != 2'd2,
+                              param_shift[launch_slot[0]]};
 
-    genvar mac;
+    (* ram_style = "block", no_rw_check *) reg [129:0] line [0:15];
+    reg [129:0] line_out;
+    reg [7:0]   params_line [0:15];
+
+    wire [3:0]  line_read = line_write - 4'd2 - {3'd0, flow_phase[0]};
+    wire [3:0]  params_read = line_write - 4'd7 - {3'd0, flow_phase[5]};
+
+    always @(posedge clk_core) begin
+        line[line_write] <= line_in;
+        line_out <= line[line_read];
+        params_line[line_write] <= params_in;
+    end
+
+    reg  [127:0] delayed_symbols;
+    reg  [1:0]   delayed_slot;
+    reg  [1:0]   weight_slot;
+    reg  [7:0]   params;
+    reg  [2:0]   start_late;
+
+    always @(posedge clk_core) begin
+        {delayed_slot, delayed_symbols} <= line_out;
+        weight_slot <= delayed_slot;
+        params <= params_line[params_read];
+        start_late <= {start_late[1:0], params[6]};
+    end
+
+    // Symbol operands
+    // The pre-added operands are registered once and then copied, once for
+    // cores 0 and 1 and once for cores 2 and 3, so that each copy can sit near
+    // its multipliers. One register set driving the multipliers of all four
+    // cores spent more than 3 ns on routing.
+    reg signed [15:0] shared_re [0:3];
+    reg signed [16:0] shared_sum [0:3];
+    reg signed [16:0] shared_difference [0:3];
+    reg signed [15:0] symbol_re [0:7];
+    reg signed [16:0] symbol_sum [0:7];
+    reg signed [16:0] symbol_difference [0:7];
+
+    genvar user;
+    genvar copy;
 
     generate
-        for (mac = 0; mac < 2; mac = mac + 1) begin : operand
-            wire [31:0] word = operand_phase ? symbols[64*mac+32 +: 32] : symbols[64*mac +: 32];
-            wire signed [15:0] rail_re = word[31:16];
-            wire signed [15:0] rail_im = word[15:0];
-
-            reg signed [15:0] a;
-            reg signed [16:0] sum;
-            reg signed [16:0] difference;
+        for (user = 0; user < 4; user = user + 1) begin : operand
+            wire signed [15:0] rail_re = delayed_symbols[32*user+16 +: 16];
+            wire signed [15:0] rail_im = delayed_symbols[32*user +: 16];
+            wire signed [16:0] rail_sum = $signed({rail_re[15], rail_re}) + $signed({rail_im[15], rail_im});
+            wire signed [16:0] rail_difference = $signed({rail_im[15], rail_im}) - $signed({rail_re[15], rail_re});
 
             always @(posedge clk_core) begin
-                a <= rail_re;
-                sum <= $signed({rail_re[15], rail_re}) + $signed({rail_im[15], rail_im});
-                difference <= $signed({rail_im[15], rail_im}) - $signed({rail_re[15], rail_re});
+                shared_re[user] <= rail_re;
+                shared_sum[user] <= rail_sum;
+                shared_difference[user] <= rail_difference;
             end
 
-            assign symbol_a[mac] = a;
-            assign symbol_sum[mac] = sum;
-            assign symbol_difference[mac] = difference;
+            for (copy = 0; copy < 2; copy = copy + 1) begin : duplicate
+                (* keep *)
+                always @(posedge clk_core) begin
+                    symbol_re[2*user+copy] <= shared_re[user];
+                    symbol_sum[2*user+copy] <= shared_sum[user];
+                    symbol_difference[2*user+copy] <= shared_difference[user];
+                end
+            end
         end
     endgenerate
 
-    // The weights are read from the cache a cycle after the symbol operands
-    // are formed, in step with the local copies below.
-    reg weight_slot;
-    reg weight_phase;
+    // The rounded value (y + 1) >>> 1 fits 18 bits exactly when y lies in
+    // -262,143 to 262,142, so we test y's top bits instead of comparing.
+    function in_range;
+        input signed [19:0] value;
+        begin
+            in_range = value[19] == value[18] && value[18:0] != 19'h3ffff && value[18:0] != 19'h40000;
+        end
+    endfunction
 
-    always @(posedge clk_core) begin
-        weight_slot <= launched_slot;
-        weight_phase <= operand_phase;
-    end
+    function [17:0] round_saturate;
+        input signed [19:0] value;
+        begin
+            if (in_range(value))
+                round_saturate = value[18:1] + {17'd0, value[0]};
+            else
+                round_saturate = value[19] ? 18'h20001 : 18'h1ffff;
+        end
+    endfunction
 
-    // Per-chain MACs
-    wire [36*CHAINS-1:0] totals_re;
-    wire [36*CHAINS-1:0] totals_im;
+    // Shift by 8 (k div 8), which is at most 4 because k is clamped at 35. The
+    // select is one-hot so that each bit is a two-level AND-OR behind the adders.
+    function [26:0] coarse_shift;
+        input [35:0] value;
+        input [4:0]  select;
+        begin
+            coarse_shift = ({27{select[0]}} & value[26:0]) |
+                           ({27{select[1]}} & value[34:8]) |
+                           ({27{select[2]}} & {{7{value[35]}}, value[35:16]}) |
+                           ({27{select[3]}} & {{15{value[35]}}, value[35:24]}) |
+                           ({27{select[4]}} & {{23{value[35]}}, value[35:32]});
+        end
+    endfunction
 
-    genvar chain;
+    function [19:0] fine_shift;
+        input [26:0] value;
+        input [7:0]  select;
+        integer      step;
+        begin
+            fine_shift = 20'd0;
+            for (step = 0; step < 8; step = step + 1)
+                fine_shift = fine_shift | ({20{select[step]}} & value[step +: 20]);
+        end
+    endfunction
+
+    // Per-core MACs and rounding
+    reg [CORES-1:0] core_saturated;
+
+    genvar unit;
 
     generate
-        for (chain = 0; chain < CHAINS; chain = chain + 1) begin : lane
-            wire signed [35:0] part_re [0:1];
-            wire signed [35:0] part_im [0:1];
-            wire signed [15:0] part_correction [0:1];
+        for (unit = 0; unit < CORES; unit = unit + 1) begin : core
+            wire [35:0] even_word = data_words[72*unit +: 36];
+            wire [35:0] odd_word = late_words[72*unit+36 +: 36];
 
-            for (mac = 0; mac < 2; mac = mac + 1) begin : multiply
-                // Two cached groups of two users each
-                (* ram_style = "distributed" *) reg [35:0] cache [0:3];
+            // The even chain's word of user u arrives in u's load cycle and the
+            // odd chain's a cycle later. Users 0 and 2 share one write bus and
+            // users 1 and 3 the other, so no LUT RAM needs a data multiplexer.
+            wire [35:0] write_bus [0:1];
+
+            assign write_bus[0] = (data_valid && !data_user[0]) ? even_word : odd_word;
+            assign write_bus[1] = (data_valid && data_user[0]) ? even_word : odd_word;
+
+            // The pre-added weight c + d is formed once on each write bus and stored
+            // beside the weight, so that no adder sits in front of the multipliers.
+            wire signed [18:0] bus_sum [0:1];
+
+            assign bus_sum[0] = $signed({write_bus[0][35], write_bus[0][35:18]}) +
+                                $signed({write_bus[0][17], write_bus[0][17:0]});
+            assign bus_sum[1] = $signed({write_bus[1][35], write_bus[1][35:18]}) +
+                                $signed({write_bus[1][17], write_bus[1][17:0]});
+
+            wire signed [33:0] part_1 [0:3];
+            wire signed [34:0] part_2 [0:3];
+            wire signed [34:0] part_3 [0:3];
+            wire signed [15:0] part_odd [0:3];
+
+            for (user = 0; user < 4; user = user + 1) begin : multiply
+                localparam [1:0] USER = user;
+
+                // Four group slots of two chains each
+                wire even_write = data_valid && data_user == USER;
+                wire odd_write = late_valid && late_user == USER;
+
+                (* ram_style = "distributed" *) reg [54:0] cache [0:7];
 
                 always @(posedge clk_core)
-                    if (data_valid && data_user[1] == mac)
-                        cache[{~cur_slot, data_user[0]}] <= data_words[36*chain +: 36];
+                    if (even_write || odd_write)
+                        cache[{next_slot, odd_write}] <= {write_bus[user % 2], bus_sum[user % 2]};
 
-                wire [35:0] weight = cache[{weight_slot, weight_phase}];
+                wire [54:0] entry = cache[{weight_slot, flow_phase[READ]}];
+                wire [35:0] weight = entry[54:19];
 
                 // The pre-added weight needs 19 bits and the multiplier takes 18, so
                 // we multiply by its upper 18 bits and add the symbol back for an odd sum.
-                wire signed [18:0] weight_sum = $signed({weight[35], weight[35:18]}) + $signed({weight[17], weight[17:0]});
+                wire signed [18:0] weight_sum = entry[18:0];
 
                 reg signed [17:0] c;
                 reg signed [17:0] d;
@@ -450,194 +549,117 @@ module precoder #(
                     odd <= weight_sum[0];
                 end
 
-                // Each chain keeps its own copy of the symbol operands, so that
-                // one register does not fan out to all 48 multipliers. The keep
-                // stops synthesis from merging the copies again.
-                reg signed [15:0] a;
-                reg signed [16:0] symbol_plus;
-                reg signed [16:0] symbol_minus;
-
-                (* keep *)
-                always @(posedge clk_core) begin
-                    a <= symbol_a[mac];
-                    symbol_plus <= symbol_sum[mac];
-                    symbol_minus <= symbol_difference[mac];
-                end
-
                 // re = a (c + d) - d (a + b), im = a (c + d) + c (b - a)
                 reg signed [33:0] product_1;
                 reg signed [34:0] product_2;
                 reg signed [34:0] product_3;
-                reg signed [15:0] correction;
-                reg signed [35:0] sum_re;
-                reg signed [35:0] sum_im;
-                reg signed [15:0] carried;
 
                 always @(posedge clk_core) begin
-                    product_1 <= a * half;
-                    product_2 <= d * symbol_plus;
-                    product_3 <= c * symbol_minus;
-                    correction <= odd ? a : 16'sd0;
-
-                    sum_re <= {product_1[33], product_1, 1'b0} - {product_2[34], product_2};
-                    sum_im <= {product_1[33], product_1, 1'b0} + {product_3[34], product_3};
-                    carried <= correction;
+                    product_1 <= symbol_re[2*user+unit/2] * half;
+                    product_2 <= d * symbol_sum[2*user+unit/2];
+                    product_3 <= c * symbol_difference[2*user+unit/2];
                 end
 
-                assign part_re[mac] = sum_re;
-                assign part_im[mac] = sum_im;
-                assign part_correction[mac] = carried;
+                assign part_1[user] = product_1;
+                assign part_2[user] = product_2;
+                assign part_3[user] = product_3;
+                assign part_odd[user] = odd ? symbol_re[2*user+unit/2] : 16'sd0;
             end
 
-            // Both MACs, then the odd-sum correction, then the two cycles of a bin
-            reg signed [35:0] pair_re;
-            reg signed [35:0] pair_im;
-            reg signed [16:0] pair_correction;
-            reg signed [35:0] sum_re;
-            reg signed [35:0] sum_im;
-            reg signed [35:0] held_re;
-            reg signed [35:0] held_im;
+            // Yosys merges a sum that feeds only another sum into one multi-operand
+            // adder built from LUTs, so every sum that feeds a sum is a module.
+            wire signed [34:0] pair_1 [0:1];
+            wire signed [35:0] pair_2 [0:1];
+            wire signed [35:0] pair_3 [0:1];
+            wire signed [16:0] pair_odd [0:1];
+
+            genvar half_index;
+
+            for (half_index = 0; half_index < 2; half_index = half_index + 1) begin : pair
+                precoder_sum #(.WIDTH(34)) sum_1 (.a(part_1[2*half_index]), .b(part_1[2*half_index+1]), .y(pair_1[half_index]));
+                precoder_sum #(.WIDTH(35)) sum_2 (.a(part_2[2*half_index]), .b(part_2[2*half_index+1]), .y(pair_2[half_index]));
+                precoder_sum #(.WIDTH(35)) sum_3 (.a(part_3[2*half_index]), .b(part_3[2*half_index+1]), .y(pair_3[half_index]));
+                precoder_sum #(.WIDTH(16)) sum_odd (.a(part_odd[2*half_index]), .b(part_odd[2*half_index+1]),
+                                                    .y(pair_odd[half_index]));
+            end
+
+            reg signed [17:0] correction;
+            reg signed [34:0] sum_1;
+            reg signed [35:0] sum_2;
+            reg signed [35:0] sum_3;
+            reg signed [17:0] sum_odd;
+
+            always @(posedge clk_core) begin
+                correction <= pair_odd[0] + pair_odd[1];
+
+                sum_1 <= pair_1[0] + pair_1[1];
+                sum_2 <= pair_2[0] + pair_2[1];
+                sum_3 <= pair_3[0] + pair_3[1];
+                sum_odd <= correction;
+            end
+
+            // Totals, wrapping at 36 bits, which is exact because they fit
+            wire signed [35:0] common = {sum_1, 1'b0} + {{18{sum_odd[17]}}, sum_odd};
+
             reg signed [35:0] total_re;
             reg signed [35:0] total_im;
 
             always @(posedge clk_core) begin
-                pair_re <= part_re[0] + part_re[1];
-                pair_im <= part_im[0] + part_im[1];
-                pair_correction <= $signed({part_correction[0][15], part_correction[0]}) +
-                                   $signed({part_correction[1][15], part_correction[1]});
-
-                sum_re <= pair_re + {{19{pair_correction[16]}}, pair_correction};
-                sum_im <= pair_im + {{19{pair_correction[16]}}, pair_correction};
-
-                if (flow_valid[DEPTH-2] && !flow_phase[DEPTH-2]) begin
-                    held_re <= sum_re;
-                    held_im <= sum_im;
-                end
-                if (flow_valid[DEPTH-2] && flow_phase[DEPTH-2]) begin
-                    total_re <= held_re + sum_re;
-                    total_im <= held_im + sum_im;
-                end
+                total_re <= common - sum_2;
+                total_im <= common + sum_3;
             end
 
-            assign totals_re[36*chain +: 36] = total_re;
-            assign totals_im[36*chain +: 36] = total_im;
-        end
-    endgenerate
-
-    // Bin parameters alongside the MAC pipeline
-    reg [DEPTH-2:0]     flow_zero;
-    reg [DEPTH-1:0]     flow_start;
-    reg [6*DEPTH-7:0]   flow_shift;
-
-    always @(posedge clk_core) begin
-        flow_zero <= {flow_zero[DEPTH-3:0], launched_zero};
-        flow_start <= {flow_start[DEPTH-2:0], launched_start};
-        flow_shift <= {flow_shift[6*DEPTH-13:0], launched_shift};
-    end
-
-    wire       total_ready = flow_valid[DEPTH-1] && flow_phase[DEPTH-1];
-    wire       total_start = flow_start[DEPTH-1];
-
-    // Rounding, even chains first and odd chains a cycle later
-    reg       total_second;
-    reg       coarse_valid;
-    reg       coarse_odd;
-    reg       coarse_start;
-    reg       fine_valid;
-    reg       fine_odd;
-    reg       fine_start;
-
-    always @(posedge clk_core) begin
-        if (rst_core) begin
-            total_second <= 1'b0;
-            coarse_valid <= 1'b0;
-            fine_valid <= 1'b0;
-        end else begin
-            total_second <= total_ready;
-            coarse_valid <= total_ready || total_second;
-            fine_valid <= coarse_valid;
-        end
-        coarse_odd <= total_second;
-        coarse_start <= total_ready && total_start;
-        fine_odd <= coarse_odd;
-        fine_start <= coarse_start;
-    end
-
-    // A bin's shift and zero flag are one stage ahead in the flow pipeline, so
-    // each core can hold them in registers of its own before the totals arrive.
-    wire       ahead_ready = flow_valid[DEPTH-2] && flow_phase[DEPTH-2];
-    wire [5:0] ahead_shift = flow_shift[6*DEPTH-7 -: 6];
-    wire       ahead_zero = flow_zero[DEPTH-2];
-
-    // The rounded value (y + 1) >>> 1 fits 18 bits exactly when y lies in
-    // -262,143 to 262,142, so we test y's top bits instead of comparing.
-    function in_range;
-        input signed [35:0] value;
-        begin
-            in_range = (value[35:18] == {18{value[18]}}) && value[18:0] != 19'h3ffff && value[18:0] != 19'h40000;
-        end
-    endfunction
-
-    function [17:0] round_saturate;
-        input signed [35:0] value;
-        begin
-            if (in_range(value))
-                round_saturate = value[18:1] + {17'd0, value[0]};
-            else
-                round_saturate = value[35] ? 18'h20001 : 18'h1ffff;
-        end
-    endfunction
-
-    reg [CORES-1:0] core_saturated;
-
-    genvar unit;
-
-    generate
-        for (unit = 0; unit < CORES; unit = unit + 1) begin : rounding
-            reg       second;
-            reg [5:0] step;
+            // Rounding parameters, a copy per core to keep the fanout local
+            // Both shift selects are one-hot and registered, so each shifter bit is
+            // a two-level AND-OR. The shift of a zero bin is cleared as well,
+            // because before the first group is loaded it is unknown.
+            reg [4:0] coarse_select;
+            reg [2:0] fine_step;
             reg       step_zero;
+            reg [7:0] fine_select;
 
             (* keep *)
             always @(posedge clk_core) begin
-                second <= total_ready;
-                if (ahead_ready) begin
-                    step <= ahead_shift;
-                    step_zero <= ahead_zero;
+                coarse_select <= params[7] ? 5'd1 : 5'd1 << params[5:3];
+                fine_step <= params[7] ? 3'd0 : params[2:0];
+                step_zero <= params[7];
+                fine_select <= 8'd1 << fine_step;
+            end
+
+            // Only 27 bits are kept after the coarse shift and 20 after the fine
+            // one, because a group that is not zeroed has |total| < 2^(k + 19).
+            // A zeroed group clears the coarse value, which rounds to zero and
+            // never counts as saturated.
+            reg signed [26:0] coarse_re;
+            reg signed [26:0] coarse_im;
+
+            always @(posedge clk_core)
+                if (step_zero) begin
+                    coarse_re <= 27'd0;
+                    coarse_im <= 27'd0;
+                end else begin
+                    coarse_re <= coarse_shift(total_re, coarse_select);
+                    coarse_im <= coarse_shift(total_im, coarse_select);
                 end
-            end
 
-            wire signed [35:0] pick_re = second ? totals_re[72*unit+36 +: 36] : totals_re[72*unit +: 36];
-            wire signed [35:0] pick_im = second ? totals_im[72*unit+36 +: 36] : totals_im[72*unit +: 36];
-
-            reg signed [35:0] coarse_re;
-            reg signed [35:0] coarse_im;
-            reg        [2:0]  coarse_fine;
-            reg               coarse_zero;
-            reg signed [35:0] fine_re;
-            reg signed [35:0] fine_im;
-            reg               fine_zero;
+            reg signed [19:0] fine_re;
+            reg signed [19:0] fine_im;
 
             always @(posedge clk_core) begin
-                coarse_re <= pick_re >>> {step[5:3], 3'd0};
-                coarse_im <= pick_im >>> {step[5:3], 3'd0};
-                coarse_fine <= step[2:0];
-                coarse_zero <= step_zero;
-                fine_re <= coarse_re >>> coarse_fine;
-                fine_im <= coarse_im >>> coarse_fine;
-                fine_zero <= coarse_zero;
+                fine_re <= fine_shift(coarse_re, fine_select);
+                fine_im <= fine_shift(coarse_im, fine_select);
             end
 
             always @(posedge clk_core) begin
-                ifft_re[18*unit +: 18] <= fine_zero ? 18'd0 : round_saturate(fine_re);
-                ifft_im[18*unit +: 18] <= fine_zero ? 18'd0 : round_saturate(fine_im);
+                ifft_re[18*unit +: 18] <= round_saturate(fine_re);
+                ifft_im[18*unit +: 18] <= round_saturate(fine_im);
             end
 
             always @(posedge clk_core)
                 if (rst_core)
                     core_saturated[unit] <= 1'b0;
                 else
-                    core_saturated[unit] <= fine_valid && !fine_zero && !(in_range(fine_re) && in_range(fine_im));
+                    core_saturated[unit] <= flow_valid[DEPTH-1] && !(in_range(fine_re) && in_range(fine_im));
         end
     endgenerate
 
@@ -648,9 +670,9 @@ module precoder #(
             ifft_chain <= 1'b0;
             saturations <= 3'd0;
         end else begin
-            ifft_valid <= fine_valid;
-            ifft_start <= fine_valid && fine_start;
-            ifft_chain <= fine_odd;
+            ifft_valid <= flow_valid[DEPTH-1];
+            ifft_start <= flow_valid[DEPTH-1] && !flow_phase[DEPTH-1] && start_late[2];
+            ifft_chain <= flow_phase[DEPTH-1];
             saturations <= {2'd0, core_saturated[0]} + {2'd0, core_saturated[1]} +
                            {2'd0, core_saturated[2]} + {2'd0, core_saturated[3]};
         end
