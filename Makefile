@@ -26,17 +26,18 @@ STAMP = $(PYTHON) tools/stamp.py
 
 # Tests
 
-# The top-level simulation takes most of the run, so it goes in a second pytest
-# process beside the rest of the suite.
+# pytest-xdist spreads the test files over TEST_WORKERS processes, each file in
+# one of them because its tests share one Verilator build and run. The slowest
+# files are named first so that they start first, and pytest drops the repeats.
+TEST_WORKERS ?= 6
+SLOW_TESTS = tests/test_top.py tests/test_top_resets.py tests/test_unit_rx.py tests/test_flow.py tests/test_top_bench.py
+
 test:
 	@mkdir -p $(BUILD)/test
-	@rm -f $(BUILD)/test/junit.xml $(BUILD)/test/junit-top.xml
-	@$(PYTHON) -m pytest tests/test_top.py --junitxml=$(BUILD)/test/junit-top.xml -rs \
-	    > $(BUILD)/test/top.log 2>&1; echo $$? > $(BUILD)/test/top.status & \
-	status=0; $(PYTHON) -m pytest tests --ignore=tests/test_top.py --junitxml=$(BUILD)/test/junit.xml -rs || status=$$?; \
-	wait; cat $(BUILD)/test/top.log; \
-	$(PYTHON) tools/test_summary.py $(BUILD)/test/junit.xml --pytest-status $$status \
-	    --also $(BUILD)/test/junit-top.xml --also-status $$(cat $(BUILD)/test/top.status)
+	@rm -f $(BUILD)/test/junit.xml
+	@status=0; $(PYTHON) -m pytest $(SLOW_TESTS) tests -n $(TEST_WORKERS) --dist loadfile \
+	    --junitxml=$(BUILD)/test/junit.xml -rs || status=$$?; \
+	$(PYTHON) tools/test_summary.py $(BUILD)/test/junit.xml --pytest-status $$status
 
 # Lint
 

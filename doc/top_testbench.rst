@@ -226,6 +226,65 @@ that answers zeros passes none of them. The 4-sample tolerance on the enable
 edges is ours, because the specification does not give the latency of the
 enable pins against the DAC lanes.
 
+Repeated resets
+---------------
+
+DR-3 asks that every chain's ADC and DAC latency land on the same sample
+after every reset. The resets case (``tests/top/resets.py``) checks this by
+stopping and restarting both reference copies many times. One case is one
+board, with its arrival offsets, reference skews, oscillator offsets and
+jitter drawn once from the seed. The board is brought up as in the short
+run, word cut included, and then both copies stop for 2 to 20 us every
+10.5 ms. Each stop drops the lock of both sample PLLs, so the image runs its
+whole recovery: lock, domain resets, divider restarts until the chosen
+phase, eye training, word alignment and the release of the receive crossing.
+Every relock draws a new lock time (5 to 25 us), a new CLKDIVF start phase on
+each side and new synchronizer delays (``SIM_SYNC_JITTER``).
+
+No pin shows the ADC latency before a calibration table exists, so
+``tests/top/tb_resets.sv`` wraps ``tb_top`` and reads the receive crossing
+of ``lvds_rx`` through hierarchical references. After each release it logs
+the first eight words read from the buffer with the time of each read, the
+write-to-read distance (the CYCLES and SAMPLES of RX_DISTANCE) and the next
+rising edge of each DAC frame clock. The ADC lanes carry the slot-periodic
+noise stream throughout, so eight words tell which ADC sample each chain
+delivered. A chain's latency is the time of the read less the time at which
+the ADC sent that sample, in samples. For example, a read at board sample
+1,000.333 that returns sample 993 gives 7.333.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Rule
+   * - release
+     - the crossing is released before the first stop and after every stop
+   * - ADC latency
+     - equal on all eight chains at every release, and the same at every
+       release within 0.05 samples
+   * - DAC word phase
+     - each group's frame clock rises at the same phase of the board's
+       sample grid at every release, within 0.05 samples
+   * - distance
+     - RX_DISTANCE SAMPLES the same at every release, which is what the
+       mute compares with the table (CYCLES is only reported)
+   * - pins
+     - outputs at their safe levels while clk_core is in reset
+
+A slip of one edge clock moves a latency by a sixth of a sample and one of
+clk_core by a third, so the 0.05-sample (1.6 ns) tolerance catches both and
+still allows the 400 ps drift of the transmit reference. Note that the DAC
+check sees a slip of the transmit gearing or of the strobe, but not a
+whole-sample slip of one transmit lane. Only the short run's bit-exact DAC
+comparison catches that, and only for its one lock.
+
+The comparison across relocks relies on the PLL model. It locks CLKOP to the
+reference edges, as CLKOP feedback does, and keeps its other outputs on fixed
+VCO ticks from CLKOP, so a relock lands on the same phase and only the lock
+time is random. Its outputs change only when a divider output changes, and it
+follows the drifting reference edge by edge.
+
 Running it
 ----------
 
@@ -233,29 +292,105 @@ Running it
 
    python3 tests/top/run.py --case short --seed 1
    python3 tests/top/run.py --case long --seed 2
-   python3 -m pytest tests/test_top.py
-   python3 -m pytest tests/test_top.py -m long
+   python3 tests/top/run.py --case resets --seed 1 --resets 2
+   python3 -m pytest tests/test_top.py tests/test_top_bench.py tests/test_top_resets.py
+   python3 -m pytest tests/test_top.py tests/test_top_bench.py tests/test_top_resets.py -m long
 
 Each case is written to ``build/tb_top/<case>_seed<N>/`` with the stimulus,
-``events.txt``, ``dac.txt``, ``simulation.log`` and ``report.json``. The
-Verilator build is kept in ``build/tb_top/obj_*`` while its sources do not
-change. ``run.py`` compiles only the RTL that ``barrage_top`` reaches, so a
-unit still being written elsewhere in ``rtl/`` cannot break the bench.
+``events.txt``, ``dac.txt``, ``simulation.log`` and ``report.json``, and a
+resets case adds ``latency.txt``. The Verilator build is kept in
+``build/tb_top/obj_*`` while its sources do not change. ``run.py`` compiles
+only the RTL that ``barrage_top`` reaches, so a unit still being written
+elsewhere in ``rtl/`` cannot break the bench.
 
-The pytest tests share one short run and split its checks by category, so a
-failure names what broke. Four more tests check the bench itself without the
-image. A test core (``tests/top/pattern_core.v``) sends a counting pattern on
-every DAC lane, and the capture must return it word for word. The same core
-with two Q lanes swapped must be caught, and so must a frame clock one bit
-short and a ``tr_tx`` stuck high in reset. An ideal image built from the
-model must pass every DAC check, and the same image with one LSB flipped in
-frame 1 slot 3 must fail that slot alone. The long run and the four-state run
-are marked ``long`` and skip, with a waiver, unless ``-m long`` is given.
+The tests are in three files, so that ``make test`` can run them side by
+side. ``tests/test_top.py`` shares one short run among its tests and splits
+its checks by category, so a failure names what broke. It also holds the
+long run and the check of the scoreboard against an ideal image built from
+the model, which must pass every DAC check and fail frame 1 slot 3 alone when
+one LSB is flipped there. ``tests/test_top_bench.py`` checks the bench
+without the image. A test core (``tests/top/pattern_core.v``) sends a
+counting pattern on every DAC lane, and the capture must return it word for
+word. The same core with two Q lanes swapped must be caught, and so must a
+frame clock one bit short and a ``tr_tx`` stuck high in reset.
+``tests/test_top_resets.py`` runs one board with two relocks, and tries the
+latency check on made-up logs. It must pass a fixed latency and catch one
+chain a sample late, a distance one sample longer and a DAC word a sixth of
+a sample late.
 
 The long run covers three data frames (at least 40 data slots for the late
 mute count of DR-1) and adds lane skews. The four-state run
 (``build_first_slot`` in Icarus) goes from configuration through the first
-slot and fails on any unknown control output after its domain's reset.
+slot and fails on any unknown control output after its domain's reset. The
+long resets run is eight boards with 13 relocks each, 104 in all. Tests
+marked ``long`` are skipped with a waiver unless ``-m long`` is given.
+
+``make test`` runs the whole of ``tests/`` in one pytest with pytest-xdist,
+``TEST_WORKERS`` processes (6 by default), each test file in one of them.
+The Makefile names the slowest files first so that they start first.
+
+The bench is built with Verilator's default optimization and ``-j 2``
+(``TB_TOP_BUILD_JOBS``). We timed the first 4 ms of the resets case with each
+option. C++ at ``-O2`` cut the CPU time by 11% but took two to three times
+as long to compile, which in CI costs more than it saves, so only the long
+runs ask for it with ``TB_TOP_OPTIMIZE=-O2``. Verilator's ``-O3`` changed
+nothing, ``--x-assign fast`` is already the default, and ``--threads 2`` was
+1.6 times slower.
+
+The table gives the CI time before and after these changes. The "after"
+figures are from ``env -i HOME= PATH=$PATH CI=true TERM=dumb bash .ci/run``
+on a fresh clone of the working tree on top of commit 5014aee, on
+2026-12-21, while other jobs kept the machine's load between 10 and 19. The
+"before" short run is ``python3 tests/top/run.py --case short`` on commit
+5014aee. The 4 ms figures are the CPU time of the first 4 ms of the resets
+case, seed 1, with the old and the new models and the same build flags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Before
+     - After
+   * - ``.ci/run``, total
+     - 32 min (commit a5d0af4)
+     - 16 min 15 s
+   * - ``make test``
+     -
+     - 16 min 8 s, 353 passed, 3 failed
+   * - First 4 ms of the resets case
+     - 88.8 s
+     - 62.0 s
+   * - Short run, build and simulation
+     - 49 s and 681 s (43 ms)
+     - 66 s and 700 s (34 ms)
+   * - Resets case with two relocks, build and simulation
+     -
+     - 58 s and 802 s
+
+The 4 ms figure shows the model change alone. The PLL model now wakes only
+when one of its outputs changes, and with both new models that stretch ran
+1.43 times faster. The short run now simulates 34 ms instead of 43,
+because with the corrected DELAYF the first eye training already gives a
+word end within the margin and bring-up needs no second round. The resets
+case with two relocks is the longest test in ``make test`` and sets its
+time.
+
+The three failures in that run are findings, not faults of the bench.
+``test_short_run_beam_bus`` fails because the earlier bring-up moves the
+host's calibration request before a frame start of the image's own timeline,
+6,800 samples ahead of the frame start that PPS acquisition sets. The image
+takes the request there, and the acquisition jump then ends the window, so
+frame 0 carries no calibration window. ``test_resets_distance_after_every_relock``
+fails because RX_DISTANCE alternates between 3 and 4 samples from one relock
+to the next while the latency itself stays put. That run checked CYCLES as
+well. With SAMPLES alone, and the RTL of the main working tree on
+2026-12-21 at 15:29, the two-relock case saw 3 samples (8 and 10 cycles) and
+passed that check. ``test_resets_pins_in_reset``
+fails because ``tr_tx`` stays 0xff while clk_core is in reset after a
+reference loss. The reset is synchronous and clk_core is divided from the
+edge clock that the sequencer stops.
+
 
 Results
 -------

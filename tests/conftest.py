@@ -71,7 +71,24 @@ def _known_misses():
     return rows
 
 
+# Full-length variants
+#
+# A test marked long runs only when -m selects it. Otherwise it is skipped with a
+# waiver, which the closing line lists without counting it as failed.
+
+def _waive_long(config, items):
+    if "long" in (config.getoption("-m") or ""):
+        return
+    for item in items:
+        marker = item.get_closest_marker("long")
+        if marker is not None:
+            what = marker.kwargs.get("reason", "full-length variant")
+            item.add_marker(pytest.mark.skip(
+                reason=f"waiver: {what}, run with python3 -m pytest {item.nodeid.split('::')[0]} -m long"))
+
+
 def pytest_collection_modifyitems(config, items):
+    _waive_long(config, items)
     misses = _known_misses()
     seen = set()
     for item in items:

@@ -53,10 +53,8 @@ def test_short_run_engine_and_store_deadlines(short_run):
     assert not failures(short_run, "reports")
 
 
-@pytest.mark.long
-def test_long_run(request):
-    if "long" not in (request.config.getoption("markexpr") or ""):
-        pytest.skip("waiver: long variant, run with python3 -m pytest tests/test_top.py -m long")
+@pytest.mark.long(reason="three data frames with lane skews")
+def test_long_run():
     try:
         report = run.run(scenario.LONG)
     except run.ToolMissing as error:
@@ -80,49 +78,3 @@ def test_scoreboard_passes_an_ideal_image_and_catches_one_lsb(tmp_path):
     report = check.check(tmp_path)
     failed = [c["name"] for c in report["checks"] if c["category"] == "dac" and not c["passed"]]
     assert failed == ["DAC words of frame 1 slot 3 (must)"]
-
-
-def pattern_run(tmp_path, defines=()):
-    try:
-        binary, _ = run.build("pattern", defines=defines)
-    except run.ToolMissing as error:
-        pytest.fail(str(error))
-    scenario.build_pattern(tmp_path)
-    code, log = run.simulate(binary, tmp_path, 1, 600)
-    assert code == 0, log
-    return check.check_pattern(tmp_path)
-
-
-def test_capture_reads_a_known_pattern(tmp_path):
-    counts, faults = pattern_run(tmp_path)
-    assert min(counts) > 4000, counts
-    assert not faults, faults[:5]
-
-
-def test_capture_check_sees_swapped_lanes(tmp_path):
-    counts, faults = pattern_run(tmp_path, defines=["PATTERN_SWAP"])
-    assert min(counts) > 4000, counts
-    assert faults and all("chain 5" in f or "chain 6" in f for f in faults), faults[:5]
-
-
-def test_pin_checks_see_a_short_frame_clock_and_a_stuck_output(tmp_path):
-    pattern_run(tmp_path, defines=["PATTERN_FAULTS"])
-    summary = check.parse_events(tmp_path / "events.txt")["summary"]
-    assert summary["frame_clock_errors0"] == 0, summary
-    assert summary["frame_clock_errors1"] > 0, summary
-    assert summary["safe_level_errors"] > 0, summary
-
-
-@pytest.mark.long
-def test_four_state_first_slot(request, tmp_path):
-    if "long" not in (request.config.getoption("markexpr") or ""):
-        pytest.skip("waiver: four-state Icarus run, run with python3 -m pytest tests/test_top.py -m long")
-    try:
-        command = run.build_icarus()
-    except run.ToolMissing as error:
-        pytest.fail(str(error))
-    scenario.build_first_slot(tmp_path)
-    code, log = run.simulate(command, tmp_path, 1, 4 * 3600)
-    assert code == 0, log[-2000:]
-    faults = check.check_four_state(tmp_path)
-    assert not faults, faults

@@ -33,7 +33,13 @@ module DELAYF #(
 
     assign CFLAG = (DIRECTION == 1'b0) ? (taps == 127) : (taps == 0);
 
-    always @(A)
-        Z <= #(TAP_PS * taps) A;
+    // Each edge is scheduled with a constant value, because Verilator 5.046
+    // reads the right-hand side of a delayed assignment at the end of the
+    // delay and would drop pulses shorter than the delay.
+    always @(posedge A)
+        Z <= #(TAP_PS * taps) 1'b1;
+
+    always @(negedge A)
+        Z <= #(TAP_PS * taps) 1'b0;
 
 endmodule

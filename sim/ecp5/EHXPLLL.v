@@ -64,11 +64,14 @@ module EHXPLLL #(
 );
 
     // The model locks after a random time once the reference has run for a
-    // few cycles, and starts its VCO at a random point of the reference period.
-    // All outputs of one PLL keep their exact VCO-tick relation; two PLLs have
-    // no fixed relation. On a reference loss LOCK drops and the outputs run on
-    // at the last frequency. Plusargs: +seed=N, +pll_lock_min_ns=N,
-    // +pll_lock_max_ns=N.
+    // few cycles. Once locked, CLKOP rises on every reference edge, as CLKOP
+    // feedback makes it, and the VCO is re-anchored to each edge so that it
+    // follows a drifting reference. All outputs of one PLL keep their exact
+    // VCO-tick relation; two PLLs have no fixed relation. On a reference loss
+    // LOCK drops and the outputs run on at the last frequency. Plusargs:
+    // +seed=N, +pll_lock_min_ns=N, +pll_lock_max_ns=N.
+
+    localparam HALF_TICKS_PER_REFERENCE = 2 * CLKFB_DIV * CLKOP_DIV;
 
     integer seed;
     integer base;
@@ -94,8 +97,8 @@ module EHXPLLL #(
         if ($value$plusargs("pll_lock_max_ns=%d", plusarg_value))
             lock_max_ns = plusarg_value;
 
-        if (FEEDBK_PATH != "CLKOP") begin
-            $display("ERROR: %m: EHXPLLL model supports FEEDBK_PATH CLKOP only");
+        if (FEEDBK_PATH != "CLKOP" || CLKI_DIV != 1) begin
+            $display("ERROR: %m: EHXPLLL model supports FEEDBK_PATH CLKOP with CLKI_DIV 1 only");
             $finish;
         end
         if (CLKOP_FPHASE != 0 || CLKOS_FPHASE != 0 || CLKOS2_FPHASE != 0 || CLKOS3_FPHASE != 0) begin
@@ -111,18 +114,10 @@ module EHXPLLL #(
         end
     endfunction
 
-    // reference watch
+    // Reference watch
     real    last_ref_edge = -1.0;
     real    ref_period = 0.0;
     integer ref_edges = 0;
-
-    always @(posedge CLKI) begin
-        if (last_ref_edge >= 0.0)
-            ref_period = $realtime - last_ref_edge;
-        last_ref_edge = $realtime;
-        if (ref_edges < 1000)
-            ref_edges = ref_edges + 1;
-    end
 
     function reference_present;
         input integer unused;
@@ -131,13 +126,14 @@ module EHXPLLL #(
         end
     endfunction
 
-    // lock control
-    reg     locked = 1'b0;
-    reg     vco_on = 1'b0;
-    integer vco_epoch = 0;
-    real    vco_start = 0.0;
-    real    half_tick = 1000.0;
-    real    wait_time;
+    // Lock control
+    reg        locked = 1'b0;
+    reg        vco_on = 1'b0;
+    integer    vco_epoch = 0;
+    real       half_tick = 1000.0;
+    real       anchor_time = 0.0;
+    reg [63:0] anchor_count = 64'd0;
+    real       wait_time;
 
     initial begin
         forever begin
@@ -146,8 +142,9 @@ module EHXPLLL #(
             wait_time = (lock_min_ns + uniform(0) * (lock_max_ns - lock_min_ns)) * 1000.0;
             #(wait_time);
             if (reference_present(0) && RST === 1'b0) begin
-                half_tick = ref_period * CLKI_DIV / (CLKFB_DIV * CLKOP_DIV) / 2.0;
-                vco_start = $realtime + uniform(0) * ref_period;
+                half_tick = ref_period / HALF_TICKS_PER_REFERENCE;
+                anchor_time = last_ref_edge + ref_period * $ceil(($realtime - last_ref_edge) / ref_period);
+                anchor_count = 64'd0;
                 vco_epoch = vco_epoch + 1;
                 vco_on = 1'b1;
                 locked = 1'b1;
@@ -160,9 +157,28 @@ module EHXPLLL #(
         end
     end
 
-    // VCO and output dividers, counted in half VCO ticks
+    // A reference edge moves the anchor to itself, counted in whole reference
+    // periods from the last one, so a missed edge costs no VCO ticks.
+    always @(posedge CLKI) begin
+        if (last_ref_edge >= 0.0)
+            ref_period = $realtime - last_ref_edge;
+        last_ref_edge = $realtime;
+        if (ref_edges < 1000)
+            ref_edges = ref_edges + 1;
+        if (locked && $realtime > anchor_time + half_tick) begin
+            anchor_count = anchor_count + HALF_TICKS_PER_REFERENCE *
+                           $rtoi(($realtime - anchor_time) / (half_tick * HALF_TICKS_PER_REFERENCE) + 0.5);
+            anchor_time = $realtime;
+            half_tick = ref_period / HALF_TICKS_PER_REFERENCE;
+        end
+    end
+
+    // VCO and output dividers, counted in half VCO ticks. The loop wakes only
+    // at the next output change.
     integer    epoch_seen = 0;
     reg [63:0] half_count = 64'd0;
+    reg [63:0] upcoming;
+    reg [63:0] candidate;
     real       next_time;
 
     function divided;
@@ -179,23 +195,61 @@ module EHXPLLL #(
         end
     endfunction
 
+    function [63:0] next_change;
+        input [63:0] count;
+        input integer divide;
+        input integer cphase;
+        input enabled;
+        integer      offset;
+        reg   [63:0] step;
+        begin
+            offset = 2 * (cphase - (divide - 1));
+            offset = ((offset % divide) + divide) % divide;
+            step = (count + divide - offset) % divide;
+            next_change = enabled ? count + (step == 0 ? divide : divide - step) : 64'hffffffffffffffff;
+        end
+    endfunction
+
+    function real count_time;
+        input [63:0] count;
+        begin
+            count_time = anchor_time + (1.0 * count - 1.0 * anchor_count) * half_tick;
+        end
+    endfunction
+
     always begin
         wait (vco_on);
         if (epoch_seen != vco_epoch) begin
             epoch_seen = vco_epoch;
             half_count = 64'd0;
-            next_time = vco_start;
         end
-        if (next_time > $realtime)
+
+        // The anchor can move while we wait, so the wait is taken again.
+        next_time = count_time(half_count);
+        while (vco_on && epoch_seen == vco_epoch && next_time > $realtime + 0.001) begin
             #(next_time - $realtime);
+            next_time = count_time(half_count);
+        end
+
         if (vco_on && epoch_seen == vco_epoch) begin
             CLKOP  = (CLKOP_ENABLE  == "ENABLED") && divided(half_count, CLKOP_DIV,  CLKOP_CPHASE);
             CLKOS  = (CLKOS_ENABLE  == "ENABLED") && divided(half_count, CLKOS_DIV,  CLKOS_CPHASE);
             CLKOS2 = (CLKOS2_ENABLE == "ENABLED") && divided(half_count, CLKOS2_DIV, CLKOS2_CPHASE);
             CLKOS3 = (CLKOS3_ENABLE == "ENABLED") && divided(half_count, CLKOS3_DIV, CLKOS3_CPHASE);
-            half_count = half_count + 64'd1;
-            next_time = vco_start + half_count * half_tick;
+
+            upcoming = next_change(half_count, CLKOP_DIV, CLKOP_CPHASE, CLKOP_ENABLE == "ENABLED");
+            candidate = next_change(half_count, CLKOS_DIV, CLKOS_CPHASE, CLKOS_ENABLE == "ENABLED");
+            if (candidate < upcoming)
+                upcoming = candidate;
+            candidate = next_change(half_count, CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_ENABLE == "ENABLED");
+            if (candidate < upcoming)
+                upcoming = candidate;
+            candidate = next_change(half_count, CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_ENABLE == "ENABLED");
+            if (candidate < upcoming)
+                upcoming = candidate;
+            half_count = upcoming;
         end
+
         if (!vco_on) begin
             CLKOP  = 1'b0;
             CLKOS  = 1'b0;

@@ -15,11 +15,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from tests.top import check, scenario  # noqa: E402
+from tests.top import check, resets, scenario  # noqa: E402
 from tools.lint import instantiated, modules_in  # noqa: E402
 
 BUILD = ROOT / "build" / "tb_top"
 BENCH = ROOT / "tests" / "top" / "tb_top.sv"
+RESETS_BENCH = ROOT / "tests" / "top" / "tb_resets.sv"
 STUB = ROOT / "rtl" / "top" / "barrage_core_stub.v"
 PATTERN = ROOT / "tests" / "top" / "pattern_core.v"
 ADC_DEPTH = 1 << 21
@@ -73,26 +74,37 @@ def sources(core="auto"):
     return sorted(chosen), models
 
 
-def build(core="auto", jitter=True, defines=(), out=None):
-    """Verilator build of tb_top, kept while its sources and options are unchanged."""
+# C++ at -O2 runs the bench about 11% faster than Verilator's -Os but compiles
+# two to three times longer, so only runs of half an hour and more ask for it.
+OPTIMIZE = os.environ.get("TB_TOP_OPTIMIZE", "")
+BUILD_JOBS = int(os.environ.get("TB_TOP_BUILD_JOBS", "2"))
+
+
+def build(core="auto", jitter=True, defines=(), out=None, top="tb_top", adc_depth=ADC_DEPTH):
+    """Verilator build of the bench, kept while its sources and options are unchanged."""
     rtl, models = sources(core)
     name = "_".join([core, *sorted(d.split("=")[0].lower() for d in defines)])
+    if top != "tb_top":
+        name = f"{top}_{name}"
     out = Path(out or BUILD / f"obj_{name}")
     out.mkdir(parents=True, exist_ok=True)
     include = sorted({f"-I{p.parent}" for p in rtl})
     options = ["-DSIM_SYNC_JITTER"] if jitter else []
     options += [f"-D{d}" for d in defines]
-    command = [tool("verilator"), "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
+    benches = [BENCH] if top == "tb_top" else [BENCH, RESETS_BENCH]
+    speed = ["-CFLAGS", OPTIMIZE] if OPTIMIZE else []
+    command = [tool("verilator"), "--binary", "--timing", "-j", str(BUILD_JOBS), *speed,
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
                "--timescale", "1ps/1fs", "--default-language", "1364-2005", "+1800-2017ext+sv",
-               "--top-module", "tb_top", f"-GADC_DEPTH={ADC_DEPTH}", *include, *options,
-               "--Mdir", str(out), "-o", "tb_top", str(BENCH), *map(str, models), *map(str, rtl)]
+               "--top-module", top, f"-GADC_DEPTH={adc_depth}", *include, *options,
+               "--Mdir", str(out), "-o", top, *map(str, benches), *map(str, models), *map(str, rtl)]
 
     digest = hashlib.sha256(" ".join(command[1:]).encode())
     digest.update(subprocess.run([command[0], "--version"], capture_output=True, text=True).stdout.encode())
-    for path in [BENCH, *models, *rtl, *sorted(ROOT.glob("rtl/*/*.vh")), *sorted(ROOT.glob("rtl/*/*.hex"))]:
+    for path in [*benches, *models, *rtl, *sorted(ROOT.glob("rtl/*/*.vh")), *sorted(ROOT.glob("rtl/*/*.hex"))]:
         digest.update(Path(path).read_bytes())
     stamp = out / "stamp"
-    binary = out / "tb_top"
+    binary = out / top
     if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
         return binary, rtl
 
@@ -165,19 +177,44 @@ def run(options, core="auto", out=None, defines=None, timeout=7200):
     return report
 
 
+def run_resets(options, core="auto", out=None, timeout=None):
+    """Repeated reference loss and relock, with the latency of every chain after each."""
+    case = Path(out or BUILD / f"{options.name}_seed{options.seed}")
+    if case.exists():
+        shutil.rmtree(case)
+    started = time.time()
+    plan = resets.build(options, case)
+    generated = time.time()
+    binary, rtl = build(core, top="tb_resets", adc_depth=1 << 16)
+    built = time.time()
+    timeout = timeout or 1800 + 600 * len(plan["resets"])
+    code, log = simulate(binary, case, options.seed, timeout)
+    simulated = time.time()
+    report = resets.check_case(case, simulation_code=code, simulation_log=log)
+    report["rtl"] = [str(p.relative_to(ROOT)) for p in rtl]
+    report["seconds"] = {"scenario": round(generated - started, 1), "build": round(built - generated, 1),
+                         "simulation": round(simulated - built, 1), "check": round(time.time() - simulated, 1)}
+    (case / "report.json").write_text(json.dumps(report, indent=1) + "\n")
+    return report
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--case", choices=("short", "long"), default="short")
+    parser.add_argument("--case", choices=("short", "long", "resets"), default="short")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--resets", type=int, default=resets.SHORT.resets, help="reference losses in a resets case")
     parser.add_argument("--core", choices=("auto", "pattern"), default="auto")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--define", action="append",
                         help="Verilog define, for example TB_STORE_COMPLETE=dut.core.store_complete")
     args = parser.parse_args()
-    base = scenario.SHORT if args.case == "short" else scenario.LONG
-    options = scenario.Options(**{**base.__dict__, "seed": args.seed})
     try:
-        report = run(options, args.core, args.out, args.define)
+        if args.case == "resets":
+            report = run_resets(resets.Options(seed=args.seed, resets=args.resets), args.core, args.out)
+        else:
+            base = scenario.SHORT if args.case == "short" else scenario.LONG
+            options = scenario.Options(**{**base.__dict__, "seed": args.seed})
+            report = run(options, args.core, args.out, args.define)
     except ToolMissing as error:
         print(f"FAIL tb_top {args.case}: {error}")
         sys.exit(1)
