@@ -220,17 +220,15 @@ Butterflies
 ~~~~~~~~~~~
 
 A butterfly stage has two register stages. The first captures the delay line
-output twice (``first``, and ``base``, which takes the input instead in the
-first half of a block) and the second operand ``b`` inverted, zeroed in the
-first half. The second adds, rounds and saturates, and the upper sum goes out
-while the lower sum goes back into the line. The upper adder subtracts the
-inverted operand and the lower adder adds it, so the two's complement of
-``b`` comes from the carries and no stage needs a negator:
+output (``first``) and the stage input as it arrives (``input``). The second
+adds, rounds and saturates, and the upper sum goes out while the lower sum goes
+back into the line. With ``e`` the true value of the input, the four adders
+compute:
 
 .. code-block:: text
 
-   first half     upper = first                 lower = in + s
-   second half    upper = first - ~b - 1        lower = base + ~b + 1
+   first half     upper = first                 lower = e + s
+   second half    upper = first + e             lower = first - e
 
 Here ``s`` is the block's scale bit. The line keeps ``a + s`` rather than
 ``a``, so that the rounding increment of both sums comes with the stored
@@ -240,16 +238,29 @@ block, and it is stored as the code ``18'h20000``, which is free because the
 rails never hold ``-2^17``. The adders then see ``-2^17`` and get bit 18 of the
 sum wrong, but only in a scaled block, where nothing saturates and bit 18 is
 the sign of the result, so the stage flips that bit when ``first`` holds the
-code. Under ``-j`` the imaginary rail of ``b`` is ``-re``, so that rail
-registers ``re`` itself and its two carries swap. Lower sums of the first half
-are never saturated or counted.
+code. Lower sums of the first half are never saturated or counted.
 
-The even stages take their input as the complement. Their ``b`` needs no
-``-j``, so the inverted and zeroed operand is then the raw input with a
-register reset, and the input selection of ``base`` absorbs the inversion.
-That saves a LUT per bit. The input delay and the twiddle stages write the
-complement, and the odd stages, which turn the operand by ``-j`` in a LUT
-anyway, take true values.
+Each adder is a chain of ten CCU2C cells placed by ``fft_adder``, and the LUTs
+of those cells select the operands by the phase before the carry logic. The
+choice between ``first`` and the input in the lower sum, the zeroed operand of
+the upper sum and the inversion of ``e`` therefore cost no LUTs of their own.
+We place the cells by hand because Yosys maps every adder with a plain sum in
+its LUTs. The D input of every cell is tied high, which leaves three inputs
+for the propagate function and frees the low nibble of INIT for the generate
+term, which the carry logic reads from A and B alone. Position 0 of a chain
+only launches the carry-in. Outside synthesis ``fft_adder`` evaluates the same
+INIT values bit by bit, and Verilator simulates that model. For the four INIT
+pairs in use, a Yosys SAT miter of the model against the CCU2C cells and
+Yosys' own CCU2C simulation model found no difference (run record "FFT core
+area, third pass, 2026-12-21"). The miter is not part of CI.
+
+The even stages take their input as the complement, and the INIT values of
+their adders absorb the inversion, so their input register has no LUT in
+front. The input delay and the twiddle stages write the complement. The odd
+stages turn ``b`` by ``-j`` in the second half of odd-numbered blocks. They
+swap the rails on the way in and hold the new imaginary rail inverted, and
+the carries complete the negation (``+1`` into the upper sum and none into the
+lower). That swap is the only LUT in front of their input register.
 
 Saturation works through the register resets, which saves a LUT level. A
 result of exactly ``-2^17`` only needs bit 0 set, so the resets of bits 17 to
@@ -257,16 +268,15 @@ result of exactly ``-2^17`` only needs bit 0 set, so the resets of bits 17 to
 for it. The count of a stage is qualified at capture time (valid, second
 half, transformed frame).
 
-The lines of 2,048 to 64 slots are block RAM. A block RAM read is registered,
+The lines of 2,048 to 32 slots are block RAM. A block RAM read is registered,
 so it takes the label that the stage input will carry in the next cycle. The
 stage before supplies that label from its own capture register, and before
 pair 0 and after each twiddle stage it is the next value of the label counter.
 Since the label holds in idle cycles, the read always lands with its sample.
-The lines of 32 and 16 slots are LUT RAM read asynchronously at the current
-label. In both cases the write lands two cycles after its sample, which is safe
-because an address is read again only a line length later. Lines of two to
-eight slots are written from the adder directly, and Yosys maps them to 16x4
-RAMs as well.
+The 16-slot line is LUT RAM read asynchronously at the current label. In both
+cases the write lands two cycles after its sample, which is safe because an
+address is read again only a line length later. Lines of two to eight slots
+are written from the adder directly, and Yosys maps them to 16x4 RAMs as well.
 
 Twiddle stages
 ~~~~~~~~~~~~~~
@@ -308,49 +318,46 @@ Latency
 
 The stage chain is 47 registers deep: two per butterfly, five per general
 twiddle stage, four for pair 4 and the output register. The other 21 cycles of
-the 68 sit in two 16-entry LUT RAMs in series at the input, which share one
-write counter and are read asynchronously. The first RAM delays by 16 cycles
-and the second by 6, and the first butterfly reads the second directly, in
-place of an input register. The valid bits of that delay go through 21
-registers, so reset clears them. For example, the sample that a slot accepted
-at edge 0 pushes along is captured by the first butterfly at edge 22, leaves
-pair 0 at edge 30 and reaches the output ports at edge 68.
+the 68 sit in one block RAM at the input, which is read 21 entries behind its
+write counter through its own read register, and the first butterfly takes
+that register in place of an input register. The valid bits of that delay go
+through 21 registers, so reset clears them. For example, the sample that a
+slot accepted at edge 0 pushes along is captured by the first butterfly at
+edge 22, leaves pair 0 at edge 30 and reaches the output ports at edge 68.
 
 Resources
 ---------
 
 The area figures are from Yosys on ``rtl/fft`` alone with
 ``synth_ecp5 -top fft_core -noflatten``, counting LUT4 plus two per CCU2C,
-and the placed figures from ``make -j1 ooc UNIT=fft_core
+and the placed figures from ``make -j2 ooc UNIT=fft_core
 OOC_CLOCKS=clk=clk_core OOC_SEEDS="1 2 3"``. Both were run on 2026-12-21 on
-the working tree over commit 5014aee, and the run record is "FFT core area,
-second pass, 2026-12-21" in ``runs/``.
+the working tree over commit 82d8599, whose ``rtl/fft`` is that of e6e0f04.
+The run record is "FFT core area, third pass, 2026-12-21" in ``runs/``.
 
 ==============================  ==========  =========  ========
-Resource                        Before      One core   Target
+Resource                        e6e0f04     One core   Target
 ==============================  ==========  =========  ========
-LUT4 + 2 x CCU2C (Yosys)        5,845       5,393      4,500
-Registers (Yosys)               6,893       4,496      4,500
-16x4 RAMs                       90          72
-DP16KD                          11          12         12
+LUT4 + 2 x CCU2C (Yosys)        5,393       5,053      4,500
+Registers (Yosys)               4,496       4,101      4,500
+16x4 RAMs                       72          36
+DP16KD                          12          14
 MULT18X18D                      14          14         14
-TRELLIS_COMB, placed seed 1     6,617       6,062
-Registers, placed seed 1        6,259       4,463
+TRELLIS_COMB, placed seed 1     6,062       5,532
+Registers, placed seed 1        4,463       4,068
 ==============================  ==========  =========  ========
 
-The "before" column is the 5014aee version of ``rtl/fft`` under the same
-commands, placed with seed 1 only. The register target is met. The LUT
-target is not, and the core is 20% over it. The 11 butterflies hold 3,310 of
-the LUTs. Each spends about one LUT per result bit on the selection of
-``base``, the operand ``b`` of the odd stages, the two saturating roundings
-and its share of the four 20-bit adders. The twiddle stages hold 1,410, and
-pair 4, the core logic and the small table about 670.
+The register target is met. The LUT target is not, and the core is 12% over
+it. The 11 butterflies hold 2,966 of the LUTs, of which 880 are their 44
+adder chains. The rest of a butterfly, 160 to 230 LUTs, is one LUT per result
+bit for each of the two saturating roundings, the rail swap of the odd stages,
+and the overflow, ``18'h20000`` and saturation flag tests. The twiddle stages hold 1,407, and pair 4,
+the core logic and the small table 680.
 
-The delay lines of 2,048 to 64 slots take 10 EBRs and the twiddle table 2.
-The 32- and 16-slot lines, the short lines and the input delay are 16x4 RAMs.
+The delay lines of 2,048 to 32 slots take 11 EBRs, the input delay one and the
+twiddle table 2. The 16-slot line and the short lines are 16x4 RAMs.
 
-All three seeds meet 122.88 MHz, a third above 92.16 MHz, at 129.57, 128.87
-and 127.05 MHz. On seed 1 the worst path runs from the cosine register of
-pair 3 through the ``k1`` multiplier, and on seeds 2 and 3 from a
-butterfly's capture registers through its adders and clip tests to its
-saturation flag.
+All three seeds meet 122.88 MHz, a third above 92.16 MHz, at 130.79, 124.78
+and 125.69 MHz. On seeds 1 and 2 the worst path runs from the phase register
+of butterfly 10 through its adders and overflow tests to its saturation flag,
+and on seed 3 from the pre-add register of pair 3 into the ``k1`` multiplier.

@@ -46,22 +46,16 @@ module fft_butterfly #(
     wire turn = ROTATE && !in_slot[BLOCK_BIT];
 
     // Capture. The line keeps a + s, where s is the block's scale bit, so
-    // that both sums take their rounding from the stored operand. The other
-    // operand is held inverted and zeroed in the first half. The upper adder
-    // subtracts it and the lower adder adds it, and the carries make up the
-    // two's complement. Under -j the imaginary rail is +re, so its carries
-    // swap roles.
+    // that both sums take their rounding from the stored operand. The input
+    // is registered as it comes, and the adders select their operands from
+    // the phase inside their carry cells. Under -j an odd stage swaps the
+    // rails on the way in and holds the new imaginary rail inverted, which
+    // leaves the carries to complete the negation.
     //
-    // With COMPLEMENT the input arrives inverted. An even stage then loads
-    // the raw input as its other operand, which synthesis maps to a register
-    // with a reset and no LUT.
+    // With COMPLEMENT the input arrives inverted, and the adders take it so.
     wire [35:0]        stored;
-    wire [17:0]        data_re = COMPLEMENT ? ~in_re : in_re;
-    wire [17:0]        data_im = COMPLEMENT ? ~in_im : in_im;
-    wire [17:0]        second_re = turn ? data_im : data_re;
-    wire [17:0]        other_re = phase ? ~second_re : 18'd0;
-    wire [17:0]        other_im = !phase ? 18'd0 : turn ? data_re : ~data_im;
     wire               bias = tag_scale[in_tag];
+    wire               swap = phase && turn;
 
     reg                valid_q;
     reg                counting;
@@ -73,21 +67,18 @@ module fft_butterfly #(
     reg  [1:0]         tag_q;
     reg  [1:0]         held_tag;
     reg  signed [17:0] first_re, first_im;
-    reg  signed [17:0] base_re, base_im;
-    reg  signed [17:0] other_q_re, other_q_im;
+    reg  signed [17:0] input_re, input_im;
 
     assign ahead_slot = slot_q;
 
     always @(posedge clk) begin
         first_re <= stored[35:18];
         first_im <= stored[17:0];
-        base_re <= phase ? stored[35:18] : data_re;
-        base_im <= phase ? stored[17:0] : data_im;
-        other_q_re <= other_re;
-        other_q_im <= other_im;
-        upper_carry_im <= phase && !turn;
+        input_re <= swap ? in_im : in_re;
+        input_im <= swap ? ~in_re : in_im;
+        upper_carry_im <= swap;
         lower_carry_re <= phase || bias;
-        lower_carry_im <= phase ? !turn : bias;
+        lower_carry_im <= phase ? !swap : bias;
         scale_q <= phase && bias;
         phase_q <= phase;
         slot_q <= in_slot;
@@ -101,13 +92,67 @@ module fft_butterfly #(
         end
     end
 
-    // Butterfly. Bit 0 of each sum only carries the borrow or the rounding in.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [19:0] upper_sum_re = {first_re[17], first_re, 1'b0} - {other_q_re[17], other_q_re, phase_q};
-    wire [19:0] upper_sum_im = {first_im[17], first_im, 1'b0} - {other_q_im[17], other_q_im, upper_carry_im};
-    wire [19:0] lower_sum_re = {base_re[17], base_re, 1'b1} + {other_q_re[17], other_q_re, lower_carry_re};
-    wire [19:0] lower_sum_im = {base_im[17], base_im, 1'b1} + {other_q_im[17], other_q_im, lower_carry_im};
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Butterfly. With e the true input, the upper sum is first + e in the
+    // second half and first in the first. The lower sum is first - e in the
+    // second half and e + s in the first. The cell functions are indexed by
+    // {c, b, a}, which is (phase, input, first) in the upper cells and
+    // (first, phase, input) in the lower ones. A lower cell generates
+    // e ^ phase, which is its operand value wherever it does not propagate.
+    function [7:0] upper_propagate;
+        input invert;
+        integer i;
+        reg e;
+        begin
+            for (i = 0; i < 8; i = i + 1) begin
+                e = i[1] ^ invert;
+                upper_propagate[i] = i[0] ^ (i[2] & e);
+            end
+        end
+    endfunction
+
+    function [7:0] lower_propagate;
+        input invert;
+        integer i;
+        reg e;
+        begin
+            for (i = 0; i < 8; i = i + 1) begin
+                e = i[0] ^ invert;
+                lower_propagate[i] = i[1] ? i[2] ^ !e : e;
+            end
+        end
+    endfunction
+
+    function [3:0] lower_generate;
+        input invert;
+        integer i;
+        begin
+            for (i = 0; i < 4; i = i + 1)
+                lower_generate[i] = i[0] ^ invert ^ i[1];
+        end
+    endfunction
+
+    localparam [7:0] UPPER_PROPAGATE = upper_propagate(COMPLEMENT != 0);
+    localparam [7:0] LOWER_PROPAGATE = lower_propagate(COMPLEMENT != 0);
+    localparam [3:0] LOWER_GENERATE = lower_generate(COMPLEMENT != 0);
+
+    wire [17:0] phase_bits = {18{phase_q}};
+    wire [18:0] upper_sum_re, upper_sum_im, lower_sum_re, lower_sum_im;
+
+    fft_adder #(.PROPAGATE(UPPER_PROPAGATE), .GENERATE(4'b1010)) upper_adder_re (
+        .a(first_re), .b(input_re), .c(phase_bits), .carry(1'b0), .sum(upper_sum_re)
+    );
+
+    fft_adder #(.PROPAGATE(UPPER_PROPAGATE), .GENERATE(4'b1010)) upper_adder_im (
+        .a(first_im), .b(input_im), .c(phase_bits), .carry(upper_carry_im), .sum(upper_sum_im)
+    );
+
+    fft_adder #(.PROPAGATE(LOWER_PROPAGATE), .GENERATE(LOWER_GENERATE)) lower_adder_re (
+        .a(input_re), .b(phase_bits), .c(first_re), .carry(lower_carry_re), .sum(lower_sum_re)
+    );
+
+    fft_adder #(.PROPAGATE(LOWER_PROPAGATE), .GENERATE(LOWER_GENERATE)) lower_adder_im (
+        .a(input_im), .b(phase_bits), .c(first_im), .carry(lower_carry_im), .sum(lower_sum_im)
+    );
 
     // A stored a + s of +2^17 is held as the code 18'h20000, which is free
     // because the rails are symmetric. It only occurs in scaled blocks, where
@@ -143,14 +188,14 @@ module fft_butterfly #(
         end
     endfunction
 
-    wire [2:0]  upper_over_re = overflow(upper_sum_re[19:1], scale_q);
-    wire [2:0]  upper_over_im = overflow(upper_sum_im[19:1], scale_q);
-    wire [2:0]  lower_over_re = phase_q ? overflow(lower_sum_re[19:1], scale_q) : 3'd0;
-    wire [2:0]  lower_over_im = phase_q ? overflow(lower_sum_im[19:1], scale_q) : 3'd0;
-    wire [17:0] upper_re = pick(upper_sum_re[19:1], scale_q) ^ {special_re, 17'd0};
-    wire [17:0] upper_im = pick(upper_sum_im[19:1], scale_q) ^ {special_im, 17'd0};
-    wire [17:0] lower_re = pick(lower_sum_re[19:1], scale_q) ^ {special_re, 17'd0};
-    wire [17:0] lower_im = pick(lower_sum_im[19:1], scale_q) ^ {special_im, 17'd0};
+    wire [2:0]  upper_over_re = overflow(upper_sum_re, scale_q);
+    wire [2:0]  upper_over_im = overflow(upper_sum_im, scale_q);
+    wire [2:0]  lower_over_re = phase_q ? overflow(lower_sum_re, scale_q) : 3'd0;
+    wire [2:0]  lower_over_im = phase_q ? overflow(lower_sum_im, scale_q) : 3'd0;
+    wire [17:0] upper_re = pick(upper_sum_re, scale_q) ^ {special_re, 17'd0};
+    wire [17:0] upper_im = pick(upper_sum_im, scale_q) ^ {special_im, 17'd0};
+    wire [17:0] lower_re = pick(lower_sum_re, scale_q) ^ {special_re, 17'd0};
+    wire [17:0] lower_im = pick(lower_sum_im, scale_q) ^ {special_im, 17'd0};
 
     // Saturation goes through the register resets, which leaves a 4-input
     // LUT per bit. Scaled sums never saturate.
@@ -196,7 +241,7 @@ module fft_butterfly #(
                 write_data[0] <= lower_im[0] | (|lower_over_im);
             end
 
-            if (DEPTH >= 64) begin : block_ram
+            if (DEPTH >= 32) begin : block_ram
                 // The block RAM read is registered, so it takes the label that
                 // the input will carry in the next cycle. That label holds
                 // in idle cycles, so the read always meets its sample.

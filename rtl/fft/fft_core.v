@@ -77,28 +77,23 @@ module fft_core (
     wire signed [17:0] clean_im = (in_im == 18'h20000) ? 18'h20001 : in_im;
 
     // The twiddle stages fetch their factors ahead, so the stage chain is 21
-    // cycles short of the 68-cycle latency and the rest is spent here in LUT
-    // RAM. Two 16-entry RAMs in series, read asynchronously, give 16 and 6
-    // cycles without the read multiplexer of a 32-entry RAM. The first
-    // butterfly reads the second RAM directly and takes the data inverted
-    // like every even stage. The valid bits go through registers so that
-    // reset clears them.
+    // cycles short of the 68-cycle latency and the rest is spent here in one
+    // block RAM, read 21 entries behind its write and registered. The first
+    // butterfly takes the data inverted like every even stage. The valid
+    // bits go through registers so that reset clears them.
     localparam DELAY = 21;
 
-    reg  [3:0]       delay_address;
+    reg  [4:0]       delay_address;
     reg  [DELAY-1:0] delay_valid;
-    (* ram_style = "distributed" *)
-    reg  [35:0]      delay_first [0:15];
-    (* ram_style = "distributed" *)
-    reg  [35:0]      delay_second [0:15];
-    wire [35:0]      halfway = delay_first[delay_address];
-    wire [35:0]      delayed = delay_second[delay_address - (DELAY - 15)];
+    (* no_rw_check, ram_style = "block" *)
+    reg  [35:0]      delay_memory [0:31];
+    reg  [35:0]      delayed;
 
     always @(posedge clk) begin
-        delay_first[delay_address] <= ~{clean_re, slot_inverse ? -clean_im : clean_im};
-        delay_second[delay_address] <= halfway;
+        delay_memory[delay_address] <= ~{clean_re, slot_inverse ? -clean_im : clean_im};
+        delayed <= delay_memory[delay_address - DELAY];
         if (rst) begin
-            delay_address <= 4'd0;
+            delay_address <= 5'd0;
             delay_valid <= {DELAY{1'b0}};
         end else begin
             delay_address <= delay_address + 1'b1;
