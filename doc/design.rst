@@ -771,7 +771,10 @@ Calibration
 
 The host sets the calibration request bit. At the next frame boundary the
 sequencer marks the new frame as a calibration frame and its slots 2 to 5 run
-the calibration window instead of data. The status frames tell the
+the calibration window instead of data. A PPS realignment that cuts the
+window short ends it without a table, and the window runs again in the frame
+after the realignment, so a request made before the first PPS still gives a
+table. The status frames tell the
 distributed unit that the window is in the frame, and downlink data is muted
 for those slots because they carry none.
 

@@ -196,6 +196,9 @@ Outputs after configuration and during the resets:
   high, and the DAC lanes and frame clocks are held low.
 * ``pa_en`` and ``dac_tx_en`` also pass through an AND gate driven from
   clk_osc, so the supervisor can drop them while clk_core is stopped.
+* The clk_core reset is asserted at once and gates ``tr_tx``, the enables
+  and the beam bus at the pins, so they take these levels even when a lost
+  reference has stopped clk_core.
 * While clk_sys is in reset, ``host_miso`` is low, ``host_irq_n`` is high,
   ``rgmii_tx_ctl`` is low and ``phy_reset_n`` is low.
 

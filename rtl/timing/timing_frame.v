@@ -59,6 +59,10 @@ module timing_frame #(
     reg [4:0]  ahead_slot;
     reg        ahead_frame_start;
     reg        ahead_calibration;
+
+    // A realignment that cuts a calibration window short runs the window again
+    // in the next frame, because the host's request was taken with the first.
+    reg        calibration_retry;
     reg [24:0] ahead_tick;
 
     wire slot_end = slot_sample == 14'd15359;
@@ -71,7 +75,7 @@ module timing_frame #(
             ahead_symbol <= !symbol_end ? symbol : (symbol == 3'd6) ? 3'd0 : symbol + 3'd1;
             ahead_slot <= !slot_end ? slot : (slot == 5'd19) ? 5'd0 : slot + 5'd1;
             ahead_frame_start <= slot_end && slot == 5'd19;
-            ahead_calibration <= (slot_end && slot == 5'd19) ? calibration_request : calibration_frame;
+            ahead_calibration <= (slot_end && slot == 5'd19) ? calibration_request || calibration_retry : calibration_frame;
             ahead_tick <= (tick == SECOND - 25'd1) ? 25'd0 : tick + 25'd1;
         end
     end
@@ -147,6 +151,7 @@ module timing_frame #(
             frame_start <= 1'b0;
             calibration_frame <= 1'b0;
             calibration_start <= 1'b0;
+            calibration_retry <= 1'b0;
             word <= 16'd0;
             capture_window <= 1'b0;
             jump <= 1'b0;
@@ -179,6 +184,7 @@ module timing_frame #(
                 frame_start <= 1'b1;
                 calibration_frame <= 1'b0;
                 calibration_start <= 1'b0;
+                calibration_retry <= calibration_retry || (calibration_frame && slot < 5'd6);
                 word <= start_word;
                 capture_window <= 1'b0;
                 jump <= 1'b1;
@@ -192,6 +198,8 @@ module timing_frame #(
                 slot <= ahead_slot;
                 calibration_frame <= ahead_calibration;
                 calibration_start <= ahead_frame_start && ahead_calibration;
+                if (ahead_frame_start && ahead_calibration)
+                    calibration_retry <= 1'b0;
                 frame_start <= ahead_frame_start;
                 word <= ahead_word;
                 capture_window <= ahead_capture;

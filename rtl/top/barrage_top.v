@@ -236,15 +236,27 @@ module barrage_top #(
         .B (phy_mdio)
     );
 
-    // transmit enables
+    // transmit enables and beam bus
     // The clk_osc permit is ANDed in last, so the supervisor can silence the
-    // DACs and PAs while clk_core is stopped.
+    // DACs and PAs while clk_core is stopped. rst_core is asserted at once,
+    // and it forces the T/R lines and the beam bus idle when a lost reference
+    // stops clk_core, where the unit's synchronous reset cannot act.
     wire [7:0] core_pa_en;
     wire [1:0] core_dac_tx_en;
+    wire [7:0] core_tr_tx;
+    wire       core_beam_sclk;
+    wire       core_beam_cs_n;
+    wire       core_beam_load;
+    wire [7:0] core_beam_data;
     wire       transmit_permit;
 
-    assign pa_en     = core_pa_en & {8{transmit_permit}};
-    assign dac_tx_en = core_dac_tx_en & {2{transmit_permit}};
+    assign pa_en     = core_pa_en & {8{transmit_permit && !rst_core}};
+    assign dac_tx_en = core_dac_tx_en & {2{transmit_permit && !rst_core}};
+    assign tr_tx     = core_tr_tx & {8{!rst_core}};
+    assign beam_sclk = core_beam_sclk && !rst_core;
+    assign beam_cs_n = core_beam_cs_n || rst_core;
+    assign beam_load = core_beam_load && !rst_core;
+    assign beam_data = core_beam_data & {8{!rst_core}};
 
     // core
     barrage_core core (
@@ -299,11 +311,11 @@ module barrage_top #(
         .host_irq_n               (host_irq_n),
         .pps_in                   (pps_in),
 
-        .beam_sclk                (beam_sclk),
-        .beam_cs_n                (beam_cs_n),
-        .beam_load                (beam_load),
-        .beam_data                (beam_data),
-        .tr_tx                    (tr_tx),
+        .beam_sclk                (core_beam_sclk),
+        .beam_cs_n                (core_beam_cs_n),
+        .beam_load                (core_beam_load),
+        .beam_data                (core_beam_data),
+        .tr_tx                    (core_tr_tx),
         .pa_en                    (core_pa_en),
         .dac_tx_en                (core_dac_tx_en),
         .transmit_permit          (transmit_permit)
