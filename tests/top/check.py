@@ -411,8 +411,11 @@ def check_registers(report, plan, reads, log, results, frame_zero, shift):
     expect("pps_locked", lambda v: field(v, 1, 0) == 1, "STATE 1 (locked) in frame 0")
     expect("pps_end", lambda v: field(v, 1, 0) == 1, "STATE 1 at the end")
     delta = None
-    if log["status"]:
-        first = log["status"][0]
+    # Status frames sent before the PPS acquisition jump carry the image's own
+    # free-running numbers, so the numbering is taken from frame 0 on.
+    aligned = [s for s in log["status"] if log["timeline"] and s["at"] >= log["timeline"][1]]
+    if aligned:
+        first = aligned[0]
         delta = (first["frame"] - first["tb_frame"]) % 256
     expect("frame_zero_status", lambda v: delta is not None and field(v, 12, 8) == 0 and
            field(v, 7, 0) == delta, "slot 0 of frame 0, numbered as the status frames")

@@ -64,8 +64,11 @@ module barrage_core (
 
     // Chain c sends I = n + 16c and Q = 4095 - n - c for sample n. With
     // PATTERN_SWAP the Q lanes of chain 5 and 6 trade places, and with
-    // PATTERN_FAULTS group 1's frame clock is one bit short, tr_tx[0] is stuck
-    // high and beam_data is unknown, to show that the bench's checks see them.
+    // PATTERN_FAULTS group 1's frame clock is one bit short, tr_tx[0] and
+    // phy_reset_n are stuck high and beam_data is unknown, to show that the
+    // bench's checks see them. The top level forces tr_tx and the beam bus to
+    // their reset levels while clk_core is in reset, so only phy_reset_n can
+    // show a wrong level in reset.
     assign reset_toggle             = 5'd0;
     assign rx_bitslip               = 18'd0;
     assign rx_delay_load_n          = {18{1'b1}};
@@ -76,7 +79,11 @@ module barrage_core (
     assign phy_mdc                  = 1'b0;
     assign phy_mdio_out             = 1'b0;
     assign phy_mdio_enable          = 1'b0;
+`ifdef PATTERN_FAULTS
+    assign phy_reset_n              = 1'b1;
+`else
     assign phy_reset_n              = 1'b0;
+`endif
     assign host_miso                = 1'b0;
     assign host_irq_n               = 1'b1;
     assign beam_sclk                = 1'b0;
