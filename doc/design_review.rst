@@ -45,9 +45,11 @@ Review findings
        multipliers), zero bins enter at one per cycle, and the budget has a
        symbol 5 row with 2,480 cycles of slack.
      - T-01, T-08
-     - test written. The transmit unit's bench passes, with 1,693 and 4,173
-       cycles of store margin at the engine's target pace. T-01 has not run
-       on the integrated core.
+     - passes. The transmit unit's bench has 1,693 and 4,173 cycles of store
+       margin at the engine's target pace. The top-level short run (``make
+       test`` on commit a457c68) measured 1,647 to 1,648 cycles before symbol
+       4 and 4,127 to 4,128 before symbol 5 in four data slots, with the engine
+       at 5,684 cycles a pass.
    * - DR-2
      - A Gray group pointer wrapping from 100 to 0, sent apart from its bank
        tag, can be caught mid-change (1000000 decodes as 127) or arrive before
@@ -74,7 +76,14 @@ Review findings
      - passes in the receive unit's bench. The latency held over 100 resets at
        0.2 and −1.5 ns of marker skew, and the distance now counts 3 samples
        for every skew from −10 to +10 ns ("Clock and reset plan", section
-       "Receive crossing"). T-03 at the top level is not built.
+       "Receive crossing"). At the top level the image was relocked 104
+       times on eight simulated boards with random lock times, divider
+       phases and arrival offsets, and every chain's ADC latency landed on
+       the same sample each time (runs/2026-12-21-dr3-resets, on commit
+       5014aee). That run also saw RX_DISTANCE alternate and ``tr_tx`` stay
+       high in a stopped clk_core reset on every board. Both are fixed since
+       then, and the two-relock version that runs in CI passes with them.
+       The long run has not been repeated.
    * - DR-4
      - A host write of subarray 5's beam at sample 3,000 was loaded in the
        symbol-3 guard, so symbols 4 and 5 left through a beam the pilot never
@@ -312,8 +321,8 @@ Departures and later findings
        cover the 816 over, and the symbol 4 margin is 1,586 cycles by the
        budget's sum ("Design description", section "Main path budget").
      - T-01
-     - test written. The integrated core's short top-level run measured 1,646
-       cycles of margin. T-01 has not run.
+     - passes. The top-level short run (``make test`` on commit a457c68)
+       measured 1,647 to 1,648 cycles of symbol 4 margin.
    * - DR-22
      - The distributed unit may send a frame every 125 us, and the watchdog
        mutes after 250 us (7,680 samples) without a valid frame. One lost

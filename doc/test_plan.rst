@@ -45,8 +45,10 @@ Review findings
        clk_core cycles a group.
      - top-level testbench (long run), ``tests/test_unit_tx.py``
        (``test_downlink_chain``)
-     - test written. The unit test passes. The long top-level run has not
-       been run on the integrated core.
+     - passes in the unit test and in the top-level short run, which logs
+       every store completion in four data slots (1,647 to 1,648 cycles of
+       symbol 4 margin, ``make test`` on commit a457c68). The 40-slot
+       top-level run has not been run.
    * - T-02
      - DR-2
      - The handover with random clock phases and synchronizer delays, the
@@ -70,7 +72,11 @@ Review findings
        ``-m long``), top-level testbench
      - passes in the receive unit's bench for marker skews from −10 to +10 ns
        (the receive echo now takes one more register, so every skew in that
-       range counts 3 samples). The top-level test is not built.
+       range counts 3 samples). At the top level ``tests/test_top_resets.py``
+       relocks the image twice in CI, and its long variant relocked it 104
+       times on eight boards with every chain's ADC latency on the same
+       sample (runs/2026-12-21-dr3-resets). The long variant checks the
+       ADC and DAC latency only, and it ran on commit 5014aee.
    * - T-04
      - DR-4
      - Host writes to idle and in-use beam sets at random sample positions.

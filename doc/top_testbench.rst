@@ -469,22 +469,21 @@ Open points
   bench accepts that frame or the next one and reads PPS_STATUS in frame 0.
 * The counter that a frame cut by a clk_rgmii reset increments is not
   given. We allow it to count once as a CRC or format drop.
-* It does not say whether a repeated sequence number counts in
-  FH_SEQUENCE_GAPS. We read "frames missing" as no.
+* A repeated sequence number counts one gap in FH_SEQUENCE_GAPS ("Ports and
+  registers", section "Register map"), so the error case, which repeats one
+  number and skips one, expects 2.
 * Eye training takes about 9 ms of simulated time per round with the lvds_rx
-  default dwell. A ``barrage_top`` parameter for the dwell, like
-  ``LOCK_SETTLE_CYCLES``, would cut the short run by about 17 ms.
-* The PLL model wakes on every half VCO tick. A version that wakes only when
-  an output changes ran the stub case 1.9 times faster with identical frame
-  clock counts.
-* The PLL model starts its VCO at a random point of the reference period
-  after every lock, while a real PLL with CLKOP feedback has a fixed phase.
-  After a relock the ADC alignment can move by a sample, so a test over many
-  resets (DR-3) can compare chains against each other but not against the
-  first lock.
-* Not yet built: DR-3 over 100 resets, DR-6 with frames stopped at random
-  points, the reset of each other domain alone with an access in its first
-  cycle, beam writes at random sample positions (DR-4), the long run against
-  the integrated core, and the netlist smoke test. The bench has the
-  references' stop and restart, extra PPS edges and the clk_rgmii and
-  clk_weight resets that these need.
+  default dwell. ``lvds_rx`` has a ``DWELL_WORDS`` parameter, but
+  ``barrage_core`` and ``barrage_top`` do not pass it through, and a
+  ``defparam`` more than one level deep is refused by Verilator.
+* The image takes a calibration request at its own free-running frame start
+  if the request comes before the first PPS. The acquisition jump then cuts
+  the window short, and the image runs it again in the next frame. The
+  status frames sent before the jump carry the free-running numbers, so the
+  register checks take the frame numbering from frame 0 on.
+* Not yet built: DR-6 with frames stopped at random points, the reset of
+  each other domain alone with an access in its first cycle, beam writes at
+  random sample positions (DR-4), the long run against the integrated core,
+  and the netlist smoke test. The bench has the references' stop and
+  restart, extra PPS edges and the clk_rgmii and clk_weight resets that these
+  need.
