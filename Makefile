@@ -162,7 +162,7 @@ $(PNR_DIR)/seed_%/exit_code: $(FLAT_DIR)/$(TOP).json $(STAMPS)/pnr.sha
 	echo $$status > $@
 
 $(PNR_DIR)/seed_%/placement.png: $(PNR_DIR)/seed_%/exit_code $(STAMPS)/reports.sha
-	$(PYTHON) tools/placement_png.py $(@D)/routed.json $@ --key $(@D)/colour_key.md
+	$(PYTHON) tools/placement_png.py $(@D)/routed.json $@ --key $(@D)/colour_key.md --depth 2
 
 $(PNR_DIR)/seed_%/$(TOP).bit: $(PNR_DIR)/seed_%/exit_code
 	$(ECPPACK) --compress $(@D)/$(TOP).config $@

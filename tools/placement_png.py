@@ -37,11 +37,14 @@ def grid_size(path):
     return cols + 1, rows + 1
 
 
-def unit_of(name):
-    """Top-level instance that a flattened cell name belongs to, or None for top-level logic."""
+def unit_of(name, depth=1):
+    """Instance, depth levels down, that a flattened cell name belongs to, or None for top-level logic."""
     if name.startswith("$"):
         name = name.lstrip("$").split("$", 1)[-1]
-    return name.split(".", 1)[0] if "." in name else None
+    parts = name.split(".")
+    if len(parts) < 2:
+        return None
+    return ".".join(parts[:min(depth, len(parts) - 1)])
 
 
 def placed_cells(netlist):
@@ -79,6 +82,7 @@ def main():
     parser.add_argument("--height", type=int, default=600)
     parser.add_argument("--tilegrid", default=TILEGRID)
     parser.add_argument("--key", help="markdown file for the colour key")
+    parser.add_argument("--depth", type=int, default=1, help="hierarchy levels that name a unit")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -95,9 +99,10 @@ def main():
         sys.exit(f"placement_png: cell {outside[0][0]} lies outside the {columns} x {rows} grid")
 
     # Colours go to units by size, largest first
-    sizes = Counter(unit_of(name) for name, cell_type, _, _ in cells if cell_type not in PAD_TYPES)
+    sizes = Counter(unit_of(name, args.depth) for name, cell_type, _, _ in cells if cell_type not in PAD_TYPES)
     units = [unit for unit, _ in sizes.most_common() if unit is not None]
-    colour = {unit: PALETTE[index % len(PALETTE)] for index, unit in enumerate(units)}
+    # Units past the palette share the grey of top-level logic
+    colour = {unit: PALETTE[index] if index < len(PALETTE) else TOP_LEVEL for index, unit in enumerate(units)}
     colour[None] = TOP_LEVEL
 
     fabric = defaultdict(Counter)
@@ -110,7 +115,7 @@ def main():
         elif cell_type in CLOCK_TYPES:
             markers.setdefault((x, y), "clock")
         else:
-            fabric[(x, y)][unit_of(name)] += 1
+            fabric[(x, y)][unit_of(name, args.depth)] += 1
 
     width, height = args.width, args.height
     pixels = bytearray(BACKGROUND * (width * height))
@@ -148,8 +153,10 @@ def main():
     def hexcode(rgb):
         return "#%02x%02x%02x" % rgb
 
-    key = ("Colour key: " + ", ".join(f"{unit} {hexcode(colour[unit])}" for unit in units)
-           + f", top-level logic {hexcode(TOP_LEVEL)}, I/O pads white boxes, PLLs magenta boxes,"
+    named = units[:len(PALETTE)]
+    rest = "smaller units and top-level logic" if len(units) > len(named) else "top-level logic"
+    key = ("Colour key: " + ", ".join(f"{unit} {hexcode(colour[unit])}" for unit in named)
+           + f", {rest} {hexcode(TOP_LEVEL)}, I/O pads white boxes, PLLs magenta boxes,"
            " clock buffers and dividers black boxes, empty tiles light grey.")
     if args.key:
         with open(args.key, "w") as handle:
