@@ -593,12 +593,12 @@ Measured
 ~~~~~~~~
 
 Two sets of figures exist. Each unit was placed and routed alone, out of
-context, and its run record gives the LUT4 count that nextpnr reports after
-packing. The whole design was also synthesized once, and
-``tools/synth_report.py`` counts each unit as LUT4 cells plus two per CCU2C.
-The two counts differ by packing, so a unit's figures in the two columns are
-not expected to agree (``pilot_est`` gives 8,248 and 9,058 in one run
-record). Each cell gives LUTs, EBRs and multipliers.
+context, and its run record gives the logic cells (TRELLIS_COMB) that nextpnr
+reports after packing. The whole design is also synthesized by ``make synth``
+with its hierarchy kept, and ``tools/synth_report.py`` counts each unit as
+LUT4 cells plus two per CCU2C. The two counts differ by packing and LUT RAM,
+so a unit's figures in the two columns are not expected to agree. Each cell
+gives LUTs, EBRs and multipliers.
 
 .. list-table::
    :header-rows: 1
@@ -611,30 +611,29 @@ record). Each cell gives LUTs, EBRs and multipliers.
      - Out-of-context run record
    * - lvds_rx
      - 3,600 / 0 / 0
-     - 2,274 / 0 / 0
-     - 1,952 / 0 / 0
-     - ``runs/2026-12-21-rx-timing-ooc``, seed 1
+     - 2,297 / 0 / 0
+     - 1,990 / 0 / 0
+     - "Receive lanes (lvds_rx)", section "Resources and timing"
    * - fft (4 cores)
      - 18,000 / 40 / 56
-     - 26,468 / 44 / 56
-     - 23,552 / 44 / 56
-     - ``runs/2026-12-21-fft-area``, one core times four
+     - 22,128 / 56 / 56
+     - 20,264 / 56 / 56
+     - ``runs/2026-12-21-fft-area-2``, one core times four
    * - pilot_est
      - 3,000 / 26 / 8
-     - 9,058 / 18 / 9
-     - 8,302 / 18 / 9
-     - ``runs/2026-12-21-pilot-est-resize``
+     - 7,960 / 23 / 9
+     - 7,598 / 23 / 9
+     - ``runs/2026-12-21-pilot-est-area-2``
    * - weight_engine
      - 8,000 / 8 / 16
-     - 16,217 / 14 / 28
-     - 18,131 / 12 / 28
-     - ``runs/2026-12-21-engine-area``, without the Hc and weight stores (the
-       synthesis column is from before that change)
+     - 15,258 / 14 / 28
+     - 13,060 / 14 / 28
+     - ``runs/2026-12-21-engine-area-2``
    * - precoder
      - 5,600 / 16 / 48
-     - 8,210 / 0 / 48
-     - 6,754 / 0 / 48
-     - ``runs/2026-12-21-precoder-tx-ooc``, without the weight store
+     - 7,350 / 4 / 48
+     - 5,547 / 4 / 48
+     - ``runs/2026-12-21-precoder-area-2``, without the weight store
    * - user_map
      - 1,600 / 12 / 0
      - 1,151 / 12 / 0
@@ -643,79 +642,48 @@ record). Each cell gives LUTs, EBRs and multipliers.
    * - lvds_tx
      - 4,000 / 51 / 0
      - 1,723 / 51 / 0
-     - 1,621 / 51 / 0
+     - 1,599 / 51 / 0
      - ``runs/2026-12-21-precoder-tx-ooc``
    * - fronthaul, with the register block
      - 2,500 / 6 / 0
-     - not run
-     - 5,359 / 3 / 0
-     - none
+     - 4,423 / 4 / 0
+     - 4,366 / 4 / 0
+     - ``runs/2026-12-21-fronthaul-area-2``
    * - timing
      - 1,800 / 2 / 0
-     - 1,519 / 2 / 0
-     - 1,631 / 1 / 0
-     - ``runs/2026-12-21-rx-timing-ooc``, seed 1
+     - 1,514 / 1 / 0
+     - 1,781 / 1 / 0
+     - "Frame timing (timing)", section "Resources and timing"
    * - core glue, with the Hc and weight stores
      - in the units above
      - not run
-     - 1,524 / 25 / 0
+     - 1,272 / 26 / 0
      - none
    * - clocks, reset sequencer, top level
      - not budgeted
      - not run
-     - 220 / 0 / 0
+     - 239 / 0 / 0
      - none
    * - Total
      - 48,100 / 161 / 128
      -
-     - 70,099 / 166 / 141
+     - 58,769 / 191 / 141
      -
 
-The whole-design figures come from Yosys 0.69 running ``flow/synth.tcl``
-(the script of ``make synth``) on a copy of the working tree of 2026-12-21 on
-top of commit 5bbced9, which held the baseband core, the fronthaul and the
-register block before they were committed. The same netlist was packed with
-``nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf
-constraints/barrage.lpf --pack-only``:
+The whole-design figures come from Yosys 0.69 running ``make synth`` on
+commit a457c68. Place and route takes a flattened synthesis of the same
+sources, which packs to 62,962 of the 83,640 logic cells (75.3%), 43,547
+registers (52.1%), 192 EBRs (92%) and 141 multipliers (90%)
+(``runs/2026-12-21-full-pnr-2``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 20 30
-
-   * - Resource
-     - Used
-     - Device
-     - Fill
-   * - LUT4 (TRELLIS_COMB)
-     - 80,735
-     - 83,640
-     - 96.5%
-   * - Registers (TRELLIS_FF)
-     - 70,837
-     - 83,640
-     - 84.7%
-   * - DP16KD
-     - 166
-     - 208
-     - 79.8%
-   * - MULT18X18D
-     - 141
-     - 156
-     - 90.4%
-
-The design does not meet the LUT estimate. Packed, it fills 96.5% of the
-LUT4s against the requirements' fill of about 58%, and the multipliers reach
-90%. The overruns are in the FFT cores, the estimator, the weight engine, the
-precoder and the fronthaul, each with its cause in its unit document and in
-"Design review" (DR-19). The EBRs are 5 over the estimate. The core glue
-holds the weight store (17 EBRs, the plan's 16 with a status memory) and
-``hc_bank`` (8 EBRs), which the plan counted with the precoder and the
-engine.
-
-No place and route of the whole design has been recorded. The FFT area run
-record (``runs/2026-12-21-fft-area``) notes that the first full-size
-placement ran out of logic cells, and it cut each core from 6,751 to 6,617
-LUT4s after the synthesis above was made.
+The design does not meet the LUT estimate. It fills 75% of the logic cells
+against the requirements' fill of about 58%. The overruns are in the FFT
+cores, the estimator, the weight engine and the register block, each with
+its cause in its unit document and in "Design review" (DR-19). The EBRs are
+31 over the plan, because the area work of 2026-12-21 moved delay lines and
+register files from logic into block RAM. The core glue holds the weight
+store (17 EBRs, the plan's 16 with a status memory) and ``hc_bank``
+(9 EBRs), which the plan counted with the precoder and the engine.
 
 Beams and T/R
 -------------
@@ -895,8 +863,8 @@ in every subframe, including subframe 0 and the calibration window. A pulled
 cable mutes within 300 us wherever in the slot it happens. The watchdog rides
 out one lost keep-alive: at the longest spacing the rules allow, a lost frame
 leaves a gap of two sending periods plus one frame time, about 257 us with the
-distributed unit's clock 100 ppm slow ("Timing unit", section "Fronthaul
-watchdog", gives the arithmetic). The per-slot deadline for missing data
+distributed unit's clock 100 ppm slow ("Frame timing (timing)", section
+"Fronthaul watchdog", gives the arithmetic). The per-slot deadline for missing data
 stays, and it only zeroes the users whose data did not arrive.
 
 A PPS or fronthaul loss with the reference present never resets the

@@ -284,20 +284,22 @@ Departures and later findings
      - passes. The engine matches the model bit for bit, and the pass takes
        5,684 cycles.
    * - DR-19
-     - The design packs to 80,735 of 83,640 LUT4s (96.5%) against the
-       estimate of 48,100 (57.5%) and the requirements' fill of about 58%.
-       Against their estimates the FFT cores have 26,468 (18,000), pilot_est
-       9,058 (3,000), the weight engine 16,217 (8,000) and the precoder 8,210
-       (5,600) out of context, and the fronthaul 5,359 (2,500) in the whole
-       design's synthesis.
+     - The first whole-design synthesis packed to 80,735 of 83,640 LUT4s
+       (96.5%) against the estimate of 48,100 (57.5%) and the requirements'
+       fill of about 58%, and the first place and route did not legalize at
+       98.9% of the logic cells and 83.6% of the registers.
      - blocks
-     - None yet. The causes are in the unit documents: runtime scaling with
-       symmetric saturation in the FFT butterflies, full-range normalizers and
-       a serial solver in the estimator, five rounding units a lane in the
-       engine, exact 36-bit sums and eight rounding shifters in the precoder.
-       The target stays.
+     - Two area passes on every large unit, bit for bit against the model,
+       and place and route of a flattened synthesis. At commit a457c68 the
+       image is 58,769 LUTs and 44,848 registers after synthesis and packs
+       flattened to 62,962 logic cells (75.3%) and 43,547 registers (52.1%).
+       The FFT cores (20,264 against 18,000), pilot_est (7,598 against
+       3,000), the weight engine (13,060 against 8,000) and the register
+       block (4,366 against 2,500) are still over, and the target stays.
      - T-07
-     - open
+     - run recorded. The image places and routes (runs/2026-12-21-full-pnr-2)
+       at 75.3%, above the requirements' fill.
+
    * - DR-20
      - In the 1,000-draw sweep, 11 users in 7 correlated-pair draws miss the
        0.5 dB bar by up to 1.366 dB. In each, one group's pivot sits within

@@ -77,9 +77,14 @@ I/O cells
      - none
      - data in, data out, drive enable
    * - ``pa_en``, ``dac_tx_en``
-     - LUT gate with ``transmit_permit``
+     - LUT gate with ``transmit_permit`` and ``rst_core``
      - none
-     - clk_core enables and a clk_osc permit
+     - clk_core enables, a clk_osc permit and the clk_core reset
+   * - ``tr_tx``, ``beam_sclk``, ``beam_cs_n``, ``beam_load``, ``beam_data``
+     - LUT gate with ``rst_core``
+     - none
+     - the clk_core outputs and the clk_core reset, which is asserted at once
+       and so holds the reset levels while a lost reference stops clk_core
    * - all others
      - plain input or output buffer
      - none
