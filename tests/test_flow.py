@@ -218,7 +218,7 @@ def counter_tree(root):
 def routed(counter_tree, make, tool):
     tool("nextpnr-ecp5")
     tool("ecppack")
-    result = make("-j2", "pnr", "PNR_OTHER_SEEDS=2", *SETTINGS, cwd=counter_tree, timeout=1200)
+    result = make("-j2", "pnr", "PNR_SEED=1", "PNR_OTHER_SEEDS=2", *SETTINGS, cwd=counter_tree, timeout=1200)
     assert result.returncode == 0, output(result)
     return counter_tree / "build" / "pnr"
 

@@ -4,49 +4,53 @@ Production baseband image of an eight-chain hybrid-beamforming radio unit, writt
 
 ## Where the design stands
 
-Every unit of the image is written and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The image does not yet place on the device: it needs 98% of the logic cells, against the requirements' estimate of about 58%. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 11 users in 1,000 channel draws, all from pivot-floor decisions at rounding level.
+Every unit of the image is written at full width and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The top-level testbench drives the whole image from its pins and passes all 95 of its checks, with every DAC sample of seven consecutive slots compared bit for bit with the model. The image places and routes at 75% of the logic cells, and every clock but clk_core meets its target on at least two of the three seeds that routed. clk_core reaches 58.39 to 75.58 MHz of 92.16 MHz on three seeds, because paths between the FFT cores and the estimator's control cross the die without a register. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 11 users in 1,000 channel draws, all from pivot-floor decisions at rounding level.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
 | Pin and bank plan | frozen | 125 pins, 36 LVDS pairs, checked against the Trellis database; I/O ring placed and routed clean on four seeds | `runs/2026-12-21-io-ring` (working tree on 9c374cc, committed as eb9f392) |
 | Model sweep, 0.5 dB SIR bar | not met | 1,000 draws, 11 misses, worst 1.366 dB (seed 127, user 2) | `runs/2026-12-21-model-sweep-2`, commit dbdd6d4 |
-| Weight engine, 100 groups | met | 5,684 of 6,200 clk_weight cycles | `tests/test_unit_engine.py`, commit dbdd6d4 |
-| Main path, symbol 4 margin | met by budget sum | 1,586 clk_core cycles; the top-level run measured 1,646 | `doc/design.rst`, section "Main path budget" |
-| Whole-image fill | not met | 72,090 LUTs after synthesis against 48,100; 82,712 of 83,640 logic cells when packed | `runs/2026-12-21-full-pnr-1` (working tree on 90b5926) |
-| Full-size place and route | failed | no seed finished placement, so no clock has a routed figure | `runs/2026-12-21-full-pnr-1` |
-| Top-level testbench | partly passing | 79 of 95 checks pass with the integrated core | `doc/top_testbench.rst` (working tree on 1b545c8) |
+| Weight engine, 100 groups | met | 5,684 of 6,200 clk_weight cycles, in the unit testbench and at the top level | `tests/test_unit_engine.py`, `tests/test_top.py`, commit a457c68 |
+| Main path, symbol 4 and 5 stores | met | 1,647 to 1,648 clk_core cycles before symbol 4 starts, 4,127 to 4,128 before symbol 5, in four data slots | `tests/test_top.py` (`make test`), commit a457c68 |
+| Top-level testbench | passing | 95 of 95 checks; frame 1 slots 0 to 6 compared bit for bit, with users, modulation and beta changing between slots 2, 3 and 4 | `tests/test_top.py` (`make test`), commit a457c68 |
+| Latency over relocks (DR-3) | met in simulation | 104 relocks on eight boards, every chain's ADC latency on the same sample | `runs/2026-12-21-dr3-resets`, commit 5014aee |
+| Whole-image fill | not met | 58,769 LUTs after synthesis against 48,100; 62,962 of 83,640 logic cells (75.3%) packed, against about 58% | `runs/2026-12-21-full-pnr-2`, commit a457c68 |
+| Full-size place and route | routed, timing not met | seeds 2, 3 and 4 routed; clk_core 75.58, 58.39 and 72.01 MHz against 92.16; clk_sys 101.76 MHz on seed 4; every other clock met on all three; the committed seed 1 was still routing when this was written; seed 2's bitstream packs | `runs/2026-12-21-full-pnr-2`, commit a457c68 |
 
 Out-of-context timing of each unit, against a third above its clock (122.88 MHz for clk_core and sclk_rx, 81.92 MHz for clk_weight, 166.67 MHz for clk_sys and rgmii_rxc):
 
-| Unit | Fmax per seed (MHz) | LUT4 out of context (estimate) | Run |
+| Unit | Fmax per seed (MHz) | Logic cells out of context (LUT estimate) | Run |
 | --- | --- | --- | --- |
-| fft_core, one of four | 130.8, 135.0, 133.9 | 6,617 (4,500) | `runs/2026-12-21-fft-area` |
-| weight_engine | 86.51, 93.72, 89.17 | 16,217 (8,000) | `runs/2026-12-21-engine-area` |
-| pilot_est | 127.71, 121.76 (miss), 126.63, 125.74 | 9,058 (3,000) | `runs/2026-12-21-pilot-est-resize` |
-| precoder | 134.77, 132.22 | 8,210 (5,600) | `runs/2026-12-21-precoder-tx-ooc` |
+| fft_core, one of four | 130.79, 124.78, 125.69 | 5,532 (4,500) | `runs/2026-12-21-fft-area-2` |
+| weight_engine | 83.34, 87.73, 84.50 | 15,258 (8,000) | `runs/2026-12-21-engine-area-2` |
+| pilot_est | 139.53, 111.96 (miss), 129.50, 131.75 | 7,960 (3,000) | `runs/2026-12-21-pilot-est-area-2` |
+| precoder | 119.98 (miss), 125.39, 123.30 | 7,350 (5,600) | `runs/2026-12-21-precoder-area-2` |
 | user_map | 132.28, 134.12 | 1,151 (1,600) | `runs/2026-12-21-precoder-tx-ooc` |
-| lvds_tx | 148.28, 144.68 | 1,701 (4,000) | `doc/units/lvds_tx.rst`, section "Resources" |
-| lvds_rx (sclk_rx) | 136.18, 137.82 | 2,274 (3,600) | `runs/2026-12-21-rx-timing-ooc` |
-| timing | 138.45, 141.24 | 1,519 (1,800) | `runs/2026-12-21-rx-timing-ooc` |
-| fronthaul and registers (clk_sys) | 164.9, 165.4 (both miss) | 5,073 (2,500) | `runs/2026-12-21-fronthaul-regs-ooc` |
+| lvds_tx | 148.28, 144.68 | 1,701 (4,000) | "Transmit samples", section "Resources" |
+| lvds_rx (sclk_rx) | 146.5, 141.8 | 2,297 LUT4 (3,600) | "Receive lanes (lvds_rx)", section "Resources and timing" |
+| timing | 129.2, 138.0 | 1,514 LUT4 (1,800) | "Frame timing (timing)", section "Resources and timing" |
+| fronthaul and registers (clk_sys) | 166.64 (miss), 168.86, 169.32 | 4,423 (2,500) | `runs/2026-12-21-fronthaul-area-2` |
 
 ## Known issues
 
-Every failing test stays in and runs. Those with a known cause are listed in `tests/known_misses.csv`, where pytest treats them as strict expected failures: they are reported as known misses, and one that starts to pass fails the run until its row is removed.
+Every failing test stays in and runs. Those with a known cause are listed in `tests/known_misses.csv`, where pytest treats them as strict expected failures: they are reported as known misses, and one that starts to pass fails the run until its row is removed. The list is empty at commit 4bd7550.
 
 | ID | Issue | Reason |
 | --- | --- | --- |
-| K-6 | top level: the calibration window never completes in the short run, so data slots stay muted; FH_SEQUENCE_GAPS counts one skipped number as two | top-level testbench findings in the integrated core, not yet traced |
-| Fill | the image needs 98% of the logic cells and does not place | FFT, weight engine, pilot estimation, precoder and register block are each well over their estimates (DR-19) |
+| clk_core | 58.39 to 75.58 MHz of 92.16 MHz on the three routed seeds, and clk_sys 101.76 MHz of 125 MHz on seed 4 | unregistered control paths from the FFT cores and `rst_core` through `fft_share` into the estimator cross the die, and the register bank's shadow-copy enable fans out across it; the fixes planned next are in `runs/2026-12-21-full-pnr-2` |
+| Fill | 58,769 LUTs after synthesis against the requirements' 48,100, 75.3% of the logic cells against about 58% | FFT cores (20,264 against 18,000), pilot_est (7,598 against 3,000), weight engine (13,060 against 8,000) and the register block (4,366 against 2,500) are over their estimates (DR-19); two area passes on 2026-12-21 cut 7,600 LUTs and 22,600 registers |
+| Memories | 192 of 208 EBRs, against the plan's 161 | delay lines and register files moved from logic to block RAM in the area passes |
 | SIR bar | 11 users in 7 draws miss 0.5 dB in the 1,000-draw sweep | pivots within rounding distance of PIVOT_FLOOR take opposite decisions in the fixed and double chains (DR-20); with the fixed decisions every such user is within 0.01 dB |
-| Timing | pilot_est misses 122.88 MHz on one of four seeds; the register block's clk_sys misses 166.67 MHz on both seeds | out of context; the register block's path is an EBR read without its output register |
+| Unit timing | pilot_est misses 122.88 MHz on one of four seeds, the precoder and the register block's clk_sys on one of three | out of context; the misses are routes to and from multipliers and EBRs whose own registers Yosys does not use |
 | DR-16 | the marker capture margin cannot be shown | nextpnr gives the global clock network zero delay and reports no hold |
-| Not built | 256-QAM on the downlink; full-length Verilator runs at the stated rates; line coverage; the netlist smoke test; the 100-reset top-level DR-3 run and the DR-6 random fronthaul stops | later work; the four-state top-level run exists as a `long` test |
-| Resources | weight engine 28 multipliers (plan 16), design 143 of 156 multipliers | exact four-multiplier complex products (DR-18) |
+| PIVOT_FLOOR | its reset value 0 lets a near-singular pair drop an independent user | the engine recommends 16 and the sweep uses 2048; the reset value is not decided |
+| Four-state | the FFT core's input delay index is a 32-bit difference that Icarus evaluates as unknown; the register block's output-registered status RAM and the FFT's hand-placed adders are simulated through behavioural models under `ifdef SYNTHESIS` | the adders' model was proved equal to the carry cells once outside CI; the status RAM's two-cycle read was never simulated as placed |
+| Not built | 256-QAM on the downlink; full-length Verilator runs at the stated rates; line coverage; the netlist smoke test; DR-6 random fronthaul stops; a check of the routed crossing delays against the crossing table | later work; the four-state top-level run exists as a `long` test and was not run on this commit |
+| Resources | weight engine 28 multipliers (plan 16), design 141 of 156 multipliers | exact four-multiplier complex products (DR-18) |
 
 ## Building and testing
 
-The test command is `make test`. It runs the top-level testbench in one pytest process and the rest of `tests/` in another, side by side, merges both JUnit results and prints `N passed, N failed` as its last line. Errors count as failures, and so does a skipped test unless its skip reason starts with `waiver:` (only the full-length `long` variants, which run with `python3 -m pytest -m long`). CI runs `.ci/run` on a clean clone: it checks that the tools below are installed, installs `make` with apt and pytest and NumPy with pip, runs `make test` and prints the closing line last. The CI sweep is the reduced one, 60 draws from seed 1 (`tests/model/test_sweep.py`). A run of `.ci/run` on a clean clone of commit a5d0af4 took 32 minutes with `350 passed, 0 failed` and 9 known misses, on this machine while other jobs shared it; the top-level simulation sets that time.
+The test command is `make test`. It runs every file of `tests/` under pytest-xdist in six processes, each file in one process, with the slowest files started first, and prints `N passed, N failed` as its last line. Errors count as failures, and so does a skipped test unless its skip reason starts with `waiver:` (only the full-length `long` variants, which run with `python3 -m pytest -m long`). CI runs `.ci/run` on a clean clone: it checks that the tools below are installed, installs `make` with apt and pytest, pytest-xdist and NumPy with pip, runs `make test` and prints the closing line last. The CI sweep is the reduced one, 60 draws from seed 1 (`tests/model/test_sweep.py`). A run of `.ci/run` on a clean clone of commit 3476bd9 took 818 seconds with `365 passed, 0 failed` and no known misses, on this machine while four nextpnr runs shared it.
 
 | Tool | Version |
 | --- | --- |
@@ -54,7 +58,7 @@ The test command is `make test`. It runs the top-level testbench in one pytest p
 | nextpnr-ecp5, ecppack | nextpnr 0.11.1 |
 | Verilator | 5.046 |
 | Icarus Verilog | 13.0 |
-| Python | 3.11 with NumPy 2.4.6 and pytest 9.2.0 |
+| Python | 3.11 with NumPy 2.4.6, pytest 9.2.0 and pytest-xdist 3.9.0 |
 
 Every make target runs Python through the variable `PYTHON` (default `python3`). Every stage keeps a content stamp in `build/stamps/` (a SHA-256 of its input files, tool versions and flags, written by `tools/stamp.py`), so a stage reruns when the content of an input changes, never because of a new date.
 
@@ -65,7 +69,7 @@ Every make target runs Python through the variable `PYTHON` (default `python3`).
 | `make synth` | Yosys `synth_ecp5` of `barrage_top`, utilization per unit against `flow/budget.csv` | yes, through pytest |
 | `make pack` | nextpnr `--pack-only` with `constraints/barrage.lpf` | yes, through pytest |
 | `make ooc UNIT=<module>` | one unit alone, out of context, seeds `OOC_SEEDS` | no |
-| `make pnr` | full place and route, committed seed 1 and seeds 2 to 4 side by side, bitstream of seed 1 | no |
+| `make pnr` | flattened synthesis, then full place and route, committed seed 2 and seeds 1, 3 and 4 side by side, bitstream of seed 2 | no |
 | `make sweep` | the 1,000-draw model sweep into `build/sweep/` | no |
 | `make results` | sweep, pack, pnr and the out-of-context run of every unit: every figure behind `runs/` from committed files | no |
 
