@@ -44,13 +44,13 @@ Every failing test stays in and runs. Those with a known cause are listed in `te
 | Unit timing | pilot_est misses 122.88 MHz on one of four seeds, the precoder and the register block's clk_sys on one of three | out of context; the misses are routes to and from multipliers and EBRs whose own registers Yosys does not use |
 | DR-16 | the marker capture margin cannot be shown | nextpnr gives the global clock network zero delay and reports no hold |
 | PIVOT_FLOOR | its reset value 0 lets a near-singular pair drop an independent user | the engine recommends 16 and the sweep uses 2048; the reset value is not decided |
-| Four-state | the FFT core's input delay index is a 32-bit difference that Icarus evaluates as unknown; the register block's output-registered status RAM and the FFT's hand-placed adders are simulated through behavioural models under `ifdef SYNTHESIS` | the adders' model was proved equal to the carry cells once outside CI; the status RAM's two-cycle read was never simulated as placed |
+| Four-state and models | the FFT core's input delay index is a 32-bit difference that Icarus evaluates as unknown; the register block's output-registered status RAM and the FFT's hand-placed adders are simulated through behavioural models under `ifdef SYNTHESIS` | CI proves every adder setting that the FFT uses equal to Yosys's carry-cell model (`tests/test_fft_adder.py`); the status RAM's two-cycle read was never simulated as placed |
 | Not built | 256-QAM on the downlink; full-length Verilator runs at the stated rates; line coverage; the netlist smoke test; DR-6 random fronthaul stops; a check of the routed crossing delays against the crossing table | later work; the four-state top-level run exists as a `long` test and was not run on this commit |
 | Resources | weight engine 28 multipliers (plan 16), design 141 of 156 multipliers | exact four-multiplier complex products (DR-18) |
 
 ## Building and testing
 
-The test command is `make test`. It runs every file of `tests/` under pytest-xdist in six processes, each file in one process, with the slowest files started first, and prints `N passed, N failed` as its last line. Errors count as failures, and so does a skipped test unless its skip reason starts with `waiver:` (only the full-length `long` variants, which run with `python3 -m pytest -m long`). CI runs `.ci/run` on a clean clone: it checks that the tools below are installed, installs `make` with apt and pytest, pytest-xdist and NumPy with pip, runs `make test` and prints the closing line last. The CI sweep is the reduced one, 60 draws from seed 1 (`tests/model/test_sweep.py`). A run of `.ci/run` on a clean clone of commit 3476bd9 took 818 seconds with `365 passed, 0 failed` and no known misses, on this machine while four nextpnr runs shared it.
+The test command is `make test`. It runs every file of `tests/` under pytest-xdist in six processes, each file in one process, with the slowest files started first, and prints `N passed, N failed` as its last line. Errors count as failures, and so does a skipped test unless its skip reason starts with `waiver:` (only the full-length `long` variants, which run with `python3 -m pytest -m long`). CI runs `.ci/run` on a clean clone: it checks that the tools below are installed, installs `make` with apt and pytest, pytest-xdist and NumPy with pip, runs `make test` and prints the closing line last. The CI sweep is the reduced one, 60 draws from seed 1 (`tests/model/test_sweep.py`). A run of `.ci/run` on a clean clone of commit 18a2344 took 751 seconds with `365 passed, 0 failed` and no known misses, on this machine while a nextpnr run shared it.
 
 | Tool | Version |
 | --- | --- |
