@@ -15,7 +15,7 @@ Every unit of the image is written at full width and integrated into the real co
 | Top-level testbench | passing | 95 of 95 checks; frame 1 slots 0 to 6 compared bit for bit, with users, modulation and beta changing between slots 2, 3 and 4 | `tests/test_top.py` (`make test`), commit a457c68 |
 | Latency over relocks (DR-3) | met in simulation | 104 relocks on eight boards, every chain's ADC latency on the same sample | `runs/2026-12-21-dr3-resets`, commit 5014aee |
 | Whole-image fill | not met | 58,769 LUTs after synthesis against 48,100; 62,962 of 83,640 logic cells (75.3%) packed, against about 58% | `runs/2026-12-21-full-pnr-2`, commit a457c68 |
-| Full-size place and route | routed, timing not met | seeds 2, 3 and 4 routed; clk_core 75.58, 58.39 and 72.01 MHz against 92.16; clk_sys 101.76 MHz on seed 4; every other clock met on all three; the committed seed 1 was still routing when this was written; seed 2's bitstream packs | `runs/2026-12-21-full-pnr-2`, commit a457c68 |
+| Full-size place and route | routed, timing not met | seeds 2, 3 and 4 routed; clk_core 75.58, 58.39 and 72.01 MHz against 92.16; clk_sys 101.76 MHz on seed 4; every other clock met on all three; the committed seed 1 was stopped unrouted after 111 minutes of routing; seed 2's bitstream packs | `runs/2026-12-21-full-pnr-2`, commit a457c68 |
 
 Out-of-context timing of each unit, against a third above its clock (122.88 MHz for clk_core and sclk_rx, 81.92 MHz for clk_weight, 166.67 MHz for clk_sys and rgmii_rxc):
 

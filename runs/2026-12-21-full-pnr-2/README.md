@@ -16,14 +16,15 @@ so nextpnr exits with 1 when a clock fails and still writes its report and route
 | Seed | clk_core | clk_weight | sclk_rx | clk_sys | rgmii_rxc | osc_clk | Routing |
 |---|---|---|---|---|---|---|---|
 | target (MHz) | 92.16 | 61.44 | 92.16 | 125.00 | 125.00 | 25.00 | |
-| 1 (committed) | not routed | | | | | | 76,461 overused wires after 61 minutes, still routing when this record was written |
+| 1 (committed) | not routed | | | | | | stopped after 111 minutes with 23,999 overused wires |
 | 2 | 75.58 (fail) | 80.26 | 125.79 | 153.70 | 140.43 | 145.22 | 46.6 minutes |
 | 3 | 58.39 (fail) | 78.68 | 129.10 | 145.39 | 150.67 | 139.14 | 35.9 minutes |
 | 4 | 72.01 (fail) | 78.91 | 119.57 | 101.76 (fail) | 143.74 | 138.26 | 58.3 minutes |
 
 Seeds 2 to 4 routed, each with nextpnr's exit code 1 for the failing clocks. The committed seed 1
 placed like the others but its placement left the most wire (729,215 against 655,301 to 678,001 at
-annealing iteration 15), and router1 was still reducing overuse when this record was written.
+annealing iteration 15), and router1 was still reducing overuse, by about 500 wires a minute,
+when it was stopped at 18:22 so that this record could land. It did not finish.
 
 clk_core is missed on every routed seed, by 18% at best (seed 2). clk_weight, sclk_rx, rgmii_rxc
 and osc_clk pass on all three, and clk_sys on two. No hold violation is reported, but nextpnr gives the ECP5 clock network no delay and does not time hold, so
