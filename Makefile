@@ -144,8 +144,8 @@ ooc-all:
 
 # Full-size place and route
 
-PNR_SEED ?= 2
-PNR_OTHER_SEEDS ?= 1 3 4
+PNR_SEED ?= 1
+PNR_OTHER_SEEDS ?= 2 3 4
 PNR_DIR := $(BUILD)/pnr
 PNR_RUNS := $(foreach seed,$(PNR_SEED) $(PNR_OTHER_SEEDS),$(PNR_DIR)/seed_$(seed))
 

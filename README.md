@@ -69,7 +69,7 @@ Every make target runs Python through the variable `PYTHON` (default `python3`).
 | `make synth` | Yosys `synth_ecp5` of `barrage_top`, utilization per unit against `flow/budget.csv` | yes, through pytest |
 | `make pack` | nextpnr `--pack-only` with `constraints/barrage.lpf` | yes, through pytest |
 | `make ooc UNIT=<module>` | one unit alone, out of context, seeds `OOC_SEEDS` | no |
-| `make pnr` | flattened synthesis, then full place and route, committed seed 2 and seeds 1, 3 and 4 side by side, bitstream of seed 2 | no |
+| `make pnr` | flattened synthesis, then full place and route, committed seed 1 and seeds 2, 3 and 4 side by side, bitstream of seed 1 | no |
 | `make sweep` | the 1,000-draw model sweep into `build/sweep/` | no |
 | `make results` | sweep, pack, pnr and the out-of-context run of every unit: every figure behind `runs/` from committed files | no |
 
