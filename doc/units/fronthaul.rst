@@ -183,8 +183,8 @@ Sequence numbers and keep-alives
 
 Every result with a good FCS and a good format pulses ``frame_valid`` for
 one clk_core cycle, with the frame's slot on ``frame_valid_slot``, for the
-timing unit's 250 us watchdog. It also updates the last sequence number.
-A forward step of 1 to 255 missing frames adds them to FH_SEQUENCE_GAPS,
+timing unit's 300 us (9,216-sample) watchdog. It also updates the last
+sequence number. A forward step of 1 to 255 missing frames adds them to FH_SEQUENCE_GAPS,
 and any larger jump or a step back counts one, as a restart of the
 distributed unit. A repeated number is a step back. For example, good
 frames numbered 7, 7, 8 and 10 count two, one for the repeat and one for

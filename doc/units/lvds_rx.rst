@@ -192,10 +192,11 @@ the latency slipped from -8 to 2 ns with ``LAUNCH_PHASE`` 0 and from 4 to
 CP removal
 ----------
 
-``capture_window`` from the timing unit is high for the samples of the pilot
-symbol from sample 160 and of each calibration burst from sample 144, 2,048
-samples each, in the slot timing of the read side. The window and the words
-are taken together at the read. In the next cycle the even chain of each FFT
+``capture_window`` from the timing unit is high for the 2,048 samples that
+follow the prefix of the pilot symbol and of each calibration burst, in the
+slot timing of the read side. That is from sample 160 in symbol 0 (the pilot,
+and a burst that falls on symbol 0 of its slot) and from sample 144 in the
+other symbols. The window and the words are taken together at the read. In the next cycle the even chain of each FFT
 core goes out, and in the cycle after that the odd chain, so each core sees
 two slots in every three cycles with ``in_chain`` 0 then 1. ``in_start``
 comes with the first slot of each symbol. The 12-bit samples are

@@ -49,8 +49,9 @@ no path carries more than one of these steps.
    * - ``symbol_use``, ``symbol_tx_mask``, ``cal_chain``
      - the table entry of the current symbol
    * - ``capture_window``
-     - pilot samples 160 to 2,207, and samples 144 to 2,191 of a calibration
-       burst
+     - the 2,048 samples after the prefix of a pilot or calibration burst
+       symbol, which are samples 160 to 2,207 in symbol 0 and 144 to 2,191
+       in the others
    * - ``calibration_frame``, ``calibration_active``
      - the present frame is a calibration frame, and its slots 2 to 5
    * - ``calibration_start``
