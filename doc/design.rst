@@ -821,7 +821,9 @@ reference that stops shows up as one of these two conditions.
    * - clk_core heartbeat out of band
      - supervisor, within 200 us
      - supervisor
-     - as for a lock loss
+     - With the PLLs locked nothing restarts. After a heartbeat window in
+       band the permit returns through the supervisor's remaining steps,
+       without a divider restart, domain reset or retraining.
    * - PPS loss
      - no edge within the PPS window, a few samples after the expected second
      - datapath

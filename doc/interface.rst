@@ -234,9 +234,9 @@ the ADC needs no lane-by-lane trimming. The receive unit can also train each
 data lane's DELAYF on a periodic pattern from the ADC, but no register
 selects such a pattern, so the image as built trains only the two frame
 clock lanes and gives each data lane the tap and edge of its group's frame
-clock. LANE_STATUS of a data lane shows those copied values. The skew between
-lanes of one group must therefore stay well inside half a bit at the pins,
-as listed under "Timing at the pins".
+clock. LANE_STATUS of a data lane shows those copied values. The skew
+between a data lane and its group's frame clock at the pins must therefore
+stay within the board limit given under "Timing at the pins".
 
 Muted DAC chains send zero words while the frame clock keeps running. The
 DACs are enabled in groups of four by ``dac_tx_en``.
@@ -271,7 +271,8 @@ follows the 32nd rising edge, and one further bit after each following
 falling edge, so the host samples the data on rising edges 33 to 64. The
 8 dummy bits (800 ns at 10 MHz) cover the lookup, including a window read
 through clk_core. A read word that is not ready by then is sent as zero and
-counts in ACCESS_ERRORS.
+counts in ACCESS_ERRORS. A read ignores every clock after the 64th, keeps
+``host_miso`` low until ``host_cs_n`` rises, and counts nothing.
 
 A write takes effect when ``host_cs_n`` rises after at least 56 bits. Extra
 bits are ignored. A transfer that ends early, or whose command byte is neither
@@ -897,9 +898,12 @@ Status and counters
      - clk_core
      - groups in which user k was floored in the last pass
 
-The mute bits read 1 for NOT_CONFIGURED, NO_TABLE and RESYNC after
-configuration. LAST_SLOT_MUTED is set when the last slot's downlink went out
-as zeros for stale or late weights.
+The mute bits show every cause present. Once clk_core runs after
+configuration, SUPERVISOR, NOT_CONFIGURED, PPS, FRONTHAUL, NO_TABLE, RESYNC
+and RX_NOT_READY read 1 (0x1DB). Until the first status copy from clk_core
+reaches clk_sys, bits 3 to 9 read as NO_TABLE and RESYNC alone.
+LAST_SLOT_MUTED is set when the last slot's downlink went out as zeros for
+stale or late weights.
 
 The counters are 32 bits, count up, wrap, and are cleared only by the reset of
 the domain named. The host takes differences.
@@ -919,8 +923,11 @@ the domain named. The host takes differences.
    * - 0x0144
      - STALE_MUTES
      - clk_core
-     - slots muted because the weights predate the pilot, the bank is
-       invalid, or the beam generation differs
+     - data slots whose weights are not ready at symbol 4's deadline,
+       because no pass started for the pilot, the bank is invalid or the
+       beam generation differs. A slot counts also before the first
+       calibration table, but not while CONFIG_VALID is 0, MUTE_FORCE is 1,
+       or PPS or the fronthaul mutes the datapath.
    * - 0x0148
      - SAT_FFT
      - clk_core
@@ -1037,7 +1044,7 @@ Lanes, interrupts and windows
        5 LANE_ALARM, 6 WORD_MARGIN, 7 PPS_LOST, 8 FH_LOST, 9 PLL_UNLOCK,
        10 WRITE_REFUSED, 11 SLOT_MUTED
      - 11:0
-     - W1C, reset 0, set by the event
+     - W1C, reset 0, set when its condition rises
    * - 0x0304
      - IRQ_ENABLE
      - same bits
@@ -1054,6 +1061,11 @@ Lanes, interrupts and windows
      - chain m, group g at 0x2000 + 8 (8 g + m), real then imaginary
      - 17:0
      - RO through clk_core, Q4.14 sign-extended to 32 bits, active bank
+
+An interrupt bit is set when its condition rises, so a clear while the
+condition still holds (LANE_ALARM, WORD_MARGIN, DISTANCE_MISMATCH) stays
+clear. PLL_UNLOCK is also set by a PLL_SYS lock loss, and then reads 1 once
+clk_sys runs again.
 
 A window access while clk_core is in reset is refused. Writes are dropped,
 reads return zero, and ACCESS_ERRORS counts it.
@@ -1161,8 +1173,9 @@ applies decides.
      - dropped
      - FH_DROP_FORMAT
    * - a keep-alive that passed the check above
-     - restarts the watchdog
-     - none
+     - restarts the watchdog if its FCS is good. With an FCS error it
+       restarts nothing.
+     - none, or FH_DROP_CRC for an FCS error
    * - frame and slot are those whose deadline has just passed
      - dropped
      - FH_DROP_LATE
@@ -1215,8 +1228,9 @@ needs a wider write path or an earlier deadline.
 
 At the pilot of slot n, a user whose two symbols are not both in the buffer,
 or whose frames carry a modulation code different from its shadowed
-MODULATION field, sends zeros in that slot and is counted once in FH_MISSING
-(and in FH_DROP_FORMAT for a modulation mismatch). The other users go out.
+MODULATION field, sends zeros in that slot and is counted once in
+FH_MISSING. The other users go out. A modulation mismatch also counts in
+FH_DROP_FORMAT, but only when both of the user's symbols arrived.
 
 Status frames
 ~~~~~~~~~~~~~
@@ -1277,9 +1291,10 @@ Where requests meet
        without writing the buffer. A frame with a bad FCS does not fill the
        slot, so a later good copy is accepted.
    * - A frame header and the deadline
-     - A header that completes within the 100 ns crossing time of a deadline
-       is judged against the old or the new target. Either is safe, because
-       an accepted frame still ends more than 12 us before its slot starts.
+     - The new target reaches the parser up to 100 ns after the deadline. A
+       frame that has begun before then is judged against the old target,
+       and a later one against the new. Either is safe, because an accepted
+       frame still ends more than 12 us before its slot starts.
    * - A host read of a counter while it increments
      - The read returns a value the counter held within the last 256
        clk_core cycles, never a mix of two values. The host cannot clear
@@ -1302,7 +1317,9 @@ Where requests meet
      - The sequencer ignores the soft reset toggles while clk_sys is in
        reset and for 15 clk_osc cycles (600 ns) after it ends, because the
        reset clears the toggle registers. A RESET_* write that reaches
-       clk_osc in that time is lost and must be repeated.
+       clk_osc in that time is lost and must be repeated. One write that
+       sets RESET_SYS together with other RESET_* bits resets every domain
+       that it names.
    * - Two RESET_WEIGHT requests
      - A RESET_WEIGHT that arrives while the previous one is still pending,
        applied, or waiting for clk_core to drop its acknowledge is dropped.
@@ -1331,14 +1348,17 @@ figures come from nextpnr and are not measured yet.
    * - Interface
      - Budget
    * - ADC lanes
-     - One bit is 2.713 ns. Eye training places the sampling point at run
-       time, so the static budget is the eye width against EYE_MIN. The ADC
-       data valid window is at least 1.2 ns (assumed) and the skew between
-       lanes of one group at the pins is under 1.36 ns, half a bit
-       (assumed), so one bit slip per group serves all its lanes. Because
-       the data lanes take their frame clock's tap, a data lane is sampled
-       off its own eye centre by its skew to the frame clock. The skew
-       that this allows has not been derived.
+     - One bit is 2.713 ns. Eye training places the frame clock's sampling
+       point in the middle of its eye at run time, and the static budget of
+       that lane is the eye width against EYE_MIN. A data lane takes its
+       frame clock's tap and edge, so it is sampled off its own eye centre
+       by its skew to the frame clock. The ADC data valid window is at
+       least 1.2 ns (assumed), and the IDDRX2F capture needs 0.32 ns of
+       setup and 0.32 ns of hold inside it (assumed). The sampling point
+       may therefore sit (1.2 − 0.32 − 0.32) / 2 = 0.28 ns either side of
+       the centre, and parking on the lower of two middle taps can cost
+       half a 25 ps tap. The board must keep each data lane within 0.27 ns
+       of its group's frame clock at the pins.
    * - DAC lanes
      - Data and frame clock leave through ODDRX2F on one edge clock per side.
        The pair-to-pair skew at the pins comes from the routed report (not
