@@ -26,6 +26,8 @@ Top-level documents
   handover, resets and the crossing table.
 * `Pin and bank plan <pins.html>`_ gives each port its pin and the banks their
   voltages.
+* `Floorplan <floorplan.html>`_ says what is placed by constraint, what is
+  left to the placer, and where the units landed in the last full-size run.
 * `Design review <design_review.html>`_ keeps the review findings, the
   departures of the units from the plan, and their state.
 * `Test plan <test_plan.html>`_ lists the test, assertion or timing check
