@@ -899,7 +899,9 @@ Status and counters
 
 The mute bits read 1 for NOT_CONFIGURED, NO_TABLE and RESYNC after
 configuration. LAST_SLOT_MUTED is set when the last slot's downlink went out
-as zeros for stale or late weights.
+as zeros for stale or late weights. RX_NOT_READY is set from a receive reset
+until a training ends with RX_STATUS.ALIGNED, and a lane fault keeps it set,
+together with SUPERVISOR, until a later training ends without one.
 
 The counters are 32 bits, count up, wrap, and are cleared only by the reset of
 the domain named. The host takes differences.

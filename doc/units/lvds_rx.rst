@@ -37,6 +37,14 @@ lower of the two middle taps for an even width. At 25 ps a tap the 128 taps
 cover 3.2 ns, more than one 2.713 ns bit, so every lane shows at least one
 edge. A run of zero taps or of all 128 is a lane fault.
 
+The crossing is written only after a training without a lane fault, and
+``rx_ready`` follows the same condition. A lane fault therefore keeps
+``rx_ready`` low, and with it RX_NOT_READY and the supervisor's receive step,
+until a later training (after RESET_RX or a lock loss) ends without one. A
+phase error needs no term of its own, because it stops training before
+``trained`` rises. For example, a frame clock held at 0 gives that lane an
+eye of 128 taps, RX_STATUS.ALIGNED stays 0, and the DACs stay silent.
+
 At the parked tap we read four more words, which must be equal, and look for
 the pattern among the 12 rotations of what we read. Rotating the pattern right
 by ``n`` bits gives what a lane reads whose words start at bit ``n`` of the
@@ -305,7 +313,8 @@ Ports
      - 1
      - out
      - clk_core
-     - training done, synchronized (three cycles at most)
+     - training done without a lane fault, synchronized (three cycles at
+       most)
    * - ``released``
      - 1
      - out

@@ -129,6 +129,10 @@ module lvds_rx #(
         end
     endgenerate
 
+    // A phase error stops training before trained rises, so a lane fault is
+    // the only failed outcome that still needs holding off the crossing.
+    wire training_good = trained && lane_fault == 18'd0;
+
     // Crossing
     wire [191:0] samples;
     wire         read_strobe;
@@ -145,7 +149,7 @@ module lvds_rx #(
         .sclk_rx       (sclk_rx),
         .rst_rx        (rst_rx),
         .wphase        (wphase),
-        .write_enable  (trained),
+        .write_enable  (training_good),
         .write_data    (chain_words),
         .clk_core      (clk_core),
         .rst_core      (rst_core),
@@ -204,7 +208,7 @@ module lvds_rx #(
 
     wire margin_low0 = trained && (word_end0 < 4'd3 || word_end0 > 4'd9);
     wire margin_low1 = trained && (word_end1 < 4'd3 || word_end1 > 4'd9);
-    wire aligned = trained && lane_fault == 18'd0 && !phase_error;
+    wire aligned = training_good && !phase_error;
 
     wire [31:0] rx_word = {14'd0, margin_low1, margin_low0, word_end1, word_end0, 6'd0, |lane_alarm, aligned};
 
