@@ -25,8 +25,9 @@ muted.
 
 A calibration frame takes the same path with bursts in place of the pilot.
 ``timing`` raises ``calibration_start`` for one cycle at the frame start, and
-the register block loads REF_CHAIN, CAL_AMPLITUDE and COUPLING_THRESHOLD at
-the end of that cycle. One cycle later the core opens the estimator's window.
+the register block loads REF_CHAIN and COUPLING_THRESHOLD at the end of that
+cycle. ``lvds_tx`` takes CAL_AMPLITUDE at the same frame start. One cycle
+later the core opens the estimator's window.
 Every burst symbol of slots 2 to 5 has use 5 and its transmitting chain in
 the table word, and ``fft_share`` queues both with the frame, so the estimator
 gets them with the frame's first output. After the eighth burst the estimator

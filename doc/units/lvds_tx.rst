@@ -230,7 +230,11 @@ counts in LATE_MUTES. Stale weights, a beam generation mismatch and the other
 per-slot causes arrive as ``slot_mute`` and count elsewhere. A data slot in
 which no pass ran must also come with ``slot_mute``, or its two symbols count
 as late. PN_AMPLITUDE, PN_CHAIN_MASK and CAL_AMPLITUDE are taken at the
-first sample of each frame, including a frame start reached by a PPS jump.
+first sample of each frame, including a frame start reached by a PPS jump,
+and the first PN symbol of the frame already uses them. The register block
+passes them on as written, so this is the only place where they are latched.
+Bursts are sent only in a calibration frame, so CAL_AMPLITUDE is the value at
+the frame boundary that starts the window.
 
 ``mute`` (PPS or fronthaul loss, CONFIG_VALID low, MUTE_FORCE) zeroes the
 next DAC word that is loaded and every word after it up to the end of the

@@ -360,13 +360,14 @@ hold from the beam load of the symbol-6 guard and the next pilot on.
      - BEAM_SETs, set ``s`` at bits ``10s + 9`` to ``10s`` and ``8s + 7``
        to ``8s``
      - shadow
-   * - ``pn_chain_mask``, ``pn_amplitude``
-     - 8, 9
-     - PN_CONTROL
-     - at ``frame_start``
-   * - ``ref_chain``, ``cal_amplitude``, ``coupling_threshold``
-     - 3, 9, 32
-     - CALIBRATION, COUPLING_THRESHOLD
+   * - ``pn_chain_mask``, ``pn_amplitude``, ``cal_amplitude``
+     - 8, 9, 9
+     - PN_CONTROL, CALIBRATION.CAL_AMPLITUDE
+     - about 20 clk_core cycles after the write. ``lvds_tx`` takes them at
+       the first sample of each frame.
+   * - ``ref_chain``, ``coupling_threshold``
+     - 3, 32
+     - CALIBRATION.REF_CHAIN, COUPLING_THRESHOLD
      - at ``calibration_start``
    * - ``pps_window``
      - 4

@@ -144,19 +144,16 @@ module fronthaul (
     localparam [13:0] DEADLINE_SAMPLE = 14'd14720;
 
     reg slot_start;
-    reg frame_start;
     reg shadow_point;
     reg deadline_point;
 
     always @(posedge clk_core)
         if (rst_core) begin
             slot_start <= 1'b0;
-            frame_start <= 1'b0;
             shadow_point <= 1'b0;
             deadline_point <= 1'b0;
         end else begin
             slot_start <= sample_strobe && timing_valid && slot_sample == 14'd0;
-            frame_start <= sample_strobe && timing_valid && slot_sample == 14'd0 && slot == 5'd0;
             shadow_point <= sample_strobe && timing_valid && slot_sample == SHADOW_SAMPLE;
             deadline_point <= sample_strobe && timing_valid && slot_sample == DEADLINE_SAMPLE;
         end
@@ -211,7 +208,6 @@ module fronthaul (
         .word_cut0            (word_cut0),
         .word_cut1            (word_cut1),
         .eye_min              (eye_min),
-        .frame_start          (frame_start),
         .shadow_point         (shadow_point),
         .frame                (frame),
         .slot                 (slot),

@@ -1,12 +1,13 @@
 // clk_core side of the register block
 //
 // Shadowed fields are requested at sample 13,168 and taken only if the copy
-// comes back in time, other fields are taken at the frame boundary or at
-// the start of a calibration frame. The 32-bit counters sit in a small RAM
-// that a round-robin read-modify-write brings up to date every 32 cycles
-// from one free-running accumulator per counter. The status words and
-// counters are written word by word into one bank of the status RAM, and the
-// bank is handed to clk_sys when it is complete, so a word never crosses
+// comes back in time. REF_CHAIN and THRESHOLD are taken at the start of a
+// calibration frame, and the PN and burst fields pass straight to lvds_tx,
+// which takes them at the frame boundary itself. The 32-bit counters sit in
+// a small RAM that a round-robin read-modify-write brings up to date every
+// 32 cycles from one free-running accumulator per counter. The status words
+// and counters are written word by word into one bank of the status RAM, and
+// the bank is handed to clk_sys when it is complete, so a word never crosses
 // torn.
 
 module register_core (
@@ -14,7 +15,6 @@ module register_core (
     input  wire          rst_core,
 
     // slot timing
-    input  wire          frame_start,
     input  wire          shadow_point,
     input  wire [7:0]    frame,
     input  wire [4:0]    slot,
@@ -42,10 +42,10 @@ module register_core (
     output reg  [1:0]    calibration_set,
     output reg  [39:0]   beam_length,
     output reg  [31:0]   tx_scale,
-    output reg  [7:0]    pn_chain_mask,
-    output reg  [8:0]    pn_amplitude,
+    output wire [7:0]    pn_chain_mask,
+    output wire [8:0]    pn_amplitude,
     output reg  [2:0]    ref_chain,
-    output reg  [8:0]    cal_amplitude,
+    output wire [8:0]    cal_amplitude,
     output reg  [31:0]   coupling_threshold,
     output reg  [3:0]    pps_window,
     output reg  [18:0]   pps_offset,
@@ -171,20 +171,21 @@ module register_core (
         end
 
     // frame, window and immediate fields
+    // lvds_tx plays the first PN symbol of a frame in the cycle of the
+    // boundary, so it latches the PN and burst fields there from the live
+    // word. A second latch here would delay them by a frame.
+    assign {pn_amplitude, pn_chain_mask} = immediate_data[16:0];
+    assign cal_amplitude = immediate_data[28:20];
+
     always @(posedge clk_core)
         if (rst_core) begin
-            pn_chain_mask <= 8'hff;
-            pn_amplitude <= 9'd256;
             ref_chain <= 3'd0;
-            cal_amplitude <= 9'd256;
             coupling_threshold <= 32'd0;
             pps_window <= 4'd3;
             pps_offset <= 19'd0;
         end else begin
-            if (frame_start)
-                {pn_amplitude, pn_chain_mask} <= immediate_data[16:0];
             if (calibration_start)
-                {coupling_threshold, cal_amplitude, ref_chain} <= immediate_data[60:17];
+                {coupling_threshold, ref_chain} <= {immediate_data[60:29], immediate_data[19:17]};
             if (immediate_valid)
                 {pps_offset, pps_window} <= immediate_data[83:61];
         end

@@ -46,7 +46,6 @@ module registers (
     output wire [6:0]    eye_min,
 
     // clk_core timing
-    input  wire          frame_start,
     input  wire          shadow_point,
     input  wire [7:0]    frame,
     input  wire [4:0]    slot,
@@ -259,7 +258,6 @@ module registers (
     register_core core (
         .clk_core                (clk_core),
         .rst_core                (rst_core),
-        .frame_start             (frame_start),
         .shadow_point            (shadow_point),
         .frame                   (frame),
         .slot                    (slot),
