@@ -51,6 +51,10 @@ and RX_ER was never set.
 
 The parser counts the bytes after the SFD. Bytes 0 to 5 must match FH_MAC
 and bytes 12 and 13 FH_ETHERTYPE, or the frame is ignored without a count.
+Every byte is compared with the value held in rgmii_rxc when the byte
+arrives. The expected first byte is prepared while the parser waits for a
+frame, so a change of FH_MAC_HIGH applies to the next frame that starts after
+it.
 Bytes 14 to 25 are the header. The checks run over bytes 22 to 24 and the
 verdict is ready at byte 25. That is possible because the parser takes a
 new target only between frames and its duplicate flags change only at the

@@ -320,6 +320,10 @@ module frame_parser (
                 end else if (judged && trailer != 3'd7) begin
                     trailer <= trailer + 3'd1;
                 end
+            end else if (position_zero) begin
+                // Follow FH_MAC_HIGH until the first byte arrives, so a
+                // change applies to the next frame that starts after it.
+                expected_byte <= own_mac[47:40];
             end
 
             if (header_last) begin
