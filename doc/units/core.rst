@@ -464,9 +464,13 @@ ENGINE_CYCLES_MAX and FLOORED_USERS come from ``weight_glue``.
        the weights are not ready and no datapath mute holds
    * - SAT_FFT, SAT_IFFT
      - sums of ``saturated_forward``, and of ``saturated_inverse`` plus
-       ``dac_clipped``, over the four cores
+       ``dac_clipped``, over the four cores. ``dac_clipped`` is a count of
+       rails (0 to 8) and is added as a number.
    * - SAT_ENGINE
      - ``saturated_count`` of each pass, passed on at most 255 a cycle
+   * - SAT_PRECODER
+     - ``precoder.saturations``, the number of cores (0 to 4) that
+       saturated in the cycle
    * - FLOORED_USER0 to 3, FLOORED_GROUPS
      - ``floored_count`` of each pass, and the status words with a floored
        user counted in clk_weight

@@ -70,14 +70,11 @@ module core_status (
     // The estimator keeps the distance in samples only, so CYCLES reads zero.
     assign status_cal_distance = {16'd0, table_distance, 8'd0};
 
+    // At most 4 x 31 butterflies and twiddle products and 8 clipped rails a
+    // cycle, so the inverse sum fits the 8-bit increment.
     function [7:0] stage_sum;
         input [19:0] stages;
         stage_sum = {3'd0, stages[4:0]} + {3'd0, stages[9:5]} + {3'd0, stages[14:10]} + {3'd0, stages[19:15]};
-    endfunction
-
-    function [7:0] ones;
-        input [3:0] bits;
-        ones = {7'd0, bits[0]} + {7'd0, bits[1]} + {7'd0, bits[2]} + {7'd0, bits[3]};
     endfunction
 
     // counters 0 to 11, then 20 and 21 (FH_LOSS_EVENTS, PPS_LOSS_EVENTS)
@@ -91,8 +88,8 @@ module core_status (
         end else begin
             counter_increment <= {{7'd0, pps_loss_event}, {7'd0, fh_loss_event},
                                   {7'd0, group_zeroed}, floored_group_increment, floored_user_increment,
-                                  ones({1'b0, precoder_saturated}), engine_saturated,
-                                  stage_sum(saturated_inverse) + ones(dac_clipped), stage_sum(saturated_forward),
+                                  {5'd0, precoder_saturated}, engine_saturated,
+                                  stage_sum(saturated_inverse) + {4'd0, dac_clipped}, stage_sum(saturated_forward),
                                   {7'd0, stale_event}, {7'd0, late_mute}};
             muted_last <= muted;
             irq_event <= {slot_muted_event, 2'b00, fh_loss_event, pps_loss_event, word_margin_event,
