@@ -673,5 +673,15 @@ requirement, so a project script checks the limits against the routed delays.
      - level, two flops each
      - read as supervisor steps, so a late cycle only delays the permit
      - 40 ns
+   * - 37
+     - clk_osc, clk_core
+     - rst_core gate on the DAC nibbles
+     - none, an AND ahead of the ODDRX2F inputs, which clk_core samples
+     - the release comes from the reset synchronizer's last flop and is a
+       timed clk_core path. The assertion is asynchronous. If it meets a
+       running clk_core edge, each bit of that one nibble is the old value
+       or zero, and zeros follow. If clk_core has stopped, the inputs are
+       low before its first edge after the restart.
+     - 10.85 ns
 
 A crossing added later goes into this table in the same change.

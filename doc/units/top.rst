@@ -61,9 +61,9 @@ I/O cells
      - eclk_rx, sclk_rx
      - 4 bits per sclk_rx cycle
    * - DAC lanes and frame clocks
-     - ODDRX2F, OLVDS
+     - LUT gate with ``rst_core`` ahead of ODDRX2F, OLVDS
      - eclk_tx, clk_core
-     - 4 bits per clk_core cycle
+     - 4 bits per clk_core cycle, zero while clk_core is in reset
    * - RGMII receive
      - IDDRX1F
      - rgmii_rxc
@@ -102,8 +102,14 @@ example, the frame clock pattern 111111000000 is sent as the nibbles 1111,
 ``rgmii_txc`` leaves edge aligned with its data, so the PHY must be strapped
 for its internal transmit delay. The gearing of both LVDS sides is reset by
 ``gear_reset`` from the sequencer, not by a domain reset, so a reset of
-clk_core alone does not touch the cells. While clk_core is in reset the core
-must send zero nibbles on every transmit lane, frame clocks included.
+clk_core alone does not touch the cells. While clk_core is in reset every
+transmit lane, frame clocks included, gets zero nibbles from the gate at the
+top level. The gate sits on the clk_core side of the ODDRX2F, so the cells
+see it on their own SCLK. We need it because a lock loss can stop clk_core in
+the same clk_osc cycle that asserts rst_core. The synchronous clear of
+``tx_nibble`` in ``lvds_tx`` then never acts, and without the gate each
+ODDRX2F would send the last live nibble (frame clock 1111 or 0011 and the last
+DAC words) on the first edges of the restarted edge clock.
 
 Core interface
 --------------

@@ -180,7 +180,12 @@ module barrage_top #(
     endgenerate
 
     // DAC lanes
-    wire [4*LANES-1:0] tx_nibble;
+    // The nibbles are ANDed with rst_core ahead of the ODDRX2F inputs. A lock
+    // loss can stop clk_core in the edge that asserts rst_core, so the
+    // synchronous clear in lvds_tx never acts, and without the gate the cells
+    // would replay the last live nibble when the edge clock restarts.
+    wire [4*LANES-1:0] core_tx_nibble;
+    wire [4*LANES-1:0] tx_nibble = core_tx_nibble & {4*LANES{!rst_core}};
     wire [LANES-1:0]   tx_pad_p;
     wire [LANES-1:0]   tx_pad_n;
 
@@ -292,7 +297,7 @@ module barrage_top #(
         .rx_delay_move            (rx_delay_move),
         .rx_delay_direction       (rx_delay_direction),
         .rx_delay_limit           (rx_delay_limit),
-        .tx_nibble                (tx_nibble),
+        .tx_nibble                (core_tx_nibble),
 
         .rgmii_rx_data            (rgmii_rx_data),
         .rgmii_rx_control         (rgmii_rx_control),
