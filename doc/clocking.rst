@@ -659,7 +659,10 @@ requirement, so a project script checks the limits against the routed delays.
      - clk_core in reset
      - level, two flops
      - window accesses are refused from 3 clk_sys cycles after the reset
-       asserts, and one in flight is withdrawn
+       asserts, and one in flight is withdrawn. The withdrawn request is
+       low at clk_core's synchronizer before the reset is released, because
+       rst_core lasts at least 8 clk_osc cycles (40 clk_sys cycles) and
+       needs three clk_core edges to release.
      - 8 ns
    * - 35
      - clk_weight, clk_core
@@ -683,5 +686,14 @@ requirement, so a project script checks the limits against the routed delays.
        or zero, and zeros follow. If clk_core has stopped, the inputs are
        low before its first edge after the restart.
      - 10.85 ns
+   * - 38
+     - clk_core, clk_sys
+     - window write landed
+     - toggle without reset, two flops
+     - one flip per window write, 5.6 us apart. A write cut by a clk_core
+       reset is judged 8 clk_sys cycles after the reset is seen, and a flip
+       made before the reset is seen within 4, so a write counts in
+       ACCESS_ERRORS only if it did not land.
+     - 8 ns
 
 A crossing added later goes into this table in the same change.

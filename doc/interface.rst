@@ -1058,7 +1058,9 @@ Lanes, interrupts and windows
      - RO through clk_core, Q4.14 sign-extended to 32 bits, active bank
 
 A window access while clk_core is in reset is refused. Writes are dropped,
-reads return zero, and ACCESS_ERRORS counts it.
+reads return zero, and ACCESS_ERRORS counts it. A write that is under way
+when clk_core enters reset has exactly one of two outcomes: it lands and
+counts nothing, or it is dropped and ACCESS_ERRORS counts it once.
 
 The calibration table window is read only. The estimator has a table write
 and commit port of its own, which would let a host load a table before the

@@ -211,10 +211,35 @@ A request that arrives while one is pending or a window runs is merged.
 
 A window access that finds clk_core in reset is refused at once. One that is
 under way when clk_core enters reset is withdrawn in the same clk_sys cycle
-as the reset is seen, long before the reset can end, so a refused write
-never lands later. A window write that finds an access still in flight is
-dropped and counts in ACCESS_ERRORS, which legal traffic cannot cause,
-because SPI writes are 5.6 us apart and a round trip takes under 200 ns.
+as the reset is seen, long before the reset can end, so it never lands after
+the reset. A window write that finds an access still in flight is dropped
+and counts in ACCESS_ERRORS, which legal traffic cannot cause, because SPI
+writes are 5.6 us apart and a round trip takes under 200 ns.
+
+A write that is under way when the reset begins may already have reached the
+beam memory, and its answer is then lost in the reset. We therefore do not
+judge it by the answer. ``register_core`` flips ``window_write_toggle`` in
+the cycle in which the beam memory takes a window write. The flop has no
+reset, and it reaches clk_sys through two flops. When the bank sees clk_core
+in reset with a write outstanding, it withdraws the request and waits 8
+clk_sys cycles (64 ns) before it decides. The write counts in ACCESS_ERRORS
+only if no flip arrived by then. The wait is long enough for the following
+reason:
+
+* The memory cannot take the write once rst_core is high, because
+  ``beam_ready`` is low in reset. The last possible flip therefore comes
+  before the reset is asserted.
+* ``core_in_reset`` rises at least one clk_sys cycle after the reset is
+  asserted, and a flip is seen in clk_sys at most four cycles after it
+  happens (routed delay under one cycle, two synchronizer flops and one
+  cycle of metastable delay).
+* The withdrawn request is low at the clk_core synchronizer before the reset
+  is released (see the crossing table in "Clock and reset plan"), so no
+  write lands after the decision.
+
+For example, a write that lands two clk_core cycles before a lock loss
+asserts rst_core loses its answer, but its flip arrives during the wait, so
+ACCESS_ERRORS stays unchanged and a later read returns the written word.
 
 Status and counters
 -------------------

@@ -59,6 +59,7 @@ module register_bank (
     output reg          window_abort,
     input  wire         window_response_valid,
     input  wire [31:0]  window_response,
+    input  wire         window_write_toggle,
 
     // status RAM and snapshot switch
     input  wire         snapshot_valid,
@@ -314,7 +315,23 @@ module register_bank (
     reg        window_refusal;
     reg        window_error;
 
-    wire window_free = !window_waiting && !window_busy;
+    // A write cut by a clk_core reset is judged by the landed toggle, which
+    // clk_core flips in the cycle the beam memory takes a window write and
+    // which no reset clears. The answer may be lost in the reset, the toggle
+    // is not. After the reset is seen we wait DECIDE_CYCLES for a flip that
+    // is still in the synchronizer, and only then count the write as refused.
+    localparam [3:0] DECIDE_CYCLES = 4'd8;
+
+    reg        window_deciding;
+    reg [3:0]  decide_count;
+    reg        window_landed;
+    reg        landed_last;
+
+    wire landed_edge = window_write_toggle != landed_last;
+    wire window_free = !window_waiting && !window_deciding && !window_busy;
+
+    always @(posedge clk_sys)
+        landed_last <= window_write_toggle;
 
     always @(posedge clk_sys)
         if (rst_sys) begin
@@ -326,11 +343,17 @@ module register_bank (
             window_read_queued <= 1'b0;
             window_refusal <= 1'b0;
             window_error <= 1'b0;
+            window_deciding <= 1'b0;
+            decide_count <= 4'd0;
+            window_landed <= 1'b0;
         end else begin
             window_send <= 1'b0;
             window_abort <= 1'b0;
             window_refusal <= 1'b0;
             window_error <= 1'b0;
+
+            if (landed_edge)
+                window_landed <= 1'b1;
 
             // new host accesses
             if (read_window_request) begin
@@ -355,6 +378,7 @@ module register_bank (
                     window_request <= {1'b1, staged_address[11:0], staged_data};
                     window_waiting <= 1'b1;
                     window_is_read <= 1'b0;
+                    window_landed <= 1'b0;
                 end
             end else if (window_read_queued && window_free && !core_in_reset) begin
                 window_send <= 1'b1;
@@ -376,10 +400,20 @@ module register_bank (
                     window_read_wanted <= 1'b0;
                     window_refusal <= 1'b1;
                 end else if (!window_is_read) begin
-                    window_error <= 1'b1;
+                    window_deciding <= 1'b1;
+                    decide_count <= DECIDE_CYCLES;
                 end
             end else if (window_waiting && window_response_valid) begin
                 window_waiting <= 1'b0;
+            end
+
+            // verdict on a write cut by the reset
+            if (window_deciding) begin
+                decide_count <= decide_count - 4'd1;
+                if (decide_count == 4'd0) begin
+                    window_deciding <= 1'b0;
+                    window_error <= !window_landed && !landed_edge;
+                end
             end
         end
 

@@ -62,6 +62,7 @@ module register_core (
     input  wire [44:0]   window_data,
     output reg           window_response_send,
     output reg  [31:0]   window_response,
+    output reg           window_write_toggle,
     output reg           beam_valid,
     input  wire          beam_ready,
     output reg           beam_write,
@@ -210,6 +211,17 @@ module register_core (
         end
 
     // window accesses
+    // The write toggle flips in the cycle the beam memory takes a window
+    // write. It has no reset, so clk_sys still learns of a write that landed
+    // just before a clk_core reset swallowed its answer.
+    // verilator lint_off PROCASSINIT
+    initial window_write_toggle = 1'b0;
+    // verilator lint_on PROCASSINIT
+
+    always @(posedge clk_core)
+        if (beam_valid && beam_ready && beam_write)
+            window_write_toggle <= !window_write_toggle;
+
     wire        window_is_write = window_data[44];
     wire [11:0] window_index = window_data[43:32];
     reg         window_open;

@@ -166,6 +166,8 @@ module registers (
     wire          window_abort;
     wire          window_response_valid;
     wire [31:0]   window_response;
+    wire          window_write_toggle;
+    wire          window_write_seen;
     wire          snapshot_valid;
     wire          snapshot_bank_sys;
     wire [7:0]    status_address;
@@ -210,6 +212,7 @@ module registers (
         .window_abort          (window_abort),
         .window_response_valid (window_response_valid),
         .window_response       (window_response),
+        .window_write_toggle   (window_write_seen),
         .snapshot_valid        (snapshot_valid),
         .snapshot_bank         (snapshot_bank_sys),
         .status_address        (status_address),
@@ -295,6 +298,7 @@ module registers (
         .window_data             (window_data),
         .window_response_send    (window_response_send),
         .window_response         (window_response_core),
+        .window_write_toggle     (window_write_toggle),
         .beam_valid              (beam_valid),
         .beam_ready              (beam_ready),
         .beam_write              (beam_write),
@@ -469,6 +473,7 @@ module registers (
     );
 
     sync_bit sync_core_reset (.clock(clk_sys), .d(rst_core), .q(core_in_reset));
+    sync_bit sync_window_write (.clock(clk_sys), .d(window_write_toggle), .q(window_write_seen));
 
     // clk_osc status, with a sticky lock loss so that a short loss between
     // two copies still raises PLL_UNLOCK
