@@ -903,7 +903,9 @@ configuration, SUPERVISOR, NOT_CONFIGURED, PPS, FRONTHAUL, NO_TABLE, RESYNC
 and RX_NOT_READY read 1 (0x1DB). Until the first status copy from clk_core
 reaches clk_sys, bits 3 to 9 read as NO_TABLE and RESYNC alone.
 LAST_SLOT_MUTED is set when the last slot's downlink went out as zeros for
-stale or late weights.
+stale or late weights. RX_NOT_READY is set from a receive reset until a
+training ends with RX_STATUS.ALIGNED, and a lane fault keeps it set, together
+with SUPERVISOR, until a later training ends without one.
 
 The counters are 32 bits, count up, wrap, and are cleared only by the reset of
 the domain named. The host takes differences.
@@ -1068,7 +1070,9 @@ clear. PLL_UNLOCK is also set by a PLL_SYS lock loss, and then reads 1 once
 clk_sys runs again.
 
 A window access while clk_core is in reset is refused. Writes are dropped,
-reads return zero, and ACCESS_ERRORS counts it.
+reads return zero, and ACCESS_ERRORS counts it. A write that is under way
+when clk_core enters reset has exactly one of two outcomes: it lands and
+counts nothing, or it is dropped and ACCESS_ERRORS counts it once.
 
 The calibration table window is read only. The estimator has a table write
 and commit port of its own, which would let a host load a table before the

@@ -25,8 +25,9 @@ muted.
 
 A calibration frame takes the same path with bursts in place of the pilot.
 ``timing`` raises ``calibration_start`` for one cycle at the frame start, and
-the register block loads REF_CHAIN, CAL_AMPLITUDE and COUPLING_THRESHOLD at
-the end of that cycle. One cycle later the core opens the estimator's window.
+the register block loads REF_CHAIN and COUPLING_THRESHOLD at the end of that
+cycle. ``lvds_tx`` takes CAL_AMPLITUDE at the same frame start. One cycle
+later the core opens the estimator's window.
 Every burst symbol of slots 2 to 5 has use 5 and its transmitting chain in
 the table word, and ``fft_share`` queues both with the frame, so the estimator
 gets them with the frame's first output. After the eighth burst the estimator
@@ -463,9 +464,13 @@ ENGINE_CYCLES_MAX and FLOORED_USERS come from ``weight_glue``.
        the weights are not ready and no datapath mute holds
    * - SAT_FFT, SAT_IFFT
      - sums of ``saturated_forward``, and of ``saturated_inverse`` plus
-       ``dac_clipped``, over the four cores
+       ``dac_clipped``, over the four cores. ``dac_clipped`` is a count of
+       rails (0 to 8) and is added as a number.
    * - SAT_ENGINE
      - ``saturated_count`` of each pass, passed on at most 255 a cycle
+   * - SAT_PRECODER
+     - ``precoder.saturations``, the number of cores (0 to 4) that
+       saturated in the cycle
    * - FLOORED_USER0 to 3, FLOORED_GROUPS
      - ``floored_count`` of each pass, and the status words with a floored
        user counted in clk_weight

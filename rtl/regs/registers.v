@@ -46,7 +46,6 @@ module registers (
     output wire [6:0]    eye_min,
 
     // clk_core timing
-    input  wire          frame_start,
     input  wire          shadow_point,
     input  wire [7:0]    frame,
     input  wire [4:0]    slot,
@@ -167,6 +166,8 @@ module registers (
     wire          window_abort;
     wire          window_response_valid;
     wire [31:0]   window_response;
+    wire          window_write_toggle;
+    wire          window_write_seen;
     wire          snapshot_valid;
     wire          snapshot_bank_sys;
     wire [7:0]    status_address;
@@ -211,6 +212,7 @@ module registers (
         .window_abort          (window_abort),
         .window_response_valid (window_response_valid),
         .window_response       (window_response),
+        .window_write_toggle   (window_write_seen),
         .snapshot_valid        (snapshot_valid),
         .snapshot_bank         (snapshot_bank_sys),
         .status_address        (status_address),
@@ -259,7 +261,6 @@ module registers (
     register_core core (
         .clk_core                (clk_core),
         .rst_core                (rst_core),
-        .frame_start             (frame_start),
         .shadow_point            (shadow_point),
         .frame                   (frame),
         .slot                    (slot),
@@ -297,6 +298,7 @@ module registers (
         .window_data             (window_data),
         .window_response_send    (window_response_send),
         .window_response         (window_response_core),
+        .window_write_toggle     (window_write_toggle),
         .beam_valid              (beam_valid),
         .beam_ready              (beam_ready),
         .beam_write              (beam_write),
@@ -471,6 +473,7 @@ module registers (
     );
 
     sync_bit sync_core_reset (.clock(clk_sys), .d(rst_core), .q(core_in_reset));
+    sync_bit sync_window_write (.clock(clk_sys), .d(window_write_toggle), .q(window_write_seen));
 
     // clk_osc status, with a sticky lock loss so that a short loss between
     // two copies still raises PLL_UNLOCK
