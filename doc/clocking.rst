@@ -405,9 +405,10 @@ Crossings
 ---------
 
 The table lists all crossings between domains. The routed limit is the
-largest data path delay, taken from the routed design, from the launching flop
-to the first capturing flop. nextpnr does not time these paths against a
-requirement, so a project script checks the limits against the routed delays.
+largest data path delay that the crossing allows from the launching flop to
+the first capturing flop in the routed design. nextpnr does not time these
+paths against a requirement, and no project script yet reads the routed
+delays, so the limits are derived from the clock periods and are not checked.
 
 .. list-table::
    :header-rows: 1
