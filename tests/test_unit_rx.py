@@ -28,6 +28,7 @@ CASES = [
     ("word_end", 19, 1000, ["+copy_lanes=1"]),
     ("lanes", 20, 1000, []),
     ("phase_error", 21, 1000, []),
+    ("frame_clock_fault", 22, 1000, ["+copy_lanes=1"]),
 ]
 LONG_CASES = [
     ("resets", 31, 1000, ["+rounds=100"]),
@@ -90,7 +91,8 @@ def test_case(bench, name, seed, skew, extra):
     cycle of a marker period. distance: a stored distance one off mutes data and not the capture. drops: refused
     FFT slots are counted. word_cut: WORD_END = (3 - WORD_CUT - m) mod 12 and MARGIN_LOW. word_end: DR-11, a
     cut leaving WORD_END 2 and a divider in the other phase. lanes: trained data lanes one bit off their frame
-    clock and a stuck lane. phase_error: rx_phase_chosen against the other phase."""
+    clock and a stuck lane. phase_error: rx_phase_chosen against the other phase. frame_clock_fault: adc_fclk 0 held
+    low from power-up keeps rx_ready and released low through and after training, then trains clean."""
     code, log = simulate(bench, name, seed, skew, extra)
     assert_passed(code, log)
 

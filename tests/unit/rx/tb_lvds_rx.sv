@@ -1160,6 +1160,57 @@ module tb_lvds_rx #(
         $display("phase_error %b, rx_ready %b, released %b", phase_error, rx_ready, released);
     endtask
 
+    // Ready while a lane fault holds
+
+    integer faulted_ready_cycles = 0;
+
+    always @(posedge clk_core)
+        if (stuck_lanes != {LANES{1'b0}} && (rx_ready || released))
+            faulted_ready_cycles = faulted_ready_cycles + 1;
+
+    // The frame clock of chains 0 to 3 is stuck low from power-up. Training
+    // must end with the fault reported and nothing released, and only a
+    // training without the fault may raise rx_ready.
+    task automatic case_frame_clock_fault;
+        integer guard;
+        stuck_lanes[16] = 1'b1;
+        checking = 1'b0;
+        first_lock();
+
+        // the other frame clock shows when training has ended
+        guard = 0;
+        while (lane_field(17, 24, 1) != 1 && guard < 40000) begin
+            wait_ns(1000);
+            guard = guard + 1;
+        end
+        checks = checks + 1;
+        if (lane_field(17, 24, 1) != 1)
+            mismatch("stuck frame clock: lane 17 not TRAINED after 40 ms");
+        $display("frame clock fault: training ended at %0.3f us, rx_ready %b released %b", $realtime / 1.0e6,
+                 rx_ready, released);
+
+        wait_ns(3000000);
+        checks = checks + 1;
+        if (faulted_ready_cycles != 0)
+            mismatch($sformatf("stuck frame clock: rx_ready or released high for %0d clk_core cycles",
+                               faulted_ready_cycles));
+        if (status_rx[0] || lane_field(16, 24, 1) != 0 || lane_field(17, 24, 1) != 1)
+            mismatch($sformatf("stuck frame clock: ALIGNED %b, lane 16 TRAINED %0d, lane 17 TRAINED %0d",
+                               status_rx[0], lane_field(16, 24, 1), lane_field(17, 24, 1)));
+        $display("frame clock fault: %0d clk_core cycles with rx_ready or released, RX_STATUS %h, LANE_STATUS 16 %h",
+                 faulted_ready_cycles, status_rx, status_lanes[32 * 16 +: 32]);
+
+        // fault cleared, train again
+        stuck_lanes[16] = 1'b0;
+        checking = 1'b1;
+        soft_reset(2);
+        recover("frame clock fault cleared");
+        check_training("frame clock fault cleared");
+        checks = checks + 1;
+        if (!rx_ready || !released)
+            mismatch($sformatf("frame clock fault cleared: rx_ready %b released %b", rx_ready, released));
+    endtask
+
     // Main
 
     initial begin : main
@@ -1212,6 +1263,8 @@ module tb_lvds_rx #(
             case_word_cut();
         else if (case_name == "phase_error")
             case_phase_error();
+        else if (case_name == "frame_clock_fault")
+            case_frame_clock_fault();
         else
             mismatch($sformatf("unknown case %s", case_name));
 
