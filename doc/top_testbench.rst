@@ -271,6 +271,13 @@ the ADC sent that sample, in samples. For example, a read at board sample
        mute compares with the table (CYCLES is only reported)
    * - pins
      - outputs at their safe levels while clk_core is in reset
+   * - DAC pins
+     - every DAC lane and frame clock pin low while clk_core is in reset,
+       judged at each pin change from 50 ns after the reset asserts
+   * - window write
+     - each write of the sweep below either lands (new value read back,
+       ACCESS_ERRORS unchanged) or is dropped and counted (old value read
+       back, ACCESS_ERRORS one higher)
 
 A slip of one edge clock moves a latency by a sixth of a sample and one of
 clk_core by a third, so the 0.05-sample (1.6 ns) tolerance catches both and
@@ -285,6 +292,25 @@ VCO ticks from CLKOP, so a relock lands on the same phase and only the lock
 time is random. Its outputs change only when a divider output changes, and it
 follows the drifting reference edge by edge.
 
+The safe levels are sampled on clk_osc edges, which can miss a stale nibble
+that a restarting edge clock sends for 4 to 10 ns. ``tb_resets`` therefore
+also checks the DAC pins at every change while clk_core is in reset. The
+first 50 ns of a reset are left out, because a soft reset clears the lanes
+through the clk_core pipeline.
+
+After the two relocks the short case sweeps window writes across a clk_core
+reset. For each of 24 writes, ``tb_resets`` writes an old value to a word of
+beam set 3 (not in use) and reads ACCESS_ERRORS. It then stops ref_tx_clk
+after a chosen rising edge for 5 to 40 periods, and starts a write of a new
+value so that ``host_cs_n`` rises a set time after that last edge. The times
+are spread evenly from 20 to 260 ns. PLL_TX drops lock 2.5 periods after the
+last edge, and clk_core enters reset about 170 to 260 ns after it, so the
+early writes land and the late ones are refused. After the relock the word
+and ACCESS_ERRORS are read again. If no write lands, or none is refused, the
+sweep has missed the reset and the case fails. Four stops of ref_rx_clk alone
+follow, without writes, so that the pin check also sees PLL_RX relock. Each
+stop with its relock and reads takes about 100 us.
+
 Running it
 ----------
 
@@ -298,7 +324,7 @@ Running it
 
 Each case is written to ``build/tb_top/<case>_seed<N>/`` with the stimulus,
 ``events.txt``, ``dac.txt``, ``simulation.log`` and ``report.json``, and a
-resets case adds ``latency.txt``. The Verilator build is kept in
+resets case adds ``latency.txt`` and ``core_reset.txt``. The Verilator build is kept in
 ``build/tb_top/obj_*`` while its sources do not change. ``run.py`` compiles
 only the RTL that ``barrage_top`` reaches, so a unit still being written
 elsewhere in ``rtl/`` cannot break the bench.
@@ -313,10 +339,13 @@ without the image. A test core (``tests/top/pattern_core.v``) sends a
 counting pattern on every DAC lane, and the capture must return it word for
 word. The same core with two Q lanes swapped must be caught, and so must a
 frame clock one bit short and a ``tr_tx`` stuck high in reset.
-``tests/test_top_resets.py`` runs one board with two relocks, and tries the
-latency check on made-up logs. It must pass a fixed latency and catch one
-chain a sample late, a distance one sample longer and a DAC word a sixth of
-a sample late.
+``tests/test_top_resets.py`` runs one board with two relocks and the window
+sweep, and tries the latency check on made-up logs. It must pass a fixed
+latency and catch one chain a sample late, a distance one sample longer and
+a DAC word a sixth of a sample late. The check of the sweep must pass a clean
+log and catch a DAC pin off its level in reset, a write that lands and is
+counted, a write that neither lands nor counts, and a log without its last
+line.
 
 The long run covers three data frames (at least 40 data slots for the late
 mute count of DR-1) and adds lane skews. The four-state run

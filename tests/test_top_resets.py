@@ -11,9 +11,9 @@ from tests.top import check, resets, run, scenario
 LONG_RESET_CASES = [resets.Options(name="resets_long", seed=seed, resets=13) for seed in range(1, 9)]
 
 
-def failures(report, category):
-    checks = [c for c in report["checks"] if c["category"] == category]
-    assert checks, f"no {category} checks ran"
+def failures(report, category, name=""):
+    checks = [c for c in report["checks"] if c["category"] == category and c["name"].startswith(name)]
+    assert checks, f"no {category} checks {name} ran"
     return [f"{c['name']}: {c['detail']}" for c in checks if not c["passed"]]
 
 
@@ -44,11 +44,23 @@ def test_resets_dac_word_phase_after_every_relock(short_resets):
 
 
 def test_resets_distance_after_every_relock(short_resets):
-    assert not failures(short_resets, "registers")
+    assert not failures(short_resets, "registers", "write-to-read distance")
 
 
 def test_resets_pins_in_reset(short_resets):
     assert not failures(short_resets, "pins")
+
+
+def test_resets_dac_lanes_low_in_reset(short_resets):
+    """Every change of a DAC lane or frame clock pin while clk_core is in reset, over both relocks and the window
+    sweep's stops of one reference copy."""
+    assert not failures(short_resets, "pins", "DAC lanes and frame clocks")
+
+
+def test_resets_window_write_at_core_reset(short_resets):
+    """A beam memory write whose host_cs_n rises 20 to 260 ns after the last ref_tx_clk edge lands or is counted in
+    ACCESS_ERRORS, never both and never neither."""
+    assert not failures(short_resets, "registers", "window write")
 
 
 @pytest.mark.long(reason="104 relocks over eight boards")
@@ -82,6 +94,7 @@ def write_latency_log(case, plan, slip=None, distances=None, dac_slip=None):
         late = 1 / 6 if dac_slip == number else 0.0
         lines += [f"dac {number} {group} {start + 40.1234 + group / 12 + late:.4f}" for group in (0, 1)]
     (case / "latency.txt").write_text("\n".join(lines) + "\n")
+    (case / "core_reset.txt").write_text(f"dac_levels {len(plan['resets']) + 1} 0 0\n")
 
 
 def test_latency_check_passes_a_fixed_latency_and_sees_each_slip(tmp_path):
@@ -106,3 +119,51 @@ def test_latency_check_passes_a_fixed_latency_and_sees_each_slip(tmp_path):
     report = resets.check_case(tmp_path)
     failed = [c["name"] for c in report["checks"] if not c["passed"]]
     assert failed == [f"DAC group {group} word boundary on the same phase after every reset" for group in (0, 1)], failed
+
+
+def write_sweep_log(case, plan, level_errors=0, both=(), neither=()):
+    """A core_reset.txt as tb_resets writes it. Writes before the middle of the sweep land, the others are dropped
+    and counted, except the indices in both and neither."""
+    sweep = plan["sweep"]
+    lines = []
+    for index, stop in enumerate(sweep):
+        landed = index < len(sweep) // 2
+        if index in both:
+            readback, delta = stop["new"], 1
+        elif index in neither:
+            readback, delta = stop["old"], 0
+        else:
+            readback, delta = (stop["new"], 0) if landed else (stop["old"], 1)
+        if stop["address"] == 0:
+            readback, delta = 0, 0
+        lines.append(f"window {index} {stop['reference']} {stop['periods']} {stop['offset_ps'] / 1000:.1f} 160.0 1 "
+                     f"3 {3 + delta} {stop['old']:08x} {stop['new']:08x} {readback:08x}")
+    lines.append(f"sweep_done {len(sweep)}")
+    lines += [f"dac_level 1234.5 {i % 4:02b} 0000" for i in range(min(level_errors, 20))]
+    lines.append(f"dac_levels {len(plan['resets']) + len(sweep) + 1} {min(level_errors, 1)} {level_errors}")
+    (case / "core_reset.txt").write_text("\n".join(lines) + "\n")
+
+
+def test_core_reset_check_passes_a_clean_sweep_and_sees_each_fault(tmp_path):
+    plan = resets.build(resets.Options(resets=1, window_writes=8, rx_stops=2), tmp_path)
+    assert len(plan["sweep"]) == 10
+    write_latency_log(tmp_path, plan)
+
+    def failed():
+        report = resets.check_case(tmp_path)
+        return [c["name"] for c in report["checks"] if not c["passed"]]
+
+    write_sweep_log(tmp_path, plan)
+    assert failed() == []
+
+    write_sweep_log(tmp_path, plan, level_errors=2)
+    assert failed() == ["DAC lanes and frame clocks low while clk_core is in reset"]
+
+    write_sweep_log(tmp_path, plan, both=[4])
+    assert failed() == ["window write at a clk_core reset either lands or is counted"]
+
+    write_sweep_log(tmp_path, plan, neither=[5])
+    assert failed() == ["window write at a clk_core reset either lands or is counted"]
+
+    (tmp_path / "core_reset.txt").write_text("sweep_done 10\n")
+    assert "reset probe wrote its log" in failed()

@@ -465,6 +465,10 @@ are:
 * ``word_cut`` and ``word_end`` (DR-11): ``WORD_END`` and ``MARGIN_LOW``.
 * ``lanes`` and ``phase_error``: data lanes one bit off their frame clock, a
   stuck lane, and the wrong divider phase.
+* ``frame_clock_fault``: the frame clock of chains 0 to 3 held low from
+  power-up. ``rx_ready`` and ``released`` must stay low through the training
+  and for 3 ms after it, with ALIGNED 0 and lane 16 not TRAINED, and a
+  training after the fault clears must release the crossing.
 * a run with chain 3 one sample late, which must fail.
 
 Run on 2026-12-21 with ``python3 -m pytest tests/test_unit_rx.py -q`` on the

@@ -13,6 +13,13 @@ from tests.top.scenario import BIT_PS, SLOT
 READS = 8
 RESET_PERIOD = int(10.5e-3 * 30.72e6)
 
+# Window write sweep: a stop of ref_tx_clk for each write, with host_cs_n
+# rising 20 to 260 ns after the last rising edge, then a few stops of
+# ref_rx_clk alone. A stop with its relock and reads took 85 to 107 us.
+SWEEP_OFFSETS_NS = (20.0, 260.0)
+SWEEP_BUDGET = int(125e-6 * 30.72e6)
+SWEEP_FIRST_WORD = 0x1600
+
 # An edge clock period is a sixth of a sample, so a slip of one edge clock
 # moves a latency by 0.167 samples. Reference drift moves it by 0.013.
 TOLERANCE = 0.05
@@ -23,9 +30,11 @@ class Options:
     name: str = "resets"
     seed: int = 1
     resets: int = 2
+    window_writes: int = 0
+    rx_stops: int = 0
 
 
-SHORT = Options()
+SHORT = Options(window_writes=24, rx_stops=4)
 
 
 def build(options, out):
@@ -37,7 +46,8 @@ def build(options, out):
     # Board, drawn once per case as for one unit in the field
     arrival = rng.integers(0, 5, 2) * BIT_PS + rng.uniform(0.0, 0.3 * BIT_PS, 2)
     first_reset = 2000
-    end = first_reset + options.resets * RESET_PERIOD
+    sweep_start = first_reset + options.resets * RESET_PERIOD
+    end = sweep_start + (options.window_writes + options.rx_stops) * SWEEP_BUDGET
     settings = {
         "idle_length": SLOT,
         "main_first": -2 * SLOT,
@@ -80,7 +90,10 @@ def build(options, out):
         resets.append({"off": at, "on": at + off})
     control.append(f"end {end} 0")
 
-    plan = {"name": options.name, "seed": options.seed, "settings": settings, "resets": resets, "end": end}
+    sweep = sweep_plan(options, out, sweep_start)
+
+    plan = {"name": options.name, "seed": options.seed, "settings": settings, "resets": resets, "end": end,
+            "sweep_start": sweep_start, "sweep": sweep}
     (out / "settings.txt").write_text("".join(f"{k} {v}\n" for k, v in settings.items()))
     (out / "adc.hex").write_text("\n".join(scenario.adc_lines(idle)) + "\n")
     (out / "payload.hex").write_text("00\n")
@@ -90,6 +103,115 @@ def build(options, out):
     (out / "plan.json").write_text(json.dumps(plan, indent=1) + "\n")
     np.save(out / "idle.npy", idle)
     return plan
+
+
+def sweep_plan(options, out, start):
+    """Write sweep_plan.txt for tb_resets and return its stops, or none when the case has no sweep."""
+    stops = options.window_writes + options.rx_stops
+    if stops == 0:
+        return []
+    rng = np.random.default_rng([options.seed, 23])
+    offsets = np.linspace(*SWEEP_OFFSETS_NS, options.window_writes) if options.window_writes else []
+    sweep = []
+    for index, offset in enumerate(offsets):
+        old = (0x3C000000 + 0x00010101 * index) & 0xFFFFFFFF
+        sweep.append({"reference": 2, "periods": int(rng.integers(5, 41)), "offset_ps": int(round(offset * 1000)),
+                      "address": SWEEP_FIRST_WORD + 4 * index, "old": old, "new": old ^ 0xFFFFFFFF})
+    for _ in range(options.rx_stops):
+        sweep.append({"reference": 1, "periods": int(rng.integers(5, 41)), "offset_ps": 0, "address": 0, "old": 0,
+                      "new": 0})
+    lines = [f"start {start}"] + [f"stop {s['reference']} {s['periods']} {s['offset_ps']} {s['address']:x} "
+                                  f"{s['old']:08x} {s['new']:08x}" for s in sweep]
+    (Path(out) / "sweep_plan.txt").write_text("\n".join(lines) + "\n")
+    return sweep
+
+
+def parse_core_reset(path):
+    """DAC level errors and window sweep results that tb_resets logs, with None where a part is missing."""
+    result = {"levels": None, "level_errors": [], "sweep": [], "sweep_done": None, "sweep_errors": []}
+    for line in path.read_text().splitlines():
+        parts = line.split()
+        if not parts:
+            continue
+        if parts[0] == "dac_level":
+            result["level_errors"].append(" ".join(parts[1:]))
+        elif parts[0] == "dac_levels":
+            result["levels"] = (int(parts[1]), int(parts[2]), int(parts[3]))
+        elif parts[0] == "window":
+            result["sweep"].append({"index": int(parts[1]), "reference": int(parts[2]), "periods": int(parts[3]),
+                                    "cs_after_edge_ns": float(parts[4]), "reset_after_edge_ns": float(parts[5]),
+                                    "relocked": parts[6] == "1", "errors_before": int(parts[7]),
+                                    "errors_after": int(parts[8]), "old": int(parts[9], 16), "new": int(parts[10], 16),
+                                    "readback": int(parts[11], 16)})
+        elif parts[0] == "sweep_done":
+            result["sweep_done"] = int(parts[1])
+        elif parts[0] == "sweep_error":
+            result["sweep_errors"].append(" ".join(parts[1:]))
+        else:
+            raise ValueError(f"unparsed line in {path}: {line}")
+    return result
+
+
+def check_core_reset(case, plan, report):
+    """DAC pins low while clk_core is in reset, and each window write at a reset either landed or counted."""
+    add = report.add
+    path = Path(case) / "core_reset.txt"
+    if not path.exists():
+        add("infrastructure", "reset probe wrote its log", False, "no core_reset.txt")
+        return
+    log = parse_core_reset(path)
+    stops = len(plan["resets"]) + len(plan.get("sweep", []))
+    if log["levels"] is None:
+        add("infrastructure", "reset probe wrote its log", False, "no dac_levels line")
+    else:
+        resets_seen, resets_off, changes = log["levels"]
+        add("infrastructure", "reset probe saw clk_core reset at every stop", resets_seen >= stops,
+            f"{resets_seen} resets for {stops} stops")
+        add("pins", "DAC lanes and frame clocks low while clk_core is in reset", changes == 0,
+            f"off their level in {resets_off} of {resets_seen} resets, {changes} pin changes"
+            + (f", first at sample, frame clocks, lanes: {log['level_errors'][:3]}" if log["level_errors"] else ""))
+        report.figures["resets_with_dac_pins_off_level"] = [resets_off, resets_seen]
+
+    sweep = plan.get("sweep", [])
+    if not sweep:
+        return
+    results = log["sweep"]
+    add("infrastructure", "window sweep ran every stop",
+        log["sweep_done"] == len(sweep) and len(results) == len(sweep) and not log["sweep_errors"],
+        f"{len(results)} of {len(sweep)} stops, {log['sweep_errors']}")
+    missed = [r["index"] for r in results if r["reset_after_edge_ns"] < 0 or not r["relocked"]]
+    add("infrastructure", "every sweep stop reset clk_core and relocked", not missed and results,
+        f"stops without a reset or relock: {missed}")
+
+    outcomes = {"landed": [], "dropped": [], "both": [], "neither": [], "other": []}
+    for result, planned in zip(results, sweep):
+        if planned["address"] == 0:
+            continue
+        delta = result["errors_after"] - result["errors_before"]
+        landed = result["readback"] == result["new"]
+        kept = result["readback"] == result["old"]
+        if landed and delta == 0:
+            kind = "landed"
+        elif kept and delta == 1:
+            kind = "dropped"
+        elif landed and delta == 1:
+            kind = "both"
+        elif kept and delta == 0:
+            kind = "neither"
+        else:
+            kind = "other"
+        outcomes[kind].append(result["cs_after_edge_ns"])
+    bad = {k: v for k, v in outcomes.items() if k in ("both", "neither", "other") and v}
+    add("registers", "window write at a clk_core reset either lands or is counted", not bad and results,
+        f"{len(outcomes['landed'])} landed, {len(outcomes['dropped'])} dropped and counted, host_cs_n after the "
+        f"last reference edge in ns of the others: {bad}")
+    add("infrastructure", "window sweep crosses the reset, some writes land and some are dropped",
+        bool(outcomes["landed"]) and bool(outcomes["dropped"] or outcomes["both"]),
+        f"{len(outcomes['landed'])} landed, {len(outcomes['dropped']) + len(outcomes['both'])} counted")
+    report.figures["window_sweep"] = {k: len(v) for k, v in outcomes.items()}
+    if results:
+        report.figures["window_sweep_reset_after_edge_ns"] = [min(r["reset_after_edge_ns"] for r in results),
+                                                              max(r["reset_after_edge_ns"] for r in results)]
 
 
 def parse_latency(path):
@@ -163,6 +285,8 @@ def check_case(case, simulation_code=0, simulation_log=""):
         and summary.get("frame_clock_words0", 0) > 0 and summary.get("frame_clock_words1", 0) > 0,
         f"{summary.get('frame_clock_errors0')} and {summary.get('frame_clock_errors1')} errors")
 
+    check_core_reset(case, plan, report)
+
     latency_file = case / "latency.txt"
     if not latency_file.exists():
         add("infrastructure", "latency probe wrote its log", False, "no latency.txt")
@@ -170,9 +294,10 @@ def check_case(case, simulation_code=0, simulation_log=""):
     releases, reads, dac, distance = parse_latency(latency_file)
     idle = np.load(case / "idle.npy")
 
-    # The last release before the first reset is the reference, then one release per reset.
+    # The last release before the first reset is the reference, then one release per reset. Releases
+    # during the window sweep are not judged.
     offs = [frame_zero_position(log) + r["off"] for r in plan["resets"]]
-    bounds = offs + [float("inf")]
+    bounds = offs + [frame_zero_position(log) + plan["sweep_start"] if plan.get("sweep") else float("inf")]
     chosen = []
     before = [n for n, t in releases.items() if t < offs[0]] if offs else list(releases)
     add("reports", "receive crossing released before the first reset", bool(before),
