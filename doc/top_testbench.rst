@@ -304,12 +304,14 @@ beam set 3 (not in use) and reads ACCESS_ERRORS. It then stops ref_tx_clk
 after a chosen rising edge for 5 to 40 periods, and starts a write of a new
 value so that ``host_cs_n`` rises a set time after that last edge. The times
 are spread evenly from 20 to 260 ns. PLL_TX drops lock 2.5 periods after the
-last edge, and clk_core enters reset about 170 to 260 ns after it, so the
-early writes land and the late ones are refused. After the relock the word
-and ACCESS_ERRORS are read again. If no write lands, or none is refused, the
-sweep has missed the reset and the case fails. Four stops of ref_rx_clk alone
-follow, without writes, so that the pin check also sees PLL_RX relock. Each
-stop with its relock and reads takes about 100 us.
+last edge, and in the seed 1 short case on commit ea2665c clk_core entered
+reset 170 to 240 ns after it (polled every 10 ns), so the early writes land
+and the late ones are refused. After the relock the word and ACCESS_ERRORS
+are read again. If no write lands, or none is refused, the sweep has missed
+the reset and the case fails. Four stops of ref_rx_clk alone follow, without
+writes, so that the pin check also sees PLL_RX relock. Each stop is given
+125 us, and in that run a stop with its relock and reads took about 100 us,
+so the sweep adds 3.5 ms to the 43 ms of the case.
 
 Running it
 ----------
