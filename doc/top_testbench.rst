@@ -109,26 +109,34 @@ next frame.
        cut bring-up (below), clock, receive and lane status read, registers
        written, ``CONFIG_VALID`` set
    * - PPS edge
-     - ``CAL_REQUEST`` written, counters read as a baseline
+     - ``CAL_REQUEST`` written, counters read as a baseline, CAL_AMPLITUDE
+       written as 143 just before frame 0
    * - frame 0, slots 0 and 1
      - PN, compared with the model or zero. A write to the data beam set,
        which is in use, must be refused and raise ``host_irq_n``.
    * - frame 0, slots 2 to 5
-     - calibration window, each chain's burst compared with the model or
-       zero. The ADC carries the bursts of one channel draw. A short SPI
-       transfer and a bad command byte must count in ACCESS_ERRORS.
+     - calibration window, each chain's burst compared with the model at
+       amplitude 143. The ADC carries the bursts of one channel draw. A
+       short SPI transfer and a bad command byte must count in
+       ACCESS_ERRORS.
    * - frame 0, slots 6 to 19
      - data slots muted for want of a table (DAC words zero, ``pa_en`` low),
        users 0 and 1 at QPSK. Beam sets 0 and 1 are rewritten and selected.
+       PN_CONTROL is written in slot 12 with PN_AMPLITUDE 91 and
+       PN_CHAIN_MASK 0xDB.
    * - frame 1, slots 0 and 1
-     - PN, compared with the model. Table entries and status read.
+     - PN, compared with the model at the new PN_CONTROL. Table entries and
+       status read.
    * - frame 1, slots 2 to 6
      - data slots compared bit for bit with the model. Active users,
        modulation and BETA change every slot through their shadow copies.
        clk_weight is reset in the middle of slot 5's weight pass, so slot 5
        must send zeros and count in STALE_MUTES, and slot 6 must match again.
+       Slot 6 goes out with IFFT_MASK 0, so that its DAC words clip, and
+       SAT_IFFT is read before and after its two transforms.
    * - end
-     - counters, status and engine figures read
+     - counters, status and engine figures read. FH_MAC_HIGH is set to
+       0x0400 and written back before the next status frame.
 
 The distributed unit sends a keep-alive every 3,000 samples (98 us) and the
 frames of each active user's two symbols early in the slot before their
@@ -141,6 +149,13 @@ cut by a clk_rgmii reset (RESET_RGMII written over SPI while the frame is on
 the wire) and sent again in the first rgmii_rxc cycle after the reset ends.
 Resent and repeated frames keep their sequence number, so only the skip
 leaves a number missing.
+
+While FH_MAC_HIGH is 0x0400 the distributed unit sends one keep-alive of
+length 7 to 04:00:00:00:00:01 and then one to the old 02:00:00:00:00:01
+(unit flag 1024 selects the new destination). The first must count in
+FH_DROP_FORMAT and the second must be ignored. No frame is sent between the
+write and the first of them, because the end of a frame would hide a parser
+that takes the first address byte late.
 
 The word cut is a board constant that bring-up finds. The host polls
 RX_STATUS until it shows ``ALIGNED`` or a word margin alarm. On an alarm it
@@ -158,7 +173,9 @@ scoreboard finds both and then holds them for the whole run.
 
 The DAC delay is the shift, within 64 samples either way, at which the first
 PN symbol of frame 1 equals the model on all four chains of a group. Both
-groups must give the same shift.
+groups must give the same shift. If no shift fits, the search is repeated
+with PN_CONTROL at its reset value, so that a PN_CONTROL taken a frame late
+fails the PN slots alone.
 
 The ADC alignment is the shift at which the model's calibration table equals
 the eight table entries read through the window. Both groups are tried with
@@ -173,8 +190,7 @@ Each slot symbol is compared chain by chain in one of three ways. ``must``
 requires every sample to equal the model, guards and zero symbols included.
 ``zero`` requires every sample to be zero. ``or zero`` accepts either the
 model's symbol or silence, never part of one, and is used where the
-specification lets the image still be muted after start-up (PN and bursts of
-frame 0).
+specification lets the image still be muted after start-up (PN of frame 0).
 
 .. list-table::
    :header-rows: 1
@@ -199,10 +215,14 @@ frame 0).
        after the table, PPS lock, frame numbering, calibration request,
        frame, solve, swap and distance, the refused write with its
        interrupt, ACCESS_ERRORS, REFUSED_WRITES, PPS_LOSS_EVENTS,
-       STATUS_FRAMES_SENT, floored groups of each pass against the model
+       STATUS_FRAMES_SENT, floored groups of each pass against the model,
+       SAT_IFFT across the clipped slot against the model's saturating
+       butterflies and twiddle products plus its clipped DAC rails
    * - fronthaul
      - every drop counter against the frames sent, FH_ACCEPTED, FH_MISSING,
        FH_SEQUENCE_GAPS, no loss across the gap, the frame cut by the reset,
+       FH_DROP_FORMAT one up for the keep-alives to the new and the old
+       FH_MAC_HIGH,
        one status frame per slot numbered like the frame timeline, good FCS
        on everything the image sends, ``CAL_FRAME`` in frame 0 only
    * - enables

@@ -6,7 +6,9 @@ from pathlib import Path
 
 import numpy as np
 
-from model import frame, slot
+from model import frame, ofdm_tx, slot
+from model.fft import ifft_fixed
+from model.fixed import rnd, saturates
 from tests.top import scenario
 from tests.top.scenario import SLOT, slot_start
 
@@ -66,7 +68,8 @@ def parse_events(path):
                                     else b""})
         elif kind == "rxframe":
             log["rxframes"].append({"at": float(parts[1]), "kind": int(parts[2]), "tb_frame": int(parts[3]),
-                                    "slot": int(parts[4]), "flags": int(parts[9]), "frame_byte": int(parts[10])})
+                                    "slot": int(parts[4]), "length": int(parts[8]), "flags": int(parts[9]),
+                                    "frame_byte": int(parts[10])})
         elif kind == "rxabort":
             log["aborts"].append(float(parts[1]))
         elif kind == "enable":
@@ -156,16 +159,19 @@ class Model:
             self.cache[key] = scenario.calibration_table(self.stream, self.main_first, shift[0], shift[1])
         return self.cache[key]
 
-    def slot_dac(self, tb_frame, slot_number, shift, table):
+    def slot_dac(self, tb_frame, slot_number, shift, table, frame_registers=None):
+        """frame_registers replaces the plan's PN and calibration registers of the frame."""
         uses = frame.frame_table(calibration=tb_frame == 0)[slot_number]
+        if frame_registers is None:
+            frame_registers = self.plan["frame_registers"].get(str(tb_frame), {})
         data = next((i for i, e in enumerate(self.plan["data_slots"])
                      if (e["tb_frame"], e["slot"]) == (tb_frame, slot_number)), None)
         if data is None or tb_frame == 0:
-            result = slot.run_slot(np.zeros((frame.CHAINS, SLOT, 2), dtype=np.int64), {}, table,
+            result = slot.run_slot(np.zeros((frame.CHAINS, SLOT, 2), dtype=np.int64), dict(frame_registers), table,
                                    [None] * frame.USERS, uses)
             return result.dac, None
         entry = self.plan["data_slots"][data]
-        regs = dict(entry["registers"])
+        regs = dict(frame_registers, **entry["registers"])
         regs["modulation"] = tuple(regs["modulation"])
         regs.update(floor=self.plan["pivot_floor"], tx_scale=self.plan["tx_scale"])
         bits = [self.bits.get(f"bits_{data}_{k}") for k in range(frame.USERS)]
@@ -313,9 +319,15 @@ def check(case, simulation_code=0, simulation_log=""):
     report.figures["adc_alignment"] = shift
     table, flags = model.table(shift or (0, 0))
 
-    pn_dac, _ = model.slot_dac(*DELAY_SLOT, (0, 0), table)
-    delays = find_dac_delay(words, seen, first, pn_dac[:, :SYMBOL_LENGTH[0]], slot_start(*DELAY_SLOT),
-                            plan["search"])
+    # A PN at the reset values of PN_CONTROL is tried as well, so that PN
+    # registers taken a frame late fail the PN slots alone and not the
+    # alignment of every other check.
+    for registers in (None, {}):
+        pn_dac, _ = model.slot_dac(*DELAY_SLOT, (0, 0), table, registers)
+        delays = find_dac_delay(words, seen, first, pn_dac[:, :SYMBOL_LENGTH[0]], slot_start(*DELAY_SLOT),
+                                plan["search"])
+        if None not in delays:
+            break
     aligned = None not in delays and delays[0] == delays[1]
     report.add("dac", "DAC alignment found on the first PN symbol, equal for both groups", aligned,
                f"delays {delays} samples after the frame timeline")
@@ -475,6 +487,27 @@ def check_registers(report, plan, reads, log, results, frame_zero, shift):
                    f"read {field(value, 23, 16)}, model {floored}" + dead +
                    ("" if shift is not None else ", ADC alignment unknown"))
 
+    # SAT_IFFT across the slot sent with IFFT_MASK 0
+    clipped = tuple(plan["clipped_slot"])
+    result = results.get(clipped)
+    wanted = inverse_saturations(result) if result is not None and result.precoded is not None else None
+    before, after = reads.get("sat_ifft_before"), reads.get("sat_ifft_after")
+    counted = None if before is None or after is None else (after - before) % (1 << 32)
+    report.figures["sat_ifft"] = {"counted": counted, "model": wanted}
+    report.add("registers",
+               f"SAT_IFFT counts the saturations and clipped rails of frame {clipped[0]} slot {clipped[1]}",
+               alive and shift is not None and wanted is not None and counted == wanted,
+               f"counted {counted}, model {wanted}" + dead + ("" if shift is not None else ", ADC alignment unknown"))
+
+
+def inverse_saturations(result):
+    """Saturating butterflies and twiddle products of a slot's two inverse transforms, and its clipped DAC rails."""
+    count = 0
+    for bins in result.precoded:
+        time, flags = ifft_fixed(ofdm_tx.place(bins), result.regs["ifft_scale"], count_saturation=True)
+        count += int(flags.sum()) + int(np.count_nonzero(saturates(rnd(time, ofdm_tx.DAC_SHIFT), ofdm_tx.DAC_BITS)))
+    return count
+
 
 def read_time(log, plan, name):
     tag = next((int(k) for k, v in plan["tags"].items() if v["name"] == name), None)
@@ -506,6 +539,15 @@ def check_fronthaul(report, plan, reads, log, frame_zero):
             crc + form <= 2 + plan["rgmii_reset"]
         report.add("fronthaul", "FH_DROP_CRC and FH_DROP_FORMAT count one each, the cut frame aside", ok,
                    f"counted {crc} and {form}")
+
+        # A keep-alive of length 7 to each address, the new one first
+        before, after = reads.get("mac_before"), reads.get("mac_after")
+        counted = None if before is None or after is None else (after - before) % (1 << 32)
+        probes = [f for f in log["rxframes"] if f["kind"] == scenario.KEEPALIVE and f["length"] == 7]
+        order = [bool(f["flags"] & scenario.NEW_DESTINATION) for f in probes]
+        report.add("fronthaul", "after an FH_MAC_HIGH write the new address is judged and the old one ignored",
+                   alive and order == [True, False] and counted == 1,
+                   f"FH_DROP_FORMAT counted {counted} for {len(probes)} bad keep-alives" + dead)
     if plan["rgmii_reset"]:
         cut = log["aborts"]
         report.add("fronthaul", "clk_rgmii reset cut a frame in progress", bool(cut), f"{len(cut)} frames cut")

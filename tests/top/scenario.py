@@ -31,6 +31,7 @@ PPS_CONTROL = 0x003C
 PPS_OFFSET = 0x0040
 RX_CONTROL = 0x0044
 FH_CONTROL = 0x0048
+FH_MAC_HIGH = 0x004C
 CLOCK_STATUS = 0x0100
 MUTE_STATUS = 0x0104
 RX_STATUS = 0x0108
@@ -64,7 +65,18 @@ RESET_WEIGHT = 1 << 12
 
 REFERENCE_CHAIN = 3
 PIVOT_FLOOR_VALUE = 2048
+FFT_MASK_VALUE = 0x600
+IFFT_MASK_VALUE = 0x155
 WRITE_REFUSED_BIT = 1 << 10
+
+# Register timing at the pins
+CAL_AMPLITUDE = 143
+PN_AMPLITUDE = 91
+PN_CHAIN_MASK = 0xDB
+CLIPPED_SLOT = (1, 6)
+CLIPPING_IFFT_MASK = 0x000
+MAC_HIGH = 0x0200
+NEW_MAC_HIGH = 0x0400
 
 # Distributed-unit frame kinds and flags, as tb_top.sv reads them
 DATA = 0
@@ -78,6 +90,7 @@ CUT_BY_RGMII_RESET = 32
 WRONG_ETHERTYPE = 128
 HOLD_SEQUENCE = 256
 REPEAT_SEQUENCE = 512
+NEW_DESTINATION = 1024
 
 # Frame-relative sample of the start of tb slot (tb frame, slot)
 def slot_start(tb_frame, slot_number):
@@ -284,6 +297,8 @@ def build(options, out):
                 pilot = channel.draw(draw_seed, settings_channel, sweep.pilot_grid(), pn_chips().astype(float),
                                      REFERENCE_CHAIN).pilot_adc
                 registers = slot_registers(rng)
+                if (tb_frame, slot_number) == CLIPPED_SLOT:
+                    registers["ifft_scale"] = CLIPPING_IFFT_MASK
                 check = "must"
                 if (tb_frame, slot_number) == tuple(options.weight_reset):
                     check = "weight_reset"
@@ -339,7 +354,7 @@ def build(options, out):
     host.write(USERS, users_word(initial["active_mask"], initial["modulation"]))
     host.write(BETA, initial["beta"])
     host.write(PIVOT_FLOOR, PIVOT_FLOOR_VALUE)
-    host.write(FFT_SCALE, 0x155 << 16 | 0x600)
+    host.write(FFT_SCALE, IFFT_MASK_VALUE << 16 | FFT_MASK_VALUE)
     host.write(PN_CONTROL, 256 << 16 | 0xFF)
     host.write(CALIBRATION, 256 << 16 | REFERENCE_CHAIN)
     host.write(COUPLING_THRESHOLD, 0)
@@ -355,6 +370,11 @@ def build(options, out):
     host.read(CONTROL, "cal_request_pending")
     for name, address in COUNTERS.items():
         host.read(address, f"base0_{name}", -9000 if name == "LATE_MUTES" else None)
+
+    # The image may open a window at a free-running frame start after the
+    # request and run it again in the next frame. CAL_AMPLITUDE is written
+    # just before frame 0 so that it also follows such a start.
+    host.write(CALIBRATION, CAL_AMPLITUDE << 16 | REFERENCE_CHAIN, -400)
 
     # Frame 0: the calibration frame
     host.read(CONTROL, "cal_request_taken", slot_start(0, 0) + 3000)
@@ -373,6 +393,7 @@ def build(options, out):
     host.write(BEAM_SELECT, beam_select_word(3, 0, 1))
     host.read(CAL_STATUS, "cal_solved", slot_start(0, 10) + 1000)
     host.read(MUTE_STATUS, "mute_no_table")
+    host.write(PN_CONTROL, PN_AMPLITUDE << 16 | PN_CHAIN_MASK, slot_start(0, 12) + 1000)
 
     # Frame 1 on: table, baselines, per-slot registers, resets
     host.read(CAL_STATUS, "cal_swapped", slot_start(1, 0) + 1000)
@@ -388,18 +409,27 @@ def build(options, out):
         host.read(CAL_TABLE + 8 * (8 * g + m) + 4, f"table_im_{m}_{g}")
 
     measured = [e for e in data_slots if e["tb_frame"] >= 1]
+    ifft_mask = IFFT_MASK_VALUE
     for entry in measured:
         tb_frame, slot_number = entry["tb_frame"], entry["slot"]
         regs = entry["registers"]
         before = slot_start(tb_frame, slot_number) - SLOT + 500
         host.write(USERS, users_word(regs["active_mask"], regs["modulation"]), before)
         host.write(BETA, regs["beta"])
+        if regs.get("ifft_scale", IFFT_MASK_VALUE) != ifft_mask:
+            ifft_mask = regs.get("ifft_scale", IFFT_MASK_VALUE)
+            host.write(FFT_SCALE, ifft_mask << 16 | FFT_MASK_VALUE)
         if entry["check"] == "weight_reset":
             host.write(CONTROL, CONFIG_VALID | RESET_WEIGHT, slot_start(tb_frame, slot_number) + 4500)
         if entry["check"] in ("must", "weight_reset") and slot_number % 2 == 0:
             host.read(ENGINE_STATUS, f"pass_{tb_frame}_{slot_number}", slot_start(tb_frame, slot_number) + 9800)
         if options.rgmii_reset and (tb_frame, slot_number) == (1, 4):
             host.op("rgmii_reset", slot_start(1, 3) + 900)
+
+    # SAT_IFFT across the clipped slot's two inverse transforms
+    clipped_start = slot_start(*CLIPPED_SLOT)
+    host.read(COUNTERS["SAT_IFFT"], "sat_ifft_before", clipped_start + 1500)
+    host.read(COUNTERS["SAT_IFFT"], "sat_ifft_after", clipped_start + frame.SYMBOL_START[5])
 
     final_at = slot_start(*end_slot) - SLOT + 4000
     host.read(ENGINE_CYCLES_MAX, "engine_cycles_max", final_at)
@@ -411,11 +441,26 @@ def build(options, out):
     host.read(RX_STATUS, "rx_end")
     host.read(FH_STATUS, "fh_end")
 
+    # FH_MAC_HIGH changes for 3,000 samples of the last slot and is restored
+    # before the next status frame leaves from FH_MAC.
+    mac_change = slot_start(*end_slot) - SLOT + 11300
+    if options.errors:
+        host.read(COUNTERS["FH_DROP_FORMAT"], "mac_before", mac_change)
+        host.write(FH_MAC_HIGH, NEW_MAC_HIGH)
+        host.read(COUNTERS["FH_DROP_FORMAT"], "mac_after", mac_change + 3000)
+        host.write(FH_MAC_HIGH, MAC_HIGH)
+
     # Distributed unit: keep-alives, with one 220 us gap in the calibration window
     keepalives = list(range(main_first + 2000, end_sample, 3000))
     stall_start = next(t for t in keepalives if t >= slot_start(0, 3) + 2000)
     stall_end = stall_start + int(220 * 30.72)
     keepalives = [t for t in keepalives if not stall_start < t < stall_end + 1000] + [stall_end]
+
+    # No frame ends between the address change and the first frame to the
+    # new address. A frame end in between would hide a parser that takes the
+    # new address only at a frame end.
+    if options.errors:
+        keepalives = [t for t in keepalives if not mac_change - 100 < t < mac_change + 3500] + [mac_change + 3500]
     for at in sorted(keepalives):
         unit.add(at, KEEPALIVE)
     expected_accepted = 0
@@ -457,6 +502,8 @@ def build(options, out):
         unit.add(slot_start(1, 3) + 6500, DATA, slot_number=4, flags=FOREIGN_MAC | HOLD_SEQUENCE, purpose="foreign", **probe)
         unit.add(slot_start(1, 3) + 7000, DATA, slot_number=4, flags=WRONG_ETHERTYPE | HOLD_SEQUENCE, purpose="ethertype", **probe)
         unit.add(slot_start(1, 4) + 7000, KEEPALIVE, flags=SKIP_SEQUENCE, purpose="sequence_gap")
+        unit.add(mac_change + 2100, KEEPALIVE, data=bytes(7), flags=NEW_DESTINATION, purpose="new_destination")
+        unit.add(mac_change + 2500, KEEPALIVE, data=bytes(7), purpose="old_destination")
 
     # Control
     control = ["pps 0 0", f"end {end_sample} 0"]
@@ -473,7 +520,7 @@ def build(options, out):
             if tb_frame < 0:
                 classes = ["zero" if slot_number == SLOTS_PER_FRAME - 1 else "none"] * 7
             elif tb_frame == 0:
-                classes = ["or_zero" if u in (frame.PN, frame.CAL_BURST) else "zero" for u in uses]
+                classes = ["must" if u == frame.CAL_BURST else "or_zero" if u == frame.PN else "zero" for u in uses]
             else:
                 data = next((e for e in data_slots if (e["tb_frame"], e["slot"]) == (tb_frame, slot_number)), None)
                 classes = ["must"] * 7
@@ -498,6 +545,10 @@ def build(options, out):
         "tags": host.tags,
         "table_entries": table_entries,
         "expected_accepted": expected_accepted,
+        "frame_registers": {str(f): {"cal_amplitude": CAL_AMPLITUDE} if f == 0 else
+                            {"pn_amplitude": PN_AMPLITUDE, "pn_chain_mask": PN_CHAIN_MASK}
+                            for f in range(options.data_frames + 1)},
+        "clipped_slot": list(CLIPPED_SLOT),
         "data_slots": [{**{k: v for k, v in e.items() if k != "bits"},
                         "bits": [None if b is None else int(i) for i, b in enumerate(e["bits"])]}
                        for e in data_slots],

@@ -981,8 +981,8 @@ module tb_top #(
             frame_number = (tb_frame + frame_delta) & 255;
 
             // Ethernet header
-            put_byte(8'h02); put_byte(8'h00); put_byte(8'h00); put_byte(8'h00); put_byte(8'h00);
-            put_byte((flags & 4) ? 8'h99 : 8'h01);
+            put_byte((flags & 1024) ? 8'h04 : 8'h02); put_byte(8'h00); put_byte(8'h00); put_byte(8'h00);
+            put_byte(8'h00); put_byte((flags & 4) ? 8'h99 : 8'h01);
             put_byte(8'h02); put_byte(8'h00); put_byte(8'h00); put_byte(8'h00); put_byte(8'h00); put_byte(8'h02);
             put_byte(8'h88); put_byte((flags & 128) ? 8'hB6 : 8'hB5);
 
