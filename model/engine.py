@@ -173,12 +173,14 @@ def run_pass(hc, e_h, active_mask, beta, floor):
     kill = np.zeros((groups, USERS), dtype=bool)
     floored = np.zeros((groups, USERS), dtype=bool)
     nr_steps = []
-    floor_term = np.int64(max(floor, 1)) << PIVOT_SHIFT
+    # Compare the floor with the pivot of the unshifted column, so that a column of pilot noise
+    # that the shift lifted is still floored. A floor of 0 acts as 1.
+    floor_term = np.int64(max(floor, 1)) << (PIVOT_SHIFT + 2 * n)
     for j in range(USERS):
         pivot = (g[:, j, j, 0] << PIVOT_SHIFT) + beta_term[:, j]
         for k in range(j):
             pivot = pivot - lower[:, j, k, 0] ** 2 - lower[:, j, k, 1] ** 2
-        below = pivot < floor_term
+        below = pivot < floor_term[:, j]
         kill[:, j] = (not active[j]) | empty | below
         floored[:, j] = active[j] & ~empty & below
         mantissa, exponent = normalize_pivot(np.where(kill[:, j], np.int64(1) << (2 * L_UNIT), pivot))
@@ -241,9 +243,9 @@ def run_pass(hc, e_h, active_mask, beta, floor):
     if np.any(np.abs(e_w) >= (1 << (E_W_BITS - 1))):
         raise ValueError("e_w outside its 10-bit field")
 
-    detail = dict(h=h, n=n, hs=hs, gram=gram, s_norm=s_g, g=g, beta_term=beta_term,
-                  pivots=pivots, mantissas=mantissas, ym=ym, e_d=e_d, kill=kill, e_min=e_min,
-                  nr=nr_steps, a18=a18, lower=lower, partial=partial, v=v, shift_b=shift_b, b=b,
+    detail = dict(h=h, n=n, hs=hs, gram=gram, s_norm=s_g, g=g, beta_term=beta_term, floor_term=floor_term,
+                  pivots=pivots, mantissas=mantissas, ym=ym, e_d=e_d, kill=kill, e_min=e_min, nr=nr_steps,
+                  a18=a18, lower=lower, partial=partial, v=v, shift_b=shift_b, b=b,
                   acc_w=acc_w, column_peak=column_peak, s_w=s_w)
     return EngineResult(w=w, e_w=e_w, floored=floored, saturated=saturated, empty=empty,
                         s_g=s_0, f_v=f_v, detail=detail)

@@ -115,11 +115,12 @@ def regularization(hc, beta, floor):
     """BETA and PIVOT_FLOOR in the units of G, as the engine scales them.
 
     Beta is in units of 2^-16 of the group's largest diagonal entry of G,
-    rounded down to a power of two. The engine first shifts every user's
-    column up by n (at most EQ_MAX, 3) towards the group's largest rail, and compares
-    the pivot of that shifted G with the floor on the same scale. Unshifted,
-    user k's floor is therefore 4^-n[k] times the floor of the shifted
-    group. Returns beta (groups,) and floor (groups, 4).
+    rounded down to a power of two. The engine shifts every user's column up
+    by n (at most EQ_MAX, 3) towards the group's largest rail and scales G by
+    the largest shifted diagonal entry. The floor counts units of 2^-16 of
+    that entry, rounded down to a power of two, and is compared with the
+    unshifted pivot, so it is the same for every user of a group.
+    Returns beta (groups,) and floor (groups, 4).
     """
     def power_of_two(x):
         return np.where(x > 0, np.ldexp(1.0, np.floor(np.log2(np.where(x > 0, x, 1.0))).astype(int)), 0.0)
@@ -134,4 +135,4 @@ def regularization(hc, beta, floor):
 
     beta_scale = power_of_two(diagonal.max(axis=1)) / 2.0 ** 16
     shifted_scale = power_of_two((diagonal * 4.0 ** shift).max(axis=1)) / 2.0 ** 16
-    return beta * beta_scale, floor * shifted_scale[:, None] / 4.0 ** shift
+    return beta * beta_scale, np.broadcast_to(floor * shifted_scale[:, None], diagonal.shape).copy()

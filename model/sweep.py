@@ -24,7 +24,7 @@ MAX_JOBS = 6
 CATEGORIES = ("independent", "correlated_beta0", "correlated_beta_lsb", "path_loss", "common_loss", "active_mask")
 PLANTS = ("none", "weight_lsb", "weight_sign", "calibration")
 REFERENCE_CHAIN = 3
-FLOOR = 2048
+FLOOR = 512
 MODULATION = (2, 2, 2, 2)
 
 

@@ -165,8 +165,9 @@ def main():
                     continue
                 saturations += int(result.saturated.sum())
                 pivot = stats["pivots"][:, 1]
-                wrong = (result.floored[:, 1] & (pivot > floor + PIVOT_TOLERANCE)) | (
-                    ~result.floored[:, 1] & (pivot < floor - PIVOT_TOLERANCE))
+                threshold = max(floor, 1) * 4.0 ** result.detail["n"][:, 1]
+                wrong = (result.floored[:, 1] & (pivot > threshold + PIVOT_TOLERANCE)) | (
+                    ~result.floored[:, 1] & (pivot < threshold - PIVOT_TOLERANCE))
                 if wrong.any() or result.floored[:, [0, 2, 3]].any():
                     failures.append(f"rho {rho} beta {beta} floor {floor}: {int(wrong.sum())} user-1 flags "
                                     f"disagree with double precision, "

@@ -23,6 +23,7 @@ module engine_factor #(
     input  wire [2:0]  status_block,
     input  wire        status_empty,
     input  wire [19:0] status_beta_shift,
+    input  wire [11:0] status_column_shift,
 
     output wire [35:0] export_a,
     output wire [35:0] export_b,
@@ -168,14 +169,17 @@ module engine_factor #(
 
     // group status kept per block
     reg [4:0] beta_shift [0:31];
+    reg [1:0] column_shift [0:31];
     reg       empty [0:7];
     integer status_user;
 
     always @(posedge clk)
         if (status_we) begin
             empty[status_block] <= status_empty;
-            for (status_user = 0; status_user < 4; status_user = status_user + 1)
+            for (status_user = 0; status_user < 4; status_user = status_user + 1) begin
                 beta_shift[{status_block, status_user[1:0]}] <= status_beta_shift[5 * status_user +: 5];
+                column_shift[{status_block, status_user[1:0]}] <= status_column_shift[3 * status_user +: 2];
+            end
         end
 
     // control pipeline
@@ -215,9 +219,11 @@ module engine_factor #(
     reg  signed [17:0] x0, y0, x1, y1;
     reg  [35:0] init_a_4;
     reg  [4:0]  beta_shift_3;
+    reg  [1:0]  column_shift_3;
 
     always @(posedge clk) begin
         beta_shift_3 <= beta_shift[{block_2, uc_2[UC_USER +: 2]}];
+        column_shift_3 <= column_shift[{block_2, uc_2[UC_USER +: 2]}];
 
         x0 <= uc_3[UC_NEG] ? -pick_0 : pick_0;
         y0 <= uc_3[UC_Y0] ? rf_b[17:0] : rf_b[35:18];
@@ -229,11 +235,14 @@ module engine_factor #(
     // stage 4: products, the beta term and the initial value
     reg signed [35:0] p0, p1;
     reg [38:0] beta_term;
+    reg [1:0]  column_shift_4, column_shift_5;
 
     always @(posedge clk) begin
         p0 <= x0 * y0;
         p1 <= x1 * y1;
         beta_term <= {23'd0, beta} << beta_shift_3;
+        column_shift_4 <= column_shift_3;
+        column_shift_5 <= column_shift_4;
     end
 
     wire signed [41:0] a_re = {{24{init_a_4[35]}}, init_a_4[35:18]};
@@ -291,13 +300,21 @@ module engine_factor #(
     reg        live_seen [0:7];
     reg [7:0]  saturated [0:7];
 
+    // The floor is compared with the pivot of the unshifted column, floor << (17 + 2 n), so a
+    // user that the column shift lifted out of the noise is still floored. The term is
+    // registered beside the stage-6 sum to keep its shift out of the compare.
+    wire [15:0] floor_lsb = (floor_level == 16'd0) ? 16'd1 : floor_level;
+    reg  [21:0] floor_scaled_6;
+
+    always @(posedge clk)
+        floor_scaled_6 <= {6'd0, floor_lsb} << {column_shift_5, 1'b0};
+
     // stage 6: pivot length and kill test, and the rounding shift of every kind; the pivot
     // normalizes to an odd shift s and e_d = (s - 17) / 2, and a killed pivot rounds the
     // constant 2^34 with a shift of 19
     wire [1:0]  user_6 = uc_6[UC_USER +: 2];
     wire [4:0]  slot_6 = {block_6, user_6};
-    wire [15:0] floor_lsb = (floor_level == 16'd0) ? 16'd1 : floor_level;
-    wire signed [41:0] floor_term = $signed({9'd0, floor_lsb, 17'd0});
+    wire signed [41:0] floor_term = $signed({3'd0, floor_scaled_6, 17'd0});
     wire [5:0]  pivot_length = bit_length(sum_re_6);
     wire signed [7:0] pivot_shift = {2'b00, pivot_length} - 8'sd17 + {7'd0, pivot_length[0]};
     // a pivot below one LSB of G is always floored

@@ -156,7 +156,8 @@ module engine_lane #(
         .user_mask(user_mask), .beta(beta), .floor_level(floor_level),
         .inject_we(inject_we), .inject_addr(inject_addr), .inject_data(inject_data),
         .status_we(status_we), .status_block(status_block), .status_empty(status_empty),
-        .status_beta_shift(status_beta_shift), .export_a(export_a), .export_b(export_b),
+        .status_beta_shift(status_beta_shift), .status_column_shift(status_shift),
+        .export_a(export_a), .export_b(export_b),
         .uc_pipe(uc_pipe), .uc_pipe_shared(uc_pipe_shared),
         .query_block(next_block), .query_e_min(query_e_min), .query_kill(query_kill),
         .query_saturated(query_saturated));
