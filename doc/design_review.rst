@@ -142,8 +142,9 @@ Review findings
        zeroing of the whole group.
      - T-09
      - fails (listed). The model tests and the engine unit tests pass at a
-       floor of 16, and the SIR sweep has no engine saturation, but it misses
-       the bar on floor decisions (DR-20).
+       floor of 16. The SIR sweep at its floor of 512 has one engine
+       saturation in 1,000 draws and misses the bar, mostly on floor
+       decisions (DR-20).
    * - DR-9
      - A three-multiplier complex product pre-adds two 18-bit rails into a
        19-bit operand, and the ECP5 multiplier takes 18 bits with no pre-adder.
@@ -226,7 +227,10 @@ Review findings
      - degrades
      - A pivot below the floor drops only that user in that group (zero column,
        identity row and column), the other users are solved normally, and
-       floored users are counted per user.
+       floored users are counted per user. The floor is compared with the
+       pivot of the user's unshifted column, so the column of a terminal that
+       has lost power, which holds only pilot noise, is floored although the
+       column shift of DR-17 lifts it.
      - T-09, T-16
      - passes in the engine unit's bench. T-16 at the top level is not built.
    * - DR-16
@@ -265,8 +269,9 @@ Departures and later findings
      - The engine shifts each user's column of Hc up by n_k bits (0 to 3)
        before the Gram, so that its largest rail comes close to 2^16, and
        undoes the shift on W. The interface keeps one e_h per group and one
-       e_w per group. The pivot floor is compared after the shift, so relative
-       to a user's own power it moves by up to 16 times from group to group.
+       e_w per group. The pivot floor is compared with the pivot of the
+       unshifted column, so it is the same fraction of the group scale for
+       every user and a weak user meets the same floor as a strong one.
      - T-09, T-12
      - run recorded. No user loses 0.5 dB at a 20 dB spread with estimates at
        20 and 30 dB SNR in the engine numerics, and the sweep's path loss
@@ -301,11 +306,11 @@ Departures and later findings
        at 75.3%, above the requirements' fill.
 
    * - DR-20
-     - In the 1,000-draw sweep, 11 users in 7 correlated-pair draws miss the
-       0.5 dB bar by up to 1.366 dB. In each, one group's pivot sits within
-       rounding distance of PIVOT_FLOOR and the fixed and double chains take
+     - In the 1,000-draw sweep at PIVOT_FLOOR 512, 6 users in 5 draws miss
+       the 0.5 dB bar by up to 1.270 dB because one group's pivot sits within
+       rounding distance of the floor and the fixed and double chains take
        opposite floor decisions. With the fixed chain's decisions the double
-       chain comes within 0.01 dB.
+       chain comes within 0.03 dB.
      - blocks
      - None yet. A floor decision robust to rounding, for example a pivot
        formed the same way in both chains, is the proposed fix. The bar is not

@@ -661,15 +661,20 @@ Notes on the configuration fields:
   cause.
 * BETA and FLOOR are unsigned fractions of the group's G scale with 16
   fraction bits. A Cholesky pivot strictly below the floor drops that user in
-  that group, and a pivot equal to the floor is kept. A FLOOR of 0 acts as 1,
+  that group, and a pivot equal to the floor is kept. The floor is compared
+  with the pivot of the user's unshifted column, so it is the same fraction
+  of the group scale for every user, and a terminal whose column holds only
+  pilot noise is dropped like any other weak user. A FLOOR of 0 acts as 1,
   so a pivot under one LSB of G is always dropped and no pivot at or below
-  zero is ever used. The exact arithmetic, including the per-user column
-  shift that the floor is compared after, is in "Weight engine".
-* PIVOT_FLOOR keeps its reset value of 0 (acting as 1). The only setting at
-  which the SIR bar has been measured is 2,048, the operating point of
-  "Model verification". "Weight engine" recommends 16 from exact channels,
-  which leave out the error of averaging over a group. The host must write
-  the floor, and the choice between the two is open.
+  zero is ever used. The exact arithmetic is in "Weight engine".
+* PIVOT_FLOOR keeps its reset value of 0 (acting as 1). "Weight engine"
+  recommends 16, which drops a terminal that has lost power in every group
+  when the other users' pilots arrive about 40 dB above the noise, and
+  keeps users 20 dB down, but the model sweep at 16 misses the SIR bar for
+  227 users of correlated pairs that the floor keeps. The SIR bar of "Model
+  verification" is measured at 512, which also drops pairs correlated above
+  about 0.995 but floors a user 20 dB down in about half of its groups. The
+  host must write the floor, and the choice is open.
 * FFT_MASK and IFFT_MASK bit s halves the output of butterfly stage s. The
   FFT_MASK reset value (0x600) is the pilot operating point of "FFT and IFFT
   cores". The IFFT_MASK reset value (0x155, five scaled stages) assumed

@@ -408,7 +408,7 @@ Release checks
      - The model's SIR sweep, each user within 0.5 dB of double precision,
        misses printed. It is described in the model verification document.
      - release
-     - run recorded, fails (listed). 11 misses in 1,000 draws (DR-20).
+     - run recorded, fails (listed). 7 misses in 1,000 draws (DR-20).
 
 A check that we write must be seen to fail once on a bad input before it
 counts, and the run that showed it is recorded with the check.

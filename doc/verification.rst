@@ -105,14 +105,15 @@ windows as the fixed chain and works in float from there:
 
 BETA is in units of ``2^-16`` of the group's largest diagonal entry of G,
 rounded down to a power of two, which is the scale that the engine uses.
-PIVOT_FLOOR has the same unit, but the engine compares it with the pivots of
-a G whose user columns were first shifted up by ``n_k`` (at most 3) towards
-the group's largest rail. The reference therefore computes ``n_k`` from the
-peak rails of its own ``Hc`` and gives user ``k`` the floor
-``PIVOT_FLOOR * 2^(p - 16) / 4^n_k``, with ``2^p`` the largest shifted
-diagonal rounded down to a power of two. Since the reference derives these
-scales from its own ``Hc``, the two chains can differ by a power of two only
-where a value sits on a power of two.
+The engine scales its G by the largest diagonal entry after shifting each
+user's column up by ``n_k`` (at most 3) towards the group's largest rail,
+and compares PIVOT_FLOOR with the pivot of the unshifted column in units of
+``2^-16`` of that scale. The reference therefore computes ``n_k`` from the
+peak rails of its own ``Hc`` and gives every user of the group the floor
+``PIVOT_FLOOR * 2^(p - 16)``, with ``2^p`` the largest shifted diagonal
+rounded down to a power of two. Since the reference derives these scales
+from its own ``Hc``, the two chains can differ by a power of two only where
+a value sits on a power of two.
 
 Users are taken in index order, and a user whose Cholesky pivot (the Schur
 complement of the users already kept, beta included) is below its floor or
@@ -189,21 +190,24 @@ delay spread and mismatch.
    * - active_mask
      - a random ACTIVE_MASK from 1 to 14, BETA 1
 
-PIVOT_FLOOR is 2,048 in every category unless ``--floor`` says otherwise.
-We chose it for the sweep because zero-forcing per 12-subcarrier group
-cannot serve a pair whose pivot is a few percent of its own power. At 300 ns
-rms the channel departs from its group mean by about -20 dB of its power,
-which is ``(2 pi 300 ns)^2`` times the variance of the 12 subcarrier
-frequencies (``143 / 12 * (15 kHz)^2``). The inverse amplifies that by one
-over the pivot, and every user's SIR falls to a few dB. In double precision
-the median SIR of the correlated draws is 24.0 dB with this floor and 5.7
-and 7.1 dB with a floor of 0 (the runs under Results). A floor of 2,048 is
-``2^-5`` of the group scale, so it drops a user whose pivot is under about
-3% of its own column power, a correlation above about 0.98. Note that the engine compares
-pivots after shifting each user's column by its peak rail. A column's power
-can be anything from one to sixteen times its peak rail squared, so the
-threshold relative to the user's own power moves by up to that factor from
-draw to draw. The register's reset value stays 0, and a host that keeps it
+PIVOT_FLOOR is 512 in every category unless ``--floor`` says otherwise. The
+sweep needs a high floor because zero-forcing per 12-subcarrier group cannot
+serve a pair whose pivot is a few percent of its own power. At 300 ns rms
+the channel departs from its group mean by about -20 dB of its power, which
+is ``(2 pi 300 ns)^2`` times the variance of the 12 subcarrier frequencies
+(``143 / 12 * (15 kHz)^2``). The inverse amplifies that by one over the
+pivot, and every user's SIR falls to a few dB. In double precision the
+median SIR of the correlated draws is 16.3 and 17.7 dB with this floor, 25.0
+and 25.5 dB with 2,048, and 5.7 and 7.1 dB with a floor of 0 (the runs under
+Results). The floor is a fraction of the group scale for every user, so it
+cannot tell a correlated pair from a weak user. A floor of 512 is ``2^-7``
+of the group scale. For the users of the correlated categories, which lie
+within 3 dB of each other and mostly within one bit of the group's largest
+rail, it drops a pivot under about 1% of the user's own column power, a
+correlation above about 0.995. The price is in the path loss category, where
+a user 20 dB down is floored wherever its pivot is under about half its own
+power, which is in 9,017 of its 16,700 groups. At 2,048 it would be floored
+in 16,241. The register's reset value stays 0, and a host that keeps it
 there gets the figures of the floor-0 run under Results.
 
 The FFT and IFFT masks are the reset values, the calibration threshold is 0
@@ -282,99 +286,114 @@ user by up to 30 dB at the ADC. DR-9 has its engine test in
 Results
 -------
 
-The current result is the second full sweep, run on commit dbdd6d4 (the
-model files are unchanged at ead8bc5) at the sweep's floor of 2,048, after
-the engine moved the off-diagonal entries of its inverse factor two bits
-below the diagonal and the reference compared the floor after the same
-column shift as the engine. The run record is
-``runs/2026-12-21-model-sweep-2``.
+The current result is the third full sweep, run on commit 77d7100 at the
+sweep's floor of 512, after the engine and the reference moved the floor
+comparison to the pivot of the unshifted column. The run record is
+``runs/2026-12-23-model-sweep-3``, which also has runs of the same model at
+2,048 and 16.
 
 .. code-block:: text
 
-   python3 -m model.sweep --draws 1000 --seed 1 --jobs 4 --out build/sweep/dbdd6d4
-   1000 draws, 1000 completed, 0 failed, 11 misses, worst difference 1.366 dB at seed 127 user 2
+   python3 -m model.sweep --draws 1000 --seed 1 --jobs 4 --out build/sweep/
+   1000 draws, 1000 completed, 0 failed, 7 misses, worst difference 1.270 dB at seed 175 user 1
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 17 17
+   :widths: 30 14 14 14 14 14
 
    * - Category
      - Draws
      - Misses
      - Worst difference (dB)
+     - Median double SIR (dB)
      - Engine saturations
    * - independent
      - 166
      - 0
      - 0.009
+     - 25.0
      - 0
    * - correlated, beta 0
      - 167
-     - 5
-     - 1.366
+     - 4
+     - 1.270
+     - 16.3
      - 0
    * - correlated, beta one LSB
      - 167
-     - 6
-     - 1.088
-     - 0
+     - 2
+     - 0.696
+     - 17.7
+     - 1
    * - path loss
      - 167
-     - 0
-     - 0.014
+     - 1
+     - 0.525
+     - 16.1
      - 0
    * - common loss
      - 167
      - 0
      - 0.153
+     - 25.0
      - 0
    * - active mask
      - 166
      - 0
      - 0.006
+     - 30.5
      - 0
 
-The bar is not met. 11 users in 7 draws miss, all in the correlated
-categories, and the sweep exits with status 1. In every one of them a single
-group's pivot sits within rounding distance of the floor, and the fixed and
-double chains take opposite floor decisions there. With the fixed chain's
-decisions applied to the double-precision chain, every missing user lands
-within 0.01 dB, so the rounding itself costs nothing. They stay misses,
-because the reference makes its own decisions and the bar is not eased
-("Design review", DR-20). Outside the correlated categories the worst
-difference is 0.153 dB.
-
-The first sweep, on the working tree of 2026-12-21 before that change
-(``runs/2026-12-21-model-sweep``), missed for 23 users in 11 draws with a
-worst difference of 23.45 dB. Twelve of those misses came from single
-saturations of the inverse factor's off-diagonal entries, which the second
-sweep no longer shows, and the other eleven were the same kind of floor
-decision as above. It also ran at the register's reset value of
-PIVOT_FLOOR (0, which the engine takes as 1). There the correlated draws
-reach a median double SIR of only 5.7 and 7.1 dB and the engine misses for
-231 users, because every pair in those categories keeps a pivot 17 dB or
-more under its own power. The reset value has not been swept since, and
-neither has the floor of 16 that "Weight engine" recommends.
+The bar is not met. 7 users in 6 draws miss, and the sweep exits with
+status 1. In six of them a single group's pivot sits within rounding distance
+of the floor, and the fixed and double chains take opposite floor decisions
+there. With the fixed chain's decisions applied to the double-precision
+chain, each of those users lands within 0.03 dB. They stay misses, because
+the reference makes its own decisions and the bar is not eased ("Design
+review", DR-20). The seventh (seed 601, 0.55 dB) is the engine's own
+rounding on a correlated pair that the floor keeps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Figure
      - First sweep
      - Second sweep
+     - Third, at 2,048
+     - Third, at 512
    * - Misses (users)
      - 23
      - 11
+     - 13
+     - 7
    * - Misses from floor decisions
      - 11
      - 11
+     - 13
+     - 6
    * - Engine saturations
      - 4
      - 0
+     - 0
+     - 1
    * - Worst difference
      - 23.45 dB
      - 1.37 dB
+     - 5.19 dB
+     - 1.27 dB
+
+The first sweep, on the working tree of 2026-12-21
+(``runs/2026-12-21-model-sweep``), had twelve misses from single saturations
+of the inverse factor's off-diagonal entries, which the later sweeps no
+longer show. It also ran at the register's reset value of PIVOT_FLOOR (0,
+which the engine takes as 1). There the correlated draws reach a median
+double SIR of only 5.7 and 7.1 dB and the engine misses for 231 users,
+because every pair in those categories keeps a pivot 17 dB or more under its
+own power. At the recommended floor of 16 the third sweep gives much the
+same, 227 misses and a median of 5.8 and 7.2 dB. The second sweep ran at
+2,048 with the floor compared after the column shift
+(``runs/2026-12-21-model-sweep-2``).
 
 The first run's median of SIR minus end-to-end SINR was 0.06 to 0.16 dB per
 category, so the IFFT and DAC rounding add little. Both runs used the
@@ -382,7 +401,7 @@ IFFT_MASK reset value (0x155) and no other mask.
 
 CI runs the reduced sweep of ``tests/model/test_sweep.py`` (60 draws from
 seed 1, ten per category) and requires no miss and no failed draw. None of
-the 11 missing seeds lies in that range.
+the 7 missing seeds lies in that range.
 
 What the sweep leaves out
 -------------------------

@@ -86,11 +86,22 @@ floor enter as
 
 .. code-block:: text
 
-   t_j       = max(17 + s_0 + 2 n_j - s_g, 0)
-   beta_j    = beta << t_j
-   floor_lsb = max(floor, 1) << 17
+   t_j     = max(17 + s_0 + 2 n_j - s_g, 0)
+   beta_j  = beta << t_j
+   floor_j = max(floor, 1) << (17 + 2 n_j)
 
-``t_j`` is at most 23, so ``beta_j`` stays below ``2^39``.
+``t_j`` is at most 23, so ``beta_j`` stays below ``2^39``, and ``floor_j``
+stays below ``2^39`` as well.
+
+The floor is judged on the unshifted column. The shift multiplies user
+``j``'s pivot by ``4^n_j``, and ``floor_j`` carries the same factor, so
+``P_j < floor_j`` means that the pivot of the unshifted column is below
+FLOOR LSBs of ``G``. Every user of a group therefore meets the same floor,
+whatever its shift. This matters for a terminal that has lost power. Its
+column then holds only pilot noise, and the shift lifts that noise by up to
+18 dB. Compared after the shift, such a column would pass a floor of 16, and
+its zero-forcing weights, far larger than the other users', would set the
+group's ``e_w``, so that the precoder zeroes the whole group for overflow.
 
 Factor and reciprocal square roots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,14 +111,14 @@ For ``j`` = 0 to 3 in order:
 .. code-block:: text
 
    P_j  = (G_jj << 17) + beta_j - sum over k < j of (L_jk.re^2 + L_jk.im^2)
-   kill = user j inactive, or the group empty, or P_j < floor_lsb
+   kill = user j inactive, or the group empty, or P_j < floor_j
    A_ij = G_i0 for j = 0, else sat(rnd((G_ij << 17) - sum over k < j of L_ik conj(L_jk), 17))
    L_ij = sat(rnd(A_ij r_j, 16 + e_j))                  for i > j
 
-A killed user is floored when it is active and the group is not empty, so a
-floor of 0 still floors a pivot below one LSB of ``G``, and no pivot at or
-below zero reaches the reciprocal square root. The pivot is normalized to an
-odd shift:
+A killed user is floored when it is active and the group is not empty. Since
+``floor_j`` is at least ``2^17``, a floor of 0 still floors a pivot below one
+LSB of ``G``, and no pivot at or below zero reaches the reciprocal square
+root. The pivot is normalized to an odd shift:
 
 .. code-block:: text
 
@@ -158,7 +169,9 @@ times the largest diagonal entry, and with only one bit of headroom the clip
 cost three users 11 to 23 dB. Two bits hold at least four times the largest
 diagonal entry, which covered every group of a 600-draw sweep. The price is a
 coarser off-diagonal LSB, which raises the median error of ``W`` from 6e-5 to
-8e-5.
+8e-5. At the sweep's present floor of 512, which keeps more of the correlated
+pairs, one ``S`` entry clips in 1,000 draws (seed 488), and no user of that
+draw loses more than 0.2 dB (``runs/2026-12-23-model-sweep-3``).
 
 Products and the exponent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +280,7 @@ and 1 and floors 0, 1 and 16. With estimation noise it measures each user's
 SIR on the true channel for our weights and for double-precision ZF or RZF
 from the same estimate, and lists every user that loses more than 0.5 dB. The
 run below is ``PYTHONPATH=. python3 tools/engine_numerics.py`` (1,000 draws a case, seed 7,
-floor 16) on 2026-12-21.
+floor 16) at commit 77d7100.
 
 .. list-table::
    :header-rows: 1
@@ -299,12 +312,12 @@ floor 16) on 2026-12-21.
      - 
      - 0
    * - pair at 0.9999, floor 16
-     - 6e-5
-     - user 1 floored in 69% of draws
+     - 5e-5
+     - user 1 floored in 78% of draws
      - 
      - 0
    * - pair at 0.99999, floor 16
-     - 5e-5
+     - 4.5e-5
      - user 1 floored in every draw
      - 
      - 0
@@ -323,11 +336,50 @@ On the correlated pairs the sweep checks the cases of review finding DR-8.
 At 0.9999 with beta 0 the largest entry of ``W`` is about 40 times the inverse
 column norm of ``Hc`` and is held without a clip, because ``e_w`` comes from
 ``W``. At the recommended floor of 16 no rail clips, user 1 is floored exactly
-when its double-precision pivot is below the floor (within 4 LSBs), users 0,
-2 and 3 are never floored and no pivot at or below zero reaches the rsqrt.
-With a floor of 0 or 1 a pivot of a few LSBs is kept; it carries only a few
-significant bits, so the pair's separation is poor and, at 0.99999, rails of
-``V`` clip and are counted. We therefore recommend FLOOR = 16.
+when its double-precision pivot is below its floor ``floor_j``, within 4
+LSBs of ``G``, users 0, 2 and 3 are never floored and no pivot at or below
+zero reaches the rsqrt. With a floor of 0 or 1 a pivot of a few LSBs is
+kept. It carries only a few significant bits, so the pair's separation is
+poor and, at 0.99999, rails of ``V`` clip and are counted.
+
+The floor must also drop a terminal that has lost power. A floor of 16 lies
+36 to 39 dB under the group's largest shifted diagonal entry, and the column
+of a silent terminal holds the pilot estimate's noise. We checked this with
+``runs/2026-12-23-model-sweep-3/lost_terminal.py``, which takes eight draws
+of the model's channel, front end and calibration, makes one of the four
+users 60 dB weaker (each user in two draws) and sets TX_SCALE two above the
+median ``e_w`` of the pass before the loss, with BETA 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pilot SNR
+     - Lost user floored (groups of 100)
+     - Groups zeroed for overflow
+     - Largest lost pivot over its floor
+   * - 30 dB
+     - 78 to 93
+     - 7 to 22
+     - +5.6 dB
+   * - 35 dB
+     - 99 to 100
+     - 0 to 1
+     - +0.9 dB
+   * - 40 dB
+     - 100
+     - 0
+     - -4.1 dB
+
+The other three users are never floored, and their smallest pivot is 19.9
+dB above the floor. Before the loss no group is zeroed. The pilot SNR is the
+channel model's, per received pilot bin before the three-tone average. So at
+16 the floor drops a lost terminal in every group once the pilot arrives
+about 40 dB above the noise, and with a noisier pilot some groups keep the
+noise column and go out as zeros. We therefore recommend FLOOR = 16. A host
+that sees zeroed groups with a silent terminal can raise it, at the price of
+flooring weak users earlier, because the floor is the same fraction of the
+group scale for every user.
 
 Review finding DR-9 asks for full-scale mantissas of equal and opposite sign.
 ``test_full_scale_opposite_signs`` runs a Hadamard pattern at ``+-(2^17 - 1)``
@@ -515,9 +567,10 @@ Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 Out of context on the 85k device, grade 7, ``weight_engine`` alone uses the
-figures below and meets clk_weight with the 81.92 MHz target on three seeds
-(83.34, 87.73 and 84.50 MHz). The second engine area run record of 2026-12-21
-gives the commands, the reports and the figures from before that work.
+figures below and meets clk_weight with the 81.92 MHz target on seeds 1 and
+2 (84.62 and 90.24 MHz). The run record ``runs/2026-12-23-engine-floor-ooc``
+gives the command and the reports, and the second engine area run record of
+2026-12-21 the figures from before the area work.
 
 .. list-table::
    :header-rows: 1
@@ -527,13 +580,13 @@ gives the commands, the reports and the figures from before that work.
      - Used
      - Plan
    * - TRELLIS_COMB (logic, carry and LUT RAM)
-     - 15,258
+     - 15,350
      - 8,000
    * - Registers
-     - 6,722
+     - 6,778
      -
    * - TRELLIS_DPR16X4
-     - 296
+     - 304
      -
    * - DP16KD
      - 14
@@ -542,8 +595,10 @@ gives the commands, the reports and the figures from before that work.
      - 28
      - 16
 
-Synthesized without flattening, as the whole-image flow does, the engine
-takes 13,060 LUT4 with each carry cell counted as two, 6,856 registers and
+The per-unit figures that follow come from the second area pass, before the factor kept
+the column shifts for the floor (56 registers and about 90 cells more in the
+run above). Synthesized without flattening, as the whole-image flow does,
+the engine takes 13,060 LUT4 with each carry cell counted as two, 6,856 registers and
 296 TRELLIS_DPR16X4. A lane takes about 6,400 LUT4. Of these the product
 unit with its two MACs takes 1,968, the factor with its rounding pair 1,872
 (lane 0, which holds the microcode pipeline), the Gram unit 1,311, the writer

@@ -4,12 +4,12 @@ Production baseband image of an eight-chain hybrid-beamforming radio unit, writt
 
 ## Where the design stands
 
-Every unit of the image is written at full width and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The top-level testbench drives the whole image from its pins and passes all 95 of its checks, with every DAC sample of seven consecutive slots compared bit for bit with the model. The image places and routes at 75% of the logic cells, and every clock but clk_core meets its target on at least two of the three seeds that routed. clk_core reaches 58.39 to 75.58 MHz of 92.16 MHz on three seeds, because paths between the FFT cores and the estimator's control cross the die without a register. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 11 users in 1,000 channel draws, all from pivot-floor decisions at rounding level.
+Every unit of the image is written at full width and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The top-level testbench drives the whole image from its pins and passes all 95 of its checks, with every DAC sample of seven consecutive slots compared bit for bit with the model. The image places and routes at 75% of the logic cells, and every clock but clk_core meets its target on at least two of the three seeds that routed. clk_core reaches 58.39 to 75.58 MHz of 92.16 MHz on three seeds, because paths between the FFT cores and the estimator's control cross the die without a register. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 7 users in 1,000 channel draws, six of them from pivot-floor decisions at rounding level.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
 | Pin and bank plan | frozen | 125 pins, 36 LVDS pairs, checked against the Trellis database; I/O ring placed and routed clean on four seeds | `runs/2026-12-21-io-ring` (working tree on 9c374cc, committed as eb9f392) |
-| Model sweep, 0.5 dB SIR bar | not met | 1,000 draws, 11 misses, worst 1.366 dB (seed 127, user 2) | `runs/2026-12-21-model-sweep-2`, commit dbdd6d4 |
+| Model sweep, 0.5 dB SIR bar | not met | 1,000 draws, 7 misses, worst 1.270 dB (seed 175, user 1) | `runs/2026-12-23-model-sweep-3`, commit 77d7100 |
 | Weight engine, 100 groups | met | 5,684 of 6,200 clk_weight cycles, in the unit testbench and at the top level | `tests/test_unit_engine.py`, `tests/test_top.py`, commit a457c68 |
 | Main path, symbol 4 and 5 stores | met | 1,647 to 1,648 clk_core cycles before symbol 4 starts, 4,127 to 4,128 before symbol 5, in four data slots | `tests/test_top.py` (`make test`), commit a457c68 |
 | Top-level testbench | passing | 95 of 95 checks; frame 1 slots 0 to 6 compared bit for bit, with users, modulation and beta changing between slots 2, 3 and 4 | `tests/test_top.py` (`make test`), commit a457c68 |
@@ -40,10 +40,10 @@ Every failing test stays in and runs. Those with a known cause are listed in `te
 | clk_core | 58.39 to 75.58 MHz of 92.16 MHz on the three routed seeds, and clk_sys 101.76 MHz of 125 MHz on seed 4 | unregistered control paths from the FFT cores and `rst_core` through `fft_share` into the estimator cross the die, and the register bank's shadow-copy enable fans out across it; the fixes planned next are in `runs/2026-12-21-full-pnr-2` |
 | Fill | 58,769 LUTs after synthesis against the requirements' 48,100, 75.3% of the logic cells against about 58% | FFT cores (20,264 against 18,000), pilot_est (7,598 against 3,000), weight engine (13,060 against 8,000) and the register block (4,366 against 2,500) are over their estimates (DR-19); two area passes on 2026-12-21 cut 7,600 LUTs and 22,600 registers |
 | Memories | 192 of 208 EBRs, against the plan's 161 | delay lines and register files moved from logic to block RAM in the area passes |
-| SIR bar | 11 users in 7 draws miss 0.5 dB in the 1,000-draw sweep | pivots within rounding distance of PIVOT_FLOOR take opposite decisions in the fixed and double chains (DR-20); with the fixed decisions every such user is within 0.01 dB |
+| SIR bar | 7 users in 6 draws miss 0.5 dB in the 1,000-draw sweep at PIVOT_FLOOR 512 | six are pivots within rounding distance of the floor that take opposite decisions in the fixed and double chains (DR-20), and are within 0.03 dB with the fixed decisions; one is the engine's rounding on a correlated pair (0.55 dB) |
 | Unit timing | pilot_est misses 122.88 MHz on one of four seeds, the precoder and the register block's clk_sys on one of three | out of context; the misses are routes to and from multipliers and EBRs whose own registers Yosys does not use |
 | DR-16 | the marker capture margin cannot be shown | nextpnr gives the global clock network zero delay and reports no hold |
-| PIVOT_FLOOR | its reset value 0 lets a near-singular pair drop an independent user | the engine recommends 16 and the sweep uses 2048; the reset value is not decided |
+| PIVOT_FLOOR | its reset value 0 lets a near-singular pair drop an independent user | the engine recommends 16, which drops a lost terminal but misses the SIR bar on correlated pairs; the sweep uses 512, which floors a user 20 dB down in about half its groups; the reset value is not decided |
 | Four-state and models | the FFT core's input delay index is a 32-bit difference that Icarus evaluates as unknown; the register block's output-registered status RAM and the FFT's hand-placed adders are simulated through behavioural models under `ifdef SYNTHESIS` | CI proves every adder setting that the FFT uses equal to Yosys's carry-cell model (`tests/test_fft_adder.py`); the status RAM's two-cycle read was never simulated as placed |
 | Not built | 256-QAM on the downlink; full-length Verilator runs at the stated rates; line coverage; the netlist smoke test; DR-6 random fronthaul stops; a check of the routed crossing delays against the crossing table | later work; the four-state top-level run exists as a `long` test and was not run on this commit |
 | Resources | weight engine 28 multipliers (plan 16), design 141 of 156 multipliers | exact four-multiplier complex products (DR-18) |
