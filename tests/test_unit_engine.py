@@ -8,6 +8,8 @@ from pathlib import Path
 import numpy as np
 import pytest
 
+from model import precoder
+from tests.model import lost_terminal
 from tests.unit.engine import engine_vectors
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -78,7 +80,8 @@ def pass_counts(log):
 def test_pass(bench, name):
     """unequal_power: users 0 to 20 dB down, an empty group, stray starts while busy. near_singular: DR-8
     pairs at beta 0 and 1, floors 0 and 16. full_scale: the DR-9 mantissas. faded_user: one user faded in
-    a third of the groups. every_mask: all 16 masks with data left in the inactive columns."""
+    a third of the groups. every_mask: all 16 masks with data left in the inactive columns. lost_terminal:
+    channels of a slot in which one user's pilot fell 60 dB."""
     code, log = run_once(bench, name)
     assert_passed(code, log)
 
@@ -103,6 +106,50 @@ def test_faded_user_floors_only_that_user(bench):
     for number, values in counts.items():
         floored = values[:4]
         assert floored[0] == floored[1] == floored[3] == 0 and floored[2] > 0, f"pass {number}: floored {floored}"
+
+
+def rtl_words(name, number):
+    """Weights (groups, 8, 4, 2), e_w and floored bits (groups, 4) as the engine wrote them in a pass."""
+    directory = BUILD / name
+    words = [int(line, 16) for line in (directory / f"rtl_w_{number}.hex").read_text().split()]
+    status = np.array([int(line, 16) for line in (directory / f"rtl_status_{number}.hex").read_text().split()])
+    assert len(words) == 32 * engine_vectors.GROUPS and len(status) == engine_vectors.GROUPS
+    rails = np.array([[word >> 18, word & 0x3FFFF] for word in words], dtype=np.int64)
+    rails = np.where(rails >= 1 << 17, rails - (1 << 18), rails)
+    e_w = np.where(status & 0x200, (status & 0x3FF) - 1024, status & 0x3FF)
+    floored = (status[:, None] >> (10 + np.arange(4))) & 1
+    return rails.reshape(engine_vectors.GROUPS, 8, 4, 2), e_w, floored.astype(bool)
+
+
+def test_lost_terminal_floors_only_that_user(bench):
+    """From the engine's own words: a user whose pilot fell 60 dB is floored in every group at floor 16
+    and at 2,048, no other user is floored, and no group exceeds a TX_SCALE two above the median e_w of
+    the slot before the loss."""
+    code, log = run_once(bench, "lost_terminal")
+    passes = engine_vectors.run_lost_terminal(SEED)
+    counts = pass_counts(log)
+    assert len(counts) == len(passes), log[-3000:]
+
+    _, e_w, floored = rtl_words("lost_terminal", 0)
+    assert not floored.any(), f"before the loss: floored {floored.sum(axis=0).tolist()}"
+    tx_scale = int(np.median(e_w)) + lost_terminal.HEADROOM
+
+    problems = []
+    for number, item in enumerate(passes[1:], start=1):
+        lost = (number - 1) % engine_vectors.USERS
+        w, e_w, floored = rtl_words("lost_terminal", number)
+        expected = [engine_vectors.GROUPS if k == lost else 0 for k in range(engine_vectors.USERS)]
+        _, zeroed = precoder.alignment(w, e_w, None, tx_scale)
+        at_floor = item.floor == lost_terminal.FLOOR
+        if at_floor and (floored.sum(axis=0).tolist() != expected or counts[number][:4] != expected):
+            problems.append(f"pass {number} floor {item.floor}, user {lost} lost: status words floored "
+                            f"{floored.sum(axis=0).tolist()}, count ports {counts[number][:4]}")
+        if not floored[:, lost].all() or zeroed.any():
+            problems.append(f"pass {number} floor {item.floor}, user {lost} lost: floored in "
+                            f"{int(floored[:, lost].sum())} groups, {int(zeroed.sum())} groups above "
+                            f"TX_SCALE {tx_scale}")
+    assert not problems, "\n".join(problems)
+    assert_passed(code, log)
 
 
 def test_cycle_count(bench):

@@ -5,6 +5,7 @@ from pathlib import Path
 import numpy as np
 
 from model import engine
+from tests.model import lost_terminal
 from tools import engine_numerics
 
 GROUPS = 100
@@ -230,6 +231,17 @@ def run_every_mask(seed):
     return passes
 
 
+def run_lost_terminal(seed):
+    """The slot before the loss, then the first slot after it with each user lost, at floors 16 and 2,048."""
+    passes = [Pass(*lost_terminal.pilot_channel(seed), mask=0xF, beta=0, floor=lost_terminal.FLOOR, bank=0,
+                   label="before the loss")]
+    for floor in (lost_terminal.FLOOR, lost_terminal.LARGE_FLOOR):
+        for lost in range(USERS):
+            passes.append(Pass(*lost_terminal.pilot_channel(seed, lost), mask=0xF, beta=0, floor=floor,
+                               bank=len(passes) % 2, label=f"user {lost} lost"))
+    return passes
+
+
 def run_reset(seed, point, switch_bank=False):
     """A pass abandoned by a reset at the point, then a pass started in the first cycle after the reset."""
     rng = np.random.default_rng(seed)
@@ -247,6 +259,7 @@ RUNS = {
     "full_scale": run_full_scale,
     "faded_user": run_faded_user,
     "every_mask": run_every_mask,
+    "lost_terminal": run_lost_terminal,
 }
 
 

@@ -267,10 +267,14 @@ module tb_engine;
         begin
             for (address = 0; address < PASS_WORDS; address = address + 1)
                 hc_mem[address] = hc_all[pass * PASS_WORDS + address];
-            for (address = 0; address < 8192; address = address + 1)
+            for (address = 0; address < 8192; address = address + 1) begin
+                w_mem[address] = MARKER;
                 w_count[address] = 0;
-            for (address = 0; address < 256; address = address + 1)
+            end
+            for (address = 0; address < 256; address = address + 1) begin
+                x_mem[address] = 16'hdead;
                 x_count[address] = 0;
+            end
             for (group = 0; group < GROUPS; group = group + 1)
                 group_closed[group] = 1'b0;
             completions[0] = 0;
@@ -317,6 +321,14 @@ module tb_engine;
                      floored_count[6:0], floored_count[13:7], floored_count[20:14], floored_count[27:21],
                      saturated_count, empty_count);
             checked_passes = checked_passes + 1;
+
+            // the engine's own words, for checks of behaviour beyond the model comparison
+            address = {19'd0, w_address(pass_bank, 7'd0, 5'd0)};
+            $sformat(path, "%0s/rtl_w_%0d.hex", directory, pass);
+            $writememh(path, w_mem, address, address + 32 * GROUPS - 1);
+            address = {24'd0, pass_bank, 7'd0};
+            $sformat(path, "%0s/rtl_status_%0d.hex", directory, pass);
+            $writememh(path, x_mem, address, address + GROUPS - 1);
         end
     endtask
 
@@ -337,11 +349,6 @@ module tb_engine;
         $readmemh(path, x_all, 0, passes * 128 - 1);
         $sformat(path, "%0s/script.hex", directory);
         $readmemh(path, script, 0, passes - 1);
-
-        for (address = 0; address < 8192; address = address + 1)
-            w_mem[address] = MARKER;
-        for (address = 0; address < 256; address = address + 1)
-            x_mem[address] = 16'hdead;
 
         // power-on reset
         pass = -1;
