@@ -673,5 +673,12 @@ requirement, so a project script checks the limits against the routed delays.
      - level, two flops each
      - read as supervisor steps, so a late cycle only delays the permit
      - 40 ns
+   * - 37
+     - clk_osc, clk_core
+     - supervisor transmit permit
+     - level, two flops
+     - at most 3 clk_core cycles late. It only blocks or cuts a calibration
+       window, and the pin gate has already silenced the DACs.
+     - 10.85 ns
 
 A crossing added later goes into this table in the same change.

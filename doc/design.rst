@@ -737,14 +737,36 @@ bus waveform is given in "Ports and registers".
 Calibration
 -----------
 
-The host sets the calibration request bit. At the next frame boundary the
-sequencer marks the new frame as a calibration frame and its slots 2 to 5 run
-the calibration window instead of data. A PPS realignment that cuts the
-window short ends it without a table, and the window runs again in the frame
-after the realignment, so a request made before the first PPS still gives a
-table. The status frames tell the
+The host sets the calibration request bit, and the request stays pending
+until a window can run. At a frame boundary where the window is not blocked,
+the sequencer marks the new frame as a calibration frame and its slots 2 to
+5 run the calibration window instead of data. The status frames tell the
 distributed unit that the window is in the frame, and downlink data is muted
 for those slots because they carry none.
+
+A window is blocked whenever its bursts could not go out or be received,
+that is while any of these holds:
+
+* CONFIG_VALID is 0 or MUTE_FORCE is set.
+* PPS or the fronthaul is lost, or the frame timing is not running (any
+  timing mute).
+* The supervisor's transmit permit is low.
+* The receive side is not ready (rx ready low, for example during a
+  RESET_RX).
+
+A request made before the first PPS edge therefore waits for PPS lock and
+the permit, and then gives a table without being repeated.
+
+A window is cut when it becomes blocked, or when a PPS realignment happens,
+between its frame boundary and the end of slot 5. A cut window ends at once.
+It gives no table, no verdict and no interrupt, BUSY clears, and the window
+runs again by itself at the next frame boundary where it is not blocked. For
+example, a RESET_RX during burst 7 cuts the window, and it runs again in the
+first frame after the receive side has retrained. Every window starts afresh
+and is solved only from its own eight bursts. Note that the solve can end
+in the last 2,000 samples of slot 5. A cut after that verdict leaves the
+verdict and its table in place, because all eight bursts were already
+received whole, and the window still runs once more.
 
 In each burst one chain sends the PN symbol through its subarray's
 calibration beam, scaled by the calibration amplitude register, while the

@@ -382,7 +382,9 @@ Configuration
      - 0
      - W1S
      - clk_core
-     - frame, reads 1 until the calibration frame starts
+     - frame, pending and read as 1 until a calibration window starts,
+       which waits for a frame boundary where the window is not blocked
+       ("Design description", section "Calibration")
    * -
      -
      - RESET_SYS, RESET_RGMII, RESET_RX, RESET_CORE, RESET_WEIGHT
@@ -809,7 +811,11 @@ Status and counters
      - 0 to 4
      - 0
      - clk_core
-     - calibration state, CAL_FRAME set during a calibration frame
+     - calibration state. BUSY is set from the start of a window until its
+       verdict (LAST_OK or LAST_FAILED, with CAL_DONE or CAL_FAILED) or its
+       cut. A cut window gives no verdict and no interrupt, and LAST_OK,
+       LAST_FAILED and WEAK_CHAINS keep the last verdict's values. CAL_FRAME
+       is set during a calibration frame.
    * -
      -
      - WEAK_CHAINS

@@ -476,11 +476,11 @@ Open points
   default dwell. ``lvds_rx`` has a ``DWELL_WORDS`` parameter, but
   ``barrage_core`` and ``barrage_top`` do not pass it through, and a
   ``defparam`` more than one level deep is refused by Verilator.
-* The image takes a calibration request at its own free-running frame start
-  if the request comes before the first PPS. The acquisition jump then cuts
-  the window short, and the image runs it again in the next frame. The
-  status frames sent before the jump carry the free-running numbers, so the
-  register checks take the frame numbering from frame 0 on.
+* A calibration request that comes before the first PPS stays pending until
+  PPS is locked and the permit is up, and the window then runs at the next
+  frame boundary. The status frames sent before the acquisition jump carry
+  the free-running numbers, so the register checks take the frame numbering
+  from frame 0 on.
 * Not yet built: DR-6 with frames stopped at random points, the reset of
   each other domain alone with an access in its first cycle, beam writes at
   random sample positions (DR-4), the long run against the integrated core,

@@ -33,7 +33,8 @@ gets them with the frame's first output. After the eighth burst the estimator
 solves the new table into its idle bank. If no pair is flagged, the banks
 swap at the next frame start, ``table_valid`` clears NO_TABLE, and
 ``lvds_rx`` compares its measured distance with the one stored with the
-table.
+table. A window that ``timing`` cuts reaches the estimator as ``window_cut``
+and ends there without a result.
 
 Modules
 -------
@@ -177,6 +178,10 @@ unit, and the table names them where the signal passes.
      - \-
    * - ``timing.calibration_start`` (one cycle late), ``frame_start``
      - ``pilot_est.window_open``, ``frame_boundary``
+     - clk_core
+     - \-
+   * - ``timing.calibration_cut`` (one cycle late)
+     - ``pilot_est.window_cut``
      - clk_core
      - \-
    * - ``lvds_rx.status_rx_distance[15:8]``
@@ -434,7 +439,9 @@ Smaller adaptations
 * The estimator takes REF_CHAIN and THRESHOLD in the cycle its window opens.
   ``calibration_start`` is high for one cycle and the register block loads
   both at the end of that cycle, so the core delays the pulse by one flop and
-  opens the window in the cycle after it.
+  opens the window in the cycle after it. ``calibration_cut`` goes through
+  the same delay, so a cut never reaches the estimator before its window
+  has opened.
 * ``rx_bitslip`` is zero, because ``lvds_rx`` cuts the words in the fabric.
 
 Status and counters

@@ -325,6 +325,30 @@ That is 27,128 samples or 81,384 cycles. The testbench measured 68,945 to
 windows of its calibration cases that ran to the end. A pilot that starts
 while the solver runs aborts it, and the window ends as failed.
 
+Window start and cut
+~~~~~~~~~~~~~~~~~~~~
+
+``window_open`` always starts a fresh window, whatever the last one left
+behind. It clears ``bursts_done``, takes REF_CHAIN, THRESHOLD and
+``rx_distance`` again, aborts a solve that is still running and sets
+``calibration_busy``. A window therefore never mixes its bursts with sums or
+settings from an earlier one.
+
+``window_cut`` ends the open window at once. The window state and
+``bursts_done`` are cleared, a running solve is aborted and
+``calibration_busy`` falls. ``calibration_ok``, ``calibration_failed`` and
+``weak_chains`` keep the previous window's values, no result event is
+raised, and nothing is written that could be swapped in. A burst that is
+still in the FFT when the cut comes is no longer summed, and it is not
+counted when it ends. The next window sums all eight bursts again, and the
+first bin of each group overwrites the old sum, so the leftovers of a cut
+window never reach a solve.
+
+A cut that comes when no window is open and no solve runs changes nothing.
+That happens when the solve has already given its verdict late in slot 5,
+and the verdict and a pending swap then stand. If ``window_open`` and
+``window_cut`` come in the same cycle, the cut wins.
+
 Ports
 ~~~~~
 
@@ -343,7 +367,8 @@ Port                              Width  Dir   Use
 ``frame_burst``                   1      in    the frame is a calibration burst, else a pilot
 ``frame_transmitter``             3      in    transmitting chain of a burst
 ``active_mask``                   4      in    ACTIVE_MASK, bit ``k`` for user ``k``
-``window_open``                   1      in    pulse, a calibration window starts
+``window_open``                   1      in    pulse, a fresh calibration window starts
+``window_cut``                    1      in    pulse, the open window ends with no result
 ``ref_chain``                     3      in    REF_CHAIN, taken with ``window_open``
 ``threshold``                     32     in    THRESHOLD, taken with ``window_open``
 ``frame_boundary``                1      in    pulse at each frame start, where banks swap
@@ -366,7 +391,7 @@ Port                              Width  Dir   Use
 ``table_valid``                   1      out   a table has been swapped in since configuration
 ``table_distance``                8      out   distance stored with the active table
 ``table_count``                   8      out   swaps since configuration, wrapping
-``calibration_busy``              1      out   from ``window_open`` to the window's result
+``calibration_busy``              1      out   from ``window_open`` to the window's result or cut
 ``calibration_ok``                1      out   the last window gave a new table
 ``calibration_failed``            1      out   the last window kept the old table
 ``weak_chains``                   8      out   chains flagged in the last window

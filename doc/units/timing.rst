@@ -55,6 +55,8 @@ no path carries more than one of these steps.
      - the present frame is a calibration frame, and its slots 2 to 5
    * - ``calibration_start``
      - high in the strobe cycle that starts a calibration frame
+   * - ``calibration_cut``
+     - one cycle, when the running calibration window is cut
    * - ``pilot_start``
      - one cycle, after the strobe of sample 0 of a pilot slot
    * - ``jump``
@@ -65,7 +67,8 @@ no path carries more than one of these steps.
 Until the first PPS alignment the counters run from an arbitrary frame start.
 A realignment loads slot 0 sample 0 of a normal frame, with the table word of
 that symbol, and ``jump`` is high for that first sample so that the consumers
-can restart from it. A calibration request waits for the next frame boundary.
+can restart from it. A calibration request waits for the next frame boundary
+at which the window is not blocked.
 
 Frame table
 -----------
@@ -94,9 +97,39 @@ is the model's layout:
      - beam set loaded in this guard: 0 none, 1 data, 2 broadcast,
        3 calibration
 
-A calibration request (a level from the register block) is taken at a frame
-boundary. That frame uses the calibration table and ``calibration_start``
-tells the register block to drop the request.
+Calibration window
+------------------
+
+A calibration request (a level from the register block) or a retry is taken
+at a frame boundary, but only if the window is not blocked there. That frame
+then uses the calibration table, and ``calibration_start`` tells the register
+block to drop the request and the core to open the estimator's window. Until
+then the request simply stays pending. We compute the blocked level in
+clk_core as
+
+.. code-block:: text
+
+   blocked = mute or timing_mute or not permit or not rx_ready
+
+where ``mute`` carries CONFIG_VALID 0 and MUTE_FORCE, and ``permit`` is the
+supervisor's ``transmit_permit`` brought into clk_core through two flops. The
+decision is made in phase 0 of the last sample of slot 19, with the other
+values of the next sample.
+
+From the frame boundary to the end of slot 5 the window is running. If
+``blocked`` is seen in that time, or a PPS realignment happens, the window is
+cut. ``calibration_cut`` is high for one cycle, the cycle after the cause
+is seen, and only once per window. A cut sets the retry, which takes the
+place of the host's request, because the register block dropped that
+request at ``calibration_start``. The retry clears when the next window
+starts. So a window cut by a RESET_RX in slot 3 runs again at the first
+frame boundary after ``rx_ready`` and the permit are back. A realignment
+needs PPS searching or lost, which already blocks the window, so in practice
+it only adds a second cause to a cut that has happened.
+
+The rest of a cut frame keeps its calibration table words, so its guards,
+bursts and beam loads go on as scheduled and its data slots stay muted. The
+estimator ignores those bursts because its window has ended.
 
 PPS
 ---
@@ -418,11 +451,17 @@ Ports
      - in
      - clk_osc
      - from the reset sequencer
-   * - ``rx_ready``, ``datapath_ready``
-     - 1, 1
+   * - ``rx_ready``
+     - 1
+     - in
+     - clk_core
+     - receive side ready, blocks a calibration window and is synchronized
+       for the supervisor
+   * - ``datapath_ready``
+     - 1
      - in
      - any
-     - levels, synchronized here
+     - level, synchronized for the supervisor
    * - ``transmit_permit``, ``heartbeat_ok``, ``supervisor_mute``,
        ``supervisor_step``
      - 1, 1, 1, 3
@@ -449,6 +488,11 @@ Crossings
    * - ``rx_ready``, anchored, PPS locked, ``datapath_ready`` to clk_osc
      - level, two flops
      - read as steps, so a late cycle only delays the permit
+   * - ``transmit_permit`` to clk_core
+     - level, two flops
+     - blocks a calibration window, at most 3 clk_core cycles late. A drop
+       stops the bursts at the pins at once, and the window is cut a few
+       cycles later.
    * - ``pa_en``, ``dac_tx_en`` with the permit
      - an AND at the pins
      - the enables only need to fall

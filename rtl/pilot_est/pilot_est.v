@@ -30,6 +30,7 @@ module pilot_est (
 
     // Calibration window
     input  wire               window_open,
+    input  wire               window_cut,
     input  wire [2:0]         ref_chain,
     input  wire [31:0]        threshold,
     input  wire               frame_boundary,
@@ -132,6 +133,7 @@ module pilot_est (
 
     // Calibration window state, used from the re-pair stage on
     reg        window_active;
+    wire       window_taking = window_active && !window_cut;
     reg [2:0]  window_ref;
     reg [31:0] window_threshold;
     reg [7:0]  bursts_done;
@@ -293,7 +295,7 @@ module pilot_est (
         end else if (rom_valid && rom_start) begin
             frame_active <= 1'b1;
             frame_pilot <= !rom_burst;
-            frame_accept <= !rom_burst || (window_active && !bursts_done[rom_transmitter]);
+            frame_accept <= !rom_burst || (window_taking && !bursts_done[rom_transmitter]);
             frame_bad <= 1'b0;
             frame_transmitter_held <= rom_transmitter;
             frame_mask <= rom_mask;
@@ -303,6 +305,8 @@ module pilot_est (
                 frame_count <= frame_count + 12'd1;
             if (frame_ends)
                 frame_active <= 1'b0;
+            if (window_cut && !frame_pilot)
+                frame_accept <= 1'b0;
             if (in_mismatch || pair_error)
                 frame_bad <= 1'b1;
         end
@@ -348,7 +352,7 @@ module pilot_est (
 
     wire rom_starts = rom_valid && rom_start;
     wire active_next = rom_starts || frame_active && !frame_ends;
-    wire accept_next = rom_starts ? !rom_burst || (window_active && !bursts_done[rom_transmitter]) : frame_accept;
+    wire accept_next = rom_starts ? !rom_burst || (window_taking && !bursts_done[rom_transmitter]) : frame_accept;
     wire [3:0] cores_next = rom_starts ? start_cores : burst_cores;
     wire arrive_next = !rst_core && rom_valid && active_next && accept_next && rom_used;
 
@@ -1002,7 +1006,7 @@ module pilot_est (
         .clk(clk_core),
         .rst(rst_core),
         .start(solve_start),
-        .abort(pilot_begins),
+        .abort(pilot_begins || window_open || window_cut),
         .ref_chain(window_ref),
         .threshold(window_threshold),
         .reading(solve_reading),
@@ -1034,14 +1038,14 @@ module pilot_est (
         end
 
     always @(posedge clk_core) begin
-        if (window_open && !window_active && !solve_running) begin
+        if (window_open) begin
             window_ref <= ref_chain;
             window_threshold <= threshold;
             window_distance <= rx_distance;
         end
         if (table_commit)
             swap_distance <= rx_distance;
-        else if (solve_done && solve_flags == 8'd0)
+        else if (solve_done && solve_flags == 8'd0 && !window_open && !window_cut)
             swap_distance <= window_distance;
 
         if (rst_core) begin
@@ -1060,18 +1064,13 @@ module pilot_est (
             solve_start <= window_active && bursts_done == 8'hff;
             calibration_done_event <= 1'b0;
             calibration_failed_event <= 1'b0;
-            if (window_open && !window_active && !solve_running) begin
-                window_active <= 1'b1;
-                bursts_done <= 8'd0;
-                calibration_busy <= 1'b1;
-            end
-            if (burst_ends)
+            if (burst_ends && window_active)
                 bursts_done[frame_transmitter_held] <= 1'b1;
             if (window_active && bursts_done == 8'hff) begin
                 window_active <= 1'b0;
                 solve_running <= 1'b1;
             end
-            if (solve_running && (solve_done || pilot_begins)) begin
+            if (solve_running && (solve_done || pilot_begins) && !window_open && !window_cut) begin
                 solve_running <= 1'b0;
                 calibration_busy <= 1'b0;
                 calibration_ok <= solve_done && solve_flags == 8'd0;
@@ -1086,6 +1085,16 @@ module pilot_est (
                 swap_pending <= 1'b1;
             else if (swap_now)
                 swap_pending <= 1'b0;
+
+            // A new window starts afresh whatever the last one left, and a cut
+            // ends the window with no result.
+            if (window_open || window_cut) begin
+                window_active <= window_open && !window_cut;
+                bursts_done <= 8'd0;
+                solve_start <= 1'b0;
+                solve_running <= 1'b0;
+                calibration_busy <= window_open && !window_cut;
+            end
         end
     end
 

@@ -52,6 +52,7 @@ module timing #(
     output wire         capture_window,
     output wire         calibration_frame,
     output wire         calibration_start,
+    output wire         calibration_cut,
     output wire         calibration_active,
     output wire         pilot_start,
     output wire         timing_mute,
@@ -115,6 +116,12 @@ module timing #(
 
     sync_bit sync_pps (.clock(clk_core), .d(pps_in), .q(pps));
 
+    // Calibration window blocked
+    wire permit;
+    wire calibration_blocked = mute || timing_mute || !permit || !rx_ready;
+
+    sync_bit sync_permit (.clock(clk_core), .d(transmit_permit), .q(permit));
+
     timing_frame #(
         .FRAMES_PER_SECOND (FRAMES_PER_SECOND)
     ) counters (
@@ -126,7 +133,9 @@ module timing #(
         .pps_offset          (pps_offset),
         .pps_window          (pps_window),
         .calibration_request (calibration_request),
+        .calibration_blocked (calibration_blocked),
         .calibration_start   (calibration_start),
+        .calibration_cut     (calibration_cut),
         .running             (timing_valid),
         .slot_sample         (slot_sample),
         .symbol              (symbol),

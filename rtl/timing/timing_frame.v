@@ -20,7 +20,9 @@ module timing_frame #(
     input  wire [3:0]  pps_window,
 
     input  wire        calibration_request,
+    input  wire        calibration_blocked,
     output reg         calibration_start,
+    output reg         calibration_cut,
 
     output reg         running,
     output reg  [13:0] slot_sample,
@@ -60,9 +62,10 @@ module timing_frame #(
     reg        ahead_frame_start;
     reg        ahead_calibration;
 
-    // A realignment that cuts a calibration window short runs the window again
-    // in the next frame, because the host's request was taken with the first.
+    // A window cut short runs again at the next frame boundary where it is not
+    // blocked, because the host's request was taken with the first.
     reg        calibration_retry;
+    reg        window_cut_seen;
     reg [24:0] ahead_tick;
 
     wire slot_end = slot_sample == 14'd15359;
@@ -75,7 +78,8 @@ module timing_frame #(
             ahead_symbol <= !symbol_end ? symbol : (symbol == 3'd6) ? 3'd0 : symbol + 3'd1;
             ahead_slot <= !slot_end ? slot : (slot == 5'd19) ? 5'd0 : slot + 5'd1;
             ahead_frame_start <= slot_end && slot == 5'd19;
-            ahead_calibration <= (slot_end && slot == 5'd19) ? calibration_request || calibration_retry : calibration_frame;
+            ahead_calibration <= (slot_end && slot == 5'd19) ? (calibration_request || calibration_retry) && !calibration_blocked
+                                                             : calibration_frame;
             ahead_tick <= (tick == SECOND - 25'd1) ? 25'd0 : tick + 25'd1;
         end
     end
@@ -151,7 +155,6 @@ module timing_frame #(
             frame_start <= 1'b0;
             calibration_frame <= 1'b0;
             calibration_start <= 1'b0;
-            calibration_retry <= 1'b0;
             word <= 16'd0;
             capture_window <= 1'b0;
             jump <= 1'b0;
@@ -184,7 +187,6 @@ module timing_frame #(
                 frame_start <= 1'b1;
                 calibration_frame <= 1'b0;
                 calibration_start <= 1'b0;
-                calibration_retry <= calibration_retry || (calibration_frame && slot < 5'd6);
                 word <= start_word;
                 capture_window <= 1'b0;
                 jump <= 1'b1;
@@ -198,8 +200,6 @@ module timing_frame #(
                 slot <= ahead_slot;
                 calibration_frame <= ahead_calibration;
                 calibration_start <= ahead_frame_start && ahead_calibration;
-                if (ahead_frame_start && ahead_calibration)
-                    calibration_retry <= 1'b0;
                 frame_start <= ahead_frame_start;
                 word <= ahead_word;
                 capture_window <= ahead_capture;
@@ -228,6 +228,27 @@ module timing_frame #(
             pps_loss <= 1'b0;
             frame_start <= frame_start && sample_phase != 2'd0;
             calibration_start <= calibration_start && sample_phase != 2'd0;
+        end
+    end
+
+    // Window cuts, at most one a window
+    wire window_running = calibration_frame && slot < 5'd6 && !window_cut_seen;
+    wire window_cut = window_running && (calibration_blocked || realign);
+
+    always @(posedge clk) begin
+        if (rst || !anchored) begin
+            calibration_cut <= 1'b0;
+            calibration_retry <= 1'b0;
+            window_cut_seen <= 1'b0;
+        end else begin
+            calibration_cut <= window_cut;
+            if (window_cut) begin
+                calibration_retry <= 1'b1;
+                window_cut_seen <= 1'b1;
+            end else if (calibration_start) begin
+                calibration_retry <= 1'b0;
+                window_cut_seen <= 1'b0;
+            end
         end
     end
 

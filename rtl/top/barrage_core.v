@@ -93,6 +93,7 @@ module barrage_core (
     wire        capture_window;
     wire        calibration_frame;
     wire        calibration_start;
+    wire        calibration_cut;
     wire        calibration_active;
     wire        pilot_start;
     wire        timing_mute;
@@ -147,12 +148,15 @@ module barrage_core (
 
     // calibration_start is a single cycle, and the register block loads
     // REF_CHAIN and THRESHOLD at its end. The window opens one cycle later so
-    // that the estimator takes the new values.
+    // that the estimator takes the new values. The cut is delayed alike, so it
+    // always follows its own window's opening.
     reg  window_open;
+    reg  window_cut;
 
     always @(posedge clk_core) begin
         deadline_point <= !rst_core && sample_strobe && slot_sample == 14'd14720;
         window_open <= !rst_core && calibration_start;
+        window_cut <= !rst_core && calibration_cut;
     end
 
     // receive side
@@ -392,6 +396,7 @@ module barrage_core (
         .frame_transmitter        (estimate_transmitter),
         .active_mask              (estimate_mask),
         .window_open              (window_open),
+        .window_cut               (window_cut),
         .ref_chain                (ref_chain),
         .threshold                (coupling_threshold),
         .frame_boundary           (frame_start),
@@ -860,6 +865,7 @@ module barrage_core (
         .capture_window      (capture_window),
         .calibration_frame   (calibration_frame),
         .calibration_start   (calibration_start),
+        .calibration_cut     (calibration_cut),
         .calibration_active  (calibration_active),
         .pilot_start         (pilot_start),
         .timing_mute         (timing_mute),

@@ -110,7 +110,7 @@ module tb_pilot_est;
         .fft_valid(fft_valid), .fft_start(fft_start), .fft_chain(fft_chain), .fft_bin(fft_bin),
         .fft_data(fft_data), .fft_ready(fft_ready),
         .frame_burst(frame_burst), .frame_transmitter(frame_transmitter), .active_mask(active_mask),
-        .window_open(window_open), .ref_chain(ref_chain), .threshold(threshold),
+        .window_open(window_open), .window_cut(1'b0), .ref_chain(ref_chain), .threshold(threshold),
         .frame_boundary(frame_boundary), .rx_distance(rx_distance),
         .hc_write_enable(hc_write_enable), .hc_write_address(hc_write_address), .hc_write_data(hc_write_data),
         .hc_exponent_write(hc_exponent_write), .hc_exponent_group(hc_exponent_group),

@@ -136,6 +136,7 @@ module tb_timing #(
     wire        capture_window;
     wire        calibration_frame;
     wire        calibration_start;
+    wire        calibration_cut;
     wire        calibration_active;
     wire        pilot_start;
     wire        timing_mute;
@@ -206,6 +207,7 @@ module tb_timing #(
         .capture_window      (capture_window),
         .calibration_frame   (calibration_frame),
         .calibration_start   (calibration_start),
+        .calibration_cut     (calibration_cut),
         .calibration_active  (calibration_active),
         .pilot_start         (pilot_start),
         .timing_mute         (timing_mute),
