@@ -679,6 +679,13 @@ delays, so the limits are derived from the clock periods and are not checked.
      - 40 ns
    * - 37
      - clk_osc, clk_core
+     - supervisor transmit permit
+     - level, two flops
+     - at most 3 clk_core cycles late. It only blocks or cuts a calibration
+       window, and the pin gate has already silenced the DACs.
+     - 10.85 ns
+   * - 38
+     - clk_osc, clk_core
      - rst_core gate on the DAC nibbles
      - none, an AND ahead of the ODDRX2F inputs, which clk_core samples
      - the release comes from the reset synchronizer's last flop and is a
@@ -687,7 +694,7 @@ delays, so the limits are derived from the clock periods and are not checked.
        or zero, and zeros follow. If clk_core has stopped, the inputs are
        low before its first edge after the restart.
      - 10.85 ns
-   * - 38
+   * - 39
      - clk_core, clk_sys
      - window write landed
      - toggle without reset, two flops
