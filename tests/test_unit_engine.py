@@ -121,23 +121,25 @@ def rtl_words(name, number):
     return rails.reshape(engine_vectors.GROUPS, 8, 4, 2), e_w, floored.astype(bool)
 
 
-def test_lost_terminal_floors_only_that_user(bench):
+@pytest.mark.parametrize("name", ["lost_terminal", "lost_terminal_low_snr"])
+def test_lost_terminal_floors_only_that_user(bench, name):
     """From the engine's own words: a user whose pilot fell 60 dB is floored in every group at floor 16
     and at 2,048, no other user is floored, and no group exceeds a TX_SCALE two above the median e_w of
-    the slot before the loss."""
-    code, log = run_once(bench, "lost_terminal")
-    passes = engine_vectors.run_lost_terminal(SEED)
+    the slot before the loss. The pilots are at 40 dB SNR, and at the channel model's 30 dB in the
+    low_snr run."""
+    code, log = run_once(bench, name)
+    passes = engine_vectors.RUNS[name](SEED)
     counts = pass_counts(log)
     assert len(counts) == len(passes), log[-3000:]
 
-    _, e_w, floored = rtl_words("lost_terminal", 0)
+    _, e_w, floored = rtl_words(name, 0)
     assert not floored.any(), f"before the loss: floored {floored.sum(axis=0).tolist()}"
     tx_scale = int(np.median(e_w)) + lost_terminal.HEADROOM
 
     problems = []
     for number, item in enumerate(passes[1:], start=1):
         lost = (number - 1) % engine_vectors.USERS
-        w, e_w, floored = rtl_words("lost_terminal", number)
+        w, e_w, floored = rtl_words(name, number)
         expected = [engine_vectors.GROUPS if k == lost else 0 for k in range(engine_vectors.USERS)]
         _, zeroed = precoder.alignment(w, e_w, None, tx_scale)
         at_floor = item.floor == lost_terminal.FLOOR

@@ -19,6 +19,10 @@ IFFT_MASK = 0x003
 SEEDS = (1, 2, 3)
 ACCURACY = 2e-3
 
+# Pilot SNR per entry: 40 dB gives the floored and zeroed counts of the old rule that the
+# lost-terminal case was first seen with, 30 dB is the channel model's default.
+PILOT_SNRS = (40.0, 30.0)
+
 # Loss from slot 1 on, the large floor in slots 3 and 4, the return in slot 6
 PLAN = (
     ("before", FLOOR),
@@ -34,9 +38,9 @@ PLAN = (
 class Scene:
     """One channel draw with its calibration table, user bits and the pilot level before the loss."""
 
-    def __init__(self, seed):
+    def __init__(self, seed, pilot_snr_db):
         self.seed = seed
-        self.settings = channel.ChannelSettings()
+        self.settings = replace(channel.ChannelSettings(), pilot_snr_db=pilot_snr_db)
         self.draw = channel.draw(seed, self.settings, sweep.pilot_grid(), pn_chips().astype(float),
                                  sweep.REFERENCE_CHAIN)
 
@@ -112,14 +116,14 @@ def weight_error(result, kept_mask):
 
 
 @lru_cache(maxsize=None)
-def cached_scene(seed):
-    return Scene(seed)
+def cached_scene(seed, pilot_snr_db):
+    return Scene(seed, pilot_snr_db)
 
 
 @lru_cache(maxsize=None)
-def sequence(seed, lost):
+def sequence(seed, lost, pilot_snr_db):
     """Every slot of the plan for one seed and lost user, as (phase, floor, codes, result)."""
-    scene = cached_scene(seed)
+    scene = cached_scene(seed, pilot_snr_db)
     tx_scale = scene.transmit_scale
     slots = []
     for number, (phase, floor) in enumerate(PLAN):
@@ -128,8 +132,8 @@ def sequence(seed, lost):
     return slots
 
 
-def pilot_channel(seed, lost=None):
+def pilot_channel(seed, pilot_snr_db, lost=None):
     """Hc and e_h of the slot before the loss, or of the first slot after it, for the engine testbench."""
-    scene = cached_scene(seed)
+    scene = cached_scene(seed, pilot_snr_db)
     result = scene.run(scene.pilot(lost, 0 if lost is None else 1), FLOOR, 0)
     return result.hc, result.e_h

@@ -4,10 +4,15 @@ import numpy as np
 import pytest
 
 import lost_terminal
-from lost_terminal import FLOOR, LARGE_FLOOR, SEEDS
+from lost_terminal import FLOOR, LARGE_FLOOR, PILOT_SNRS, SEEDS
 from model import frame, reference, sweep
 
-CASES = [(seed, lost) for seed in SEEDS for lost in range(frame.USERS)]
+CASES = [(snr, seed, lost) for snr in PILOT_SNRS for seed in SEEDS for lost in range(frame.USERS)]
+SEED_CASES = [(snr, seed) for snr in PILOT_SNRS for seed in SEEDS]
+
+
+def case_id(value):
+    return f"{value:.0f}dB" if isinstance(value, float) else str(value)
 
 
 def describe(slots):
@@ -23,9 +28,9 @@ def others_of(lost):
     return [k for k in range(frame.USERS) if k != lost]
 
 
-@pytest.mark.parametrize("seed, lost", CASES)
-def test_lost_user_alone_is_floored(seed, lost):
-    slots = lost_terminal.sequence(seed, lost)
+@pytest.mark.parametrize("snr, seed, lost", CASES, ids=case_id)
+def test_lost_user_alone_is_floored(snr, seed, lost):
+    slots = lost_terminal.sequence(seed, lost, snr)
     table = describe(slots)
     for phase, floor, _, result in slots:
         if phase != "lost" or floor != FLOOR:
@@ -37,11 +42,11 @@ def test_lost_user_alone_is_floored(seed, lost):
         assert (lost_groups, other_groups, zeroed) == (frame.GROUPS, 0, 0), table
 
 
-@pytest.mark.parametrize("seed, lost", CASES)
-def test_other_users_keep_their_sir(seed, lost):
+@pytest.mark.parametrize("snr, seed, lost", CASES, ids=case_id)
+def test_other_users_keep_their_sir(snr, seed, lost):
     """The three others against double-precision ZF without the lost user, judged by the sweep's bar."""
-    scene = lost_terminal.cached_scene(seed)
-    slots = lost_terminal.sequence(seed, lost)
+    scene = lost_terminal.cached_scene(seed, snr)
+    slots = lost_terminal.sequence(seed, lost, snr)
     table = describe(slots)
     kept = lost_terminal.ACTIVE_MASK & ~(1 << lost)
     dropped = np.zeros((frame.GROUPS, frame.USERS), dtype=bool)
@@ -67,9 +72,9 @@ def test_other_users_keep_their_sir(seed, lost):
         assert not misses, f"slot {number}: {misses}\n{table}"
 
 
-@pytest.mark.parametrize("seed, lost", CASES)
-def test_large_floor_zeroes_nothing(seed, lost):
-    slots = lost_terminal.sequence(seed, lost)
+@pytest.mark.parametrize("snr, seed, lost", CASES, ids=case_id)
+def test_large_floor_zeroes_nothing(snr, seed, lost):
+    slots = lost_terminal.sequence(seed, lost, snr)
     table = describe(slots)
     large = [result for phase, floor, _, result in slots if floor == LARGE_FLOOR]
     assert len(large) == 2
@@ -78,10 +83,10 @@ def test_large_floor_zeroes_nothing(seed, lost):
         assert (lost_groups, int(result.overflowed.sum())) == (frame.GROUPS, 0), table
 
 
-@pytest.mark.parametrize("seed", SEEDS)
-def test_nothing_zeroed_before_the_loss_and_after_the_return(seed):
+@pytest.mark.parametrize("snr, seed", SEED_CASES, ids=case_id)
+def test_nothing_zeroed_before_the_loss_and_after_the_return(snr, seed):
     for lost in range(frame.USERS):
-        slots = lost_terminal.sequence(seed, lost)
+        slots = lost_terminal.sequence(seed, lost, snr)
         table = describe(slots)
         for phase, _, _, result in slots:
             if phase in ("before", "return"):

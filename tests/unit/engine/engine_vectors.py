@@ -231,15 +231,19 @@ def run_every_mask(seed):
     return passes
 
 
-def run_lost_terminal(seed):
+def run_lost_terminal(seed, pilot_snr_db=lost_terminal.PILOT_SNRS[0]):
     """The slot before the loss, then the first slot after it with each user lost, at floors 16 and 2,048."""
-    passes = [Pass(*lost_terminal.pilot_channel(seed), mask=0xF, beta=0, floor=lost_terminal.FLOOR, bank=0,
-                   label="before the loss")]
+    passes = [Pass(*lost_terminal.pilot_channel(seed, pilot_snr_db), mask=0xF, beta=0, floor=lost_terminal.FLOOR,
+                   bank=0, label="before the loss")]
     for floor in (lost_terminal.FLOOR, lost_terminal.LARGE_FLOOR):
         for lost in range(USERS):
-            passes.append(Pass(*lost_terminal.pilot_channel(seed, lost), mask=0xF, beta=0, floor=floor,
-                               bank=len(passes) % 2, label=f"user {lost} lost"))
+            passes.append(Pass(*lost_terminal.pilot_channel(seed, pilot_snr_db, lost), mask=0xF, beta=0,
+                               floor=floor, bank=len(passes) % 2, label=f"user {lost} lost"))
     return passes
+
+
+def run_lost_terminal_low_snr(seed):
+    return run_lost_terminal(seed, lost_terminal.PILOT_SNRS[1])
 
 
 def run_reset(seed, point, switch_bank=False):
@@ -260,6 +264,7 @@ RUNS = {
     "faded_user": run_faded_user,
     "every_mask": run_every_mask,
     "lost_terminal": run_lost_terminal,
+    "lost_terminal_low_snr": run_lost_terminal_low_snr,
 }
 
 
