@@ -26,6 +26,9 @@ CASES = [
     ("supervisor", 7, [], 1),
     ("resets", 8, [], 1),
     ("phase_error", 9, ["+phase_mismatch=1"], 1),
+    ("calibration_hold", 10, [], 1),
+    ("calibration_cut", 11, [], 1),
+    ("calibration_realign", 12, ["+pps_offset=0"], 1),
 ]
 LONG_CASES = [(name, seed) for seed in range(20, 30) for name in ("frames", "fronthaul", "pps", "resets")]
 
@@ -107,7 +110,11 @@ def test_case(bench, name, seed, extra, frames_per_pps):
     125 us with and without one lost. pps: edges inside and outside the window, a missed edge and a moved one.
     pps_offset: PPS_OFFSET at 0 and 307,199. supervisor: steps in order, lock loss, stopped and drifting
     clk_core, rst_osc. resets: rst_core alone in mid-traffic with a window access in the first cycle after.
-    phase_error: a divider phase other than tx_phase_chosen."""
+    phase_error: a divider phase other than tx_phase_chosen. calibration_hold: a request held from before the first
+    PPS edge, then over a frame boundary by MUTE_FORCE, rx_ready low, the permit low and a fronthaul loss.
+    calibration_cut: two causes in one window give one calibration_cut and the window again in the next frame, a
+    cause after slot 5 gives none, and one held over the next boundary delays the window a frame. calibration_realign:
+    a lost edge and a realignment in the window give one calibration_cut."""
     code, log = simulate(bench, name, seed, extra, frames_per_pps=frames_per_pps)
     assert_passed(code, log)
 

@@ -476,6 +476,22 @@ The unit testbench (``tests/unit/timing/tb_timing.sv``, run by
 * ``resets``: rst_core alone in a beam shift, in symbol 4, in a pilot and held
   long, with a window access in the first cycle after each, then a PPS
   realignment.
+* ``calibration_hold``: a calibration request made before the first PPS
+  edge, over a free-running frame boundary, must start no calibration frame
+  until the first frame after the realignment. The request is then held over
+  a frame boundary by MUTE_FORCE, by ``rx_ready`` low, by the permit low (a
+  lock loss) and by a fronthaul loss in turn, and each window must run at the
+  first frame boundary after its cause clears. The testbench clears the
+  request at ``calibration_start`` as the register block does.
+* ``calibration_cut``: two causes inside one window give exactly one
+  ``calibration_cut`` within 64 samples of the first, and the window runs
+  again at the next frame boundary without a new request. A cause after slot 5
+  gives no cut, and a cause held from the window over the next boundary moves
+  the window one frame further.
+* ``calibration_realign`` (``PPS_OFFSET`` 0): the edge before a calibration
+  frame is missed, so the lock is lost two samples into the window, and a
+  moved edge realigns the timing in slots 1 to 4. Both give one cut, and the
+  window runs in the frame after the realignment.
 * ``phase_error``, the unknown-value run in Icarus, and two runs that must
   fail (a changed table word and a T/R edge expected at offset 40).
 

@@ -137,6 +137,7 @@ module tb_timing #(
     wire        calibration_frame;
     wire        calibration_start;
     wire        calibration_active;
+    wire        calibration_cut;
     wire        pilot_start;
     wire        timing_mute;
     wire        pps_mute;
@@ -207,6 +208,7 @@ module tb_timing #(
         .calibration_frame   (calibration_frame),
         .calibration_start   (calibration_start),
         .calibration_active  (calibration_active),
+        .calibration_cut     (calibration_cut),
         .pilot_start         (pilot_start),
         .timing_mute         (timing_mute),
         .pps_mute            (pps_mute),
@@ -1095,6 +1097,121 @@ module tb_timing #(
         wait_realign(realigns);
     endtask
 
+    // Calibration requests, held as the register block holds them, and cuts
+
+    reg     request_hold = 1'b0;
+    integer calibration_starts = 0;
+    integer calibration_cuts = 0;
+    integer cuts_expected = 0;
+    integer cut_long = 0;
+    reg     cut_last = 1'b0;
+    longint cut_sample = -1;
+    longint cause_sample = -1;
+    integer free_boundaries = 0;
+
+    wire calibration_blocked = mute || pps_mute || fronthaul_mute || !timing_valid || !transmit_permit
+                               || !rx_ready;
+
+    always @(cycle_done) begin
+        if (frame_start && !aligned)
+            free_boundaries = free_boundaries + 1;
+        if (calibration_start) begin
+            calibration_starts = calibration_starts + 1;
+            $display("calibration frame starts at sample %0d, frame %0d", sample, frame_ref);
+            if (calibration_blocked)
+                mismatch($sformatf("calibration frame started while blocked: mute %b pps_mute %b fronthaul_mute %b timing_valid %b permit %b rx_ready %b",
+                                   mute, pps_mute, fronthaul_mute, timing_valid, transmit_permit, rx_ready));
+            if (request_hold)
+                calibration_request <= 1'b0;
+        end
+        if (calibration_cut && !cut_last) begin
+            calibration_cuts = calibration_cuts + 1;
+            cut_sample = sample;
+            $display("calibration_cut at sample %0d, frame %0d slot %0d", sample, frame_ref, slot_ref);
+        end
+        if (calibration_cut && cut_last)
+            cut_long = cut_long + 1;
+        cut_last = calibration_cut;
+    end
+
+    function automatic longint frame_at(input integer index);
+        frame_at = origin + index * FRAME;
+    endfunction
+
+    function automatic integer frame_now;
+        frame_now = (sample - origin) / FRAME;
+    endfunction
+
+    // Causes that block a calibration window: 0 MUTE_FORCE or CONFIG_VALID 0,
+    // 1 rx_ready low, 2 the permit low through a lock loss, 3 fronthaul lost.
+    task automatic block(input integer cause, input reg level);
+        case (cause)
+            0: mute = level;
+            1: rx_ready = !level;
+            2: lock_status = level ? 3'b101 : 3'b111;
+            default: begin
+                if (level)
+                    du_running = 1'b0;
+                else
+                    start_du(3000, 3800);
+            end
+        endcase
+    endtask
+
+    function automatic string cause_name(input integer cause);
+        case (cause)
+            0: cause_name = "mute";
+            1: cause_name = "rx_ready low";
+            2: cause_name = "permit low";
+            default: cause_name = "fronthaul lost";
+        endcase
+    endfunction
+
+    task automatic request_calibration;
+        request_hold = 1'b1;
+        calibration_request = 1'b1;
+    endtask
+
+    task automatic expect_starts(input integer count, input string text);
+        checks = checks + 1;
+        if (calibration_starts != count)
+            mismatch($sformatf("%s: %0d calibration frames started, expected %0d", text, calibration_starts, count));
+        if (calibration_cuts != cuts_expected)
+            mismatch($sformatf("%s: %0d calibration cuts, expected %0d", text, calibration_cuts, cuts_expected));
+    endtask
+
+    // A cause raised before the frame boundary and cleared after it holds the
+    // request over that boundary, and the window runs at the next one.
+    task automatic hold_over_boundary(input integer cause);
+        integer first;
+        integer starts;
+        first = frame_now();
+        wait_sample(frame_at(first) + 7 * SLOT + uniform(0, SLOT));
+        block(cause, 1'b1);
+        wait_sample(frame_at(first) + 9 * SLOT + uniform(0, 2 * SLOT));
+        starts = calibration_starts;
+        request_calibration();
+        wait_sample(frame_at(first + 1) + uniform(1, 3) * SLOT + uniform(0, SLOT));
+        expect_starts(starts, $sformatf("%s over a frame boundary", cause_name(cause)));
+        checks = checks + 1;
+        if (!calibration_request)
+            mismatch($sformatf("the request was dropped while %s", cause_name(cause)));
+        calibration_frames[(first + 2) % 256] = 1'b1;
+        block(cause, 1'b0);
+        wait_sample(frame_at(first + 2) + 6 * SLOT + 100);
+        expect_starts(starts + 1, $sformatf("after %s cleared", cause_name(cause)));
+        $display("%s held the request over frame %0d, the window ran in frame %0d", cause_name(cause), first + 1,
+                 first + 2);
+    endtask
+
+    task automatic expect_cut(input longint raised, input string text);
+        checks = checks + 1;
+        if (calibration_cuts != cuts_expected)
+            mismatch($sformatf("%s: %0d calibration cuts, expected %0d", text, calibration_cuts, cuts_expected));
+        else if (cut_sample < raised || cut_sample > raised + 64)
+            mismatch($sformatf("%s: calibration_cut %0d samples after the cause", text, cut_sample - raised));
+    endtask
+
     // Cases
 
     task automatic case_frames;
@@ -1511,6 +1628,127 @@ module tb_timing #(
                  reads_done);
     endtask
 
+    // A request held from before the first PPS edge, then over a boundary by each other cause
+    task automatic case_calibration_hold;
+        integer cause;
+        integer boundaries;
+        start_up();
+        fill_beams();
+        start_du(3000, 3800);
+        fh_tracking = 1'b1;
+        wait (timing_valid);
+        cycles(3 * uniform(100, 20000));
+        request_calibration();
+
+        // free-running frame boundary while PPS is not taken
+        boundaries = free_boundaries;
+        while (free_boundaries == boundaries)
+            @(cycle_done);
+        cycles(3 * uniform(2000, 30000));
+        expect_starts(0, "PPS not taken");
+        pps_next = sample + uniform(2000, 4000);
+        pps_running = 1'b1;
+        wait_realign(0);
+        calibration_frames[1] = 1'b1;
+        wait_sample(frame_at(1) + 6 * SLOT + 100);
+        expect_starts(1, "first frame after the PPS edge");
+
+        for (cause = 0; cause < 4; cause = cause + 1)
+            hold_over_boundary(cause);
+        expect_starts(5, "end");
+        $display("calibration_hold: %0d calibration frames, %0d cuts, %0d free-running boundaries", calibration_starts,
+                 calibration_cuts, free_boundaries);
+    endtask
+
+    // Causes inside a running window, one after it, and one held over the next boundary
+    task automatic case_calibration_cut;
+        integer cause;
+        integer other;
+        longint raised;
+        start_up();
+        fill_beams();
+        start_du(3000, 3800);
+        fh_tracking = 1'b1;
+        start_regular_pps();
+
+        wait_sample(frame_at(0) + 8 * SLOT);
+        request_calibration();
+        calibration_frames[1] = 1'b1;
+
+        // two short causes in the window of frame 1 give one cut
+        cause = uniform(0, 2);
+        other = uniform(0, 2);
+        wait_sample(frame_at(1) + uniform(100, 4 * SLOT));
+        block(cause, 1'b1);
+        raised = sample;
+        cuts_expected = 1;
+        cycles(3 * uniform(10, 2000));
+        block(cause, 1'b0);
+        calibration_frames[2] = 1'b1;
+        wait_sample(frame_at(1) + 5 * SLOT + uniform(0, 10000));
+        block(other, 1'b1);
+        cycles(3 * uniform(10, 2000));
+        block(other, 1'b0);
+        wait_sample(frame_at(1) + 7 * SLOT);
+        expect_cut(raised, $sformatf("%s, then %s, in the window", cause_name(cause), cause_name(other)));
+
+        // the window runs again without a request, and a cause after slot 5 cuts nothing
+        wait_sample(frame_at(2) + 6 * SLOT + uniform(100, 5000));
+        block(cause, 1'b1);
+        cycles(3 * uniform(10, 2000));
+        block(cause, 1'b0);
+        wait_sample(frame_at(3) + 8 * SLOT);
+        expect_starts(2, "a cause after the window");
+
+        // a cause held from the window over the next boundary
+        request_calibration();
+        calibration_frames[4] = 1'b1;
+        cause = uniform(0, 2);
+        wait_sample(frame_at(4) + uniform(2, 5) * SLOT + uniform(0, SLOT));
+        block(cause, 1'b1);
+        raised = sample;
+        cuts_expected = 2;
+        wait_sample(frame_at(5) + uniform(1, 4) * SLOT);
+        block(cause, 1'b0);
+        calibration_frames[6] = 1'b1;
+        wait_sample(frame_at(6) + 6 * SLOT + 100);
+        expect_cut(raised, $sformatf("%s over the next boundary", cause_name(cause)));
+        expect_starts(4, "end");
+        $display("calibration_cut: %0d calibration frames, %0d cuts", calibration_starts, calibration_cuts);
+    endtask
+
+    // With PPS_OFFSET 0 a missed edge at a calibration frame start, then an
+    // edge in its slots 1 to 4, loses the lock and realigns inside the window.
+    task automatic case_calibration_realign;
+        longint window_begin;
+        longint moved;
+        start_up();
+        fill_beams();
+        start_du(3000, 3800);
+        fh_tracking = 1'b1;
+        start_regular_pps();
+
+        wait_sample(frame_at(0) + 8 * SLOT);
+        request_calibration();
+        calibration_frames[1] = 1'b1;
+        wait_sample(frame_at(0) + 10 * SLOT);
+        pps_running = 1'b0;
+        cuts_expected = 1;
+        window_begin = frame_at(1);
+        moved = window_begin + uniform(SLOT, 4 * SLOT);
+        pps_edge_at(moved);
+        wait_realign(1);
+        wait_sample(jump_sample + 100);
+        expect_cut(window_begin, "lock lost and realigned in the window");
+        pps_next = jump_sample - 1 + PPS_PERIOD;
+        pps_running = 1'b1;
+        calibration_frames[1] = 1'b1;
+        wait_sample(frame_at(1) + 6 * SLOT + 100);
+        expect_starts(2, "after the realignment");
+        $display("calibration_realign: edge %0d samples into the window, %0d calibration frames, %0d cuts",
+                 moved - window_begin, calibration_starts, calibration_cuts);
+    endtask
+
     // short run for the four-state simulator: configuration, resets, PPS and two slots
     task automatic case_x_check;
         start_up();
@@ -1603,6 +1841,12 @@ module tb_timing #(
             case_phase_error();
         else if (case_name == "x_check")
             case_x_check();
+        else if (case_name == "calibration_hold")
+            case_calibration_hold();
+        else if (case_name == "calibration_cut")
+            case_calibration_cut();
+        else if (case_name == "calibration_realign")
+            case_calibration_realign();
         else
             mismatch($sformatf("unknown case %s", case_name));
 
@@ -1612,6 +1856,9 @@ module tb_timing #(
         if (pps_event_long != 0 || fh_event_long != 0)
             mismatch($sformatf("pps_loss_event high for %0d and fh_loss_event for %0d cycles beyond the first of a pulse",
                                pps_event_long, fh_event_long));
+        if (calibration_cuts != cuts_expected || cut_long != 0)
+            mismatch($sformatf("%0d calibration cuts, expected %0d, and calibration_cut high for %0d cycles beyond the first of a pulse",
+                               calibration_cuts, cuts_expected, cut_long));
         if (slips != 0)
             mismatch($sformatf("%0d marker rises off the testbench's own phase", slips));
         if (case_name != "phase_error" && (marker_slip || phase_error || marker_fault))
