@@ -112,7 +112,8 @@ def test_case(runs, name):
     -2^17 bins. stream_errors: cores out of step and a missing chain 0. resets: rst_core in a pilot, its writes,
     accesses, a pending swap, a window and a solve. reset_inputs: every input during reset. reset_boundary: a
     boundary in a reset cycle. stray_outputs: outputs before the first start. calibration, calibration_edges:
-    windows against the model solve. abort: a pilot during the solve."""
+    windows against the model solve. abort: a pilot during the solve. window_cut: windows cut in a zero-filled burst
+    and between bursts, and one opened over another, each next window solved from its own bursts."""
     code, log, _ = runs[name]
     verdict(code, log)
     assert code == 0, log[-3000:]

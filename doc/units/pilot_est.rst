@@ -557,7 +557,15 @@ calibration_edges   0       0         1,800  reference chain 0, zero coupling pa
 abort               2       6,400     200    a pilot during the solve
 table_count         0       0         0      host commits until ``table_count`` wraps
 four_state          1       3,200     20     Icarus, no unknown control output after the first reset
+window_cut          0       0         3,200  windows cut in a zero-filled burst and between bursts, one reopened
 ==================  ======  ========  =====  =====================================================
+
+The window_cut case was not part of that run. A window is cut inside a burst
+whose later outputs are zero, as a receive reset leaves it, and must end with
+``calibration_busy`` low, no event, the flags of the window before and no
+swap. The next window must give exactly the model's table of its own bursts
+with its own reference chain and distance. A window is also cut between
+bursts, and one is opened over a window that is still collecting bursts.
 
 The same run checks the latencies of "Output timing" on every pilot without
 idle cycles, the solve time against the 81,384-cycle window, and that the

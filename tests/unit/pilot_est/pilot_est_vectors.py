@@ -47,6 +47,7 @@ LAYOUT = (
     ("check_result", 1), ("ok", 1), ("failed", 1),
     ("check_weak", 1), ("weak", 8),
     ("error_cause", 1),
+    ("window_cut", 1),
 )
 LINE_BITS = 384
 
@@ -223,7 +224,8 @@ class Bench:
                 pulses = 0
             self.emit(rst=1, valid=0xF * (pulses & 1), start=0xF * ((pulses >> 1) & 1),
                       table_request=(pulses >> 2) & 1, window_open=(pulses >> 3) & 1,
-                      frame_boundary=(pulses >> 4) & 1, table_commit=(pulses >> 5) & 1)
+                      frame_boundary=(pulses >> 4) & 1, table_commit=(pulses >> 5) & 1,
+                      window_cut=(pulses >> 6) & 1)
         if not self._pilot_finished(self.cycle - cycles):
             pilot = self.pilots[self.processing["tag"]]
             pilot.expect_done = False
@@ -246,7 +248,7 @@ class Bench:
     # Frames
 
     def _frame(self, bins, burst, transmitter, mask, gaps, pattern, error=None, boundary_at=None,
-               first_fields=None, stop_after=FRAME_OUTPUTS):
+               first_fields=None, stop_after=FRAME_OUTPUTS, cut_at=None):
         bins = np.asarray(bins, dtype=np.int64)
         assert bins.shape == (CHAINS, FFT_SIZE, 2)
         slots = np.arange(stop_after)
@@ -271,7 +273,7 @@ class Bench:
                     self.emit()
             bin_index = int(SLOT_BINS[slot])
             chain = slot & 1
-            if 0 < slot and slot != boundary_at and slot != error_slot and not cause_next:
+            if 0 < slot and slot != boundary_at and slot != error_slot and slot != cut_at and not cause_next:
                 cycles[slot] = self.emit_packed(STREAM_MASK, stream[slot])
                 continue
             fields = dict(valid=0xF, start=0xF if slot == 0 else 0, chain=0xF * chain,
@@ -282,6 +284,8 @@ class Bench:
             if boundary_at == slot:
                 fields["frame_boundary"] = 1
                 self._boundary_model(during_pilot=not burst)
+            if cut_at == slot:
+                fields["window_cut"] = 1
 
             # one broken output per frame
             if slot == error_slot:
@@ -367,12 +371,19 @@ class Bench:
         for slot in range(count):
             self.emit(valid=0xF, chain=0xF * (slot & 1), bin=replicate(SLOT_BINS[slot + 1000], 11))
 
-    def burst(self, transmitter, received, gaps=0.0, pattern=None, tail=200, stop_after=FRAME_OUTPUTS):
-        """One coupling burst: received (8 chains, 2048, 2) while `transmitter` sends the PN symbol."""
+    def burst(self, transmitter, received, gaps=0.0, pattern=None, tail=200, stop_after=FRAME_OUTPUTS, cut_at=None):
+        """One coupling burst: received (8 chains, 2048, 2) while `transmitter` sends the PN symbol.
+
+        cut_at puts window_cut on that output slot, so the burst ends after the cut and is not counted."""
         window = self.window
+        if cut_at is not None:
+            if window is None or window["solving"] or not 0 < cut_at < stop_after:
+                raise ValueError("a cut needs a window that collects bursts, inside the burst")
+            window = None
+            self._cut_model()
         taken = window is not None and not window["solving"] and transmitter not in window["seen"]
         cycles = self._frame(received, True, transmitter, int(self.rng.integers(16)), gaps, pattern,
-                             stop_after=stop_after)
+                             stop_after=stop_after, cut_at=cut_at)
         last = int(cycles.max())
         if stop_after < FRAME_OUTPUTS:
             return
@@ -386,8 +397,9 @@ class Bench:
 
     # Calibration window
 
-    def open_window(self, ref, threshold, distance=None):
-        if self.window is not None:
+    def open_window(self, ref, threshold, distance=None, fresh=False):
+        """window_open. With fresh, over a window that is still collecting bursts, which it drops."""
+        if self.window is not None and not (fresh and not self.window["solving"]):
             raise ValueError("a window is already open")
         if self.pending is not None:
             raise ValueError("a swap is pending")
@@ -395,6 +407,18 @@ class Bench:
         self.emit(window_open=1, ref_chain=ref, threshold=threshold)
         self.window = dict(ref=ref, threshold=threshold, seen=set(), solving=False, last_burst=None,
                            bins=np.zeros((CHAINS, CHAINS, FFT_SIZE, 2), dtype=np.int64), opened=self.cycle - 1)
+
+    def cut_window(self):
+        """window_cut between bursts."""
+        if self.window is None or self.window["solving"]:
+            raise ValueError("a cut needs a window that collects bursts")
+        self.emit(window_cut=1)
+        self._cut_model()
+
+    def _cut_model(self):
+        """A cut ends the window with no table, no event and the result flags as they were."""
+        self.window = None
+        self.distance_pin = None
 
     def finish_window(self):
         """Wait out the solve budget and check the result."""
@@ -1030,6 +1054,78 @@ def case_abort(seed):
     return bench.finish()
 
 
+def case_window_cut(seed):
+    """Windows cut after some bursts, one in a zero-filled burst and one between bursts, a window opened over
+    another, and each next window solved from its own bursts alone."""
+    bench = Bench(seed)
+    rng = bench.rng
+    bench.reset(4)
+    set_up_table(bench, random_table(rng))
+
+    # a failed window first, so that a cut is seen to leave the flags as they were
+    bins = coupling_bins(rng)
+    for u in range(12 * 20, 12 * 21):
+        bins[5, 1, used_bins()[u]] = 0
+    record = run_window(bench, bins, 1, 0)
+    assert record["failed"] and record["weak"] == 1 << 5, record
+    bench.boundary()
+    bench.idle(3)
+    bench.check(status=True)
+
+    # cut inside a burst whose capture was zero-filled from output 1,500 on
+    bins = coupling_bins(rng)
+    cut = int(rng.integers(3, CHAINS))
+    bench.open_window(4, 0)
+    for transmitter in range(cut):
+        bench.burst(transmitter, bins[transmitter], gaps=0.02)
+    zero_filled = bins[cut].copy()
+    zero_filled[:, SLOT_BINS[1500:]] = 0
+    bench.burst(cut, zero_filled, cut_at=int(rng.integers(1, FRAME_OUTPUTS)))
+    bench.check(window=True, busy=True, result=True, weak=True, status=True)
+    for transmitter in range(cut + 1, CHAINS):
+        bench.burst(transmitter, bins[transmitter])
+    bench.wait(SOLVE_BUDGET)
+    bench.check(window=True, busy=True, result=True, weak=True, status=True)
+    bench.boundary()
+    bench.idle(3)
+    bench.check(status=True)
+
+    # the next window takes its reference, threshold and distance afresh
+    record = run_window(bench, coupling_bins(rng), 6, 0, order=[int(m) for m in rng.permutation(CHAINS)])
+    assert not record["failed"], record
+    bench.boundary()
+    bench.idle(3)
+    bench.check(status=True)
+    bench.read_table()
+
+    # cut between bursts, then a window opened over one still collecting
+    bins = coupling_bins(rng)
+    bench.open_window(2, 0)
+    for transmitter in range(2):
+        bench.burst(transmitter, bins[transmitter])
+    bench.cut_window()
+    bench.idle(3)
+    bench.check(window=True, busy=True, result=True, status=True)
+    for transmitter in range(2, CHAINS):
+        bench.burst(transmitter, bins[transmitter])
+    bench.open_window(0, 0)
+    for transmitter in range(5):
+        bench.burst(transmitter, coupling_bins(rng)[transmitter])
+    bench.check(busy=True)
+    bins = coupling_bins(rng)
+    bench.open_window(7, 0, fresh=True)
+    bench.check(window=True, busy=True)
+    for transmitter in range(CHAINS):
+        bench.burst(transmitter, bins[transmitter], gaps=0.02)
+    record = bench.finish_window()
+    assert not record["failed"], record
+    bench.boundary()
+    bench.idle(3)
+    bench.check(status=True)
+    bench.read_table()
+    return bench.finish()
+
+
 def case_four_state(seed):
     """A short run for the four-state simulator: a table, then one pilot with idle cycles."""
     bench = Bench(seed)
@@ -1052,6 +1148,7 @@ CASES = {
     "calibration": case_calibration,
     "calibration_edges": case_calibration_edges,
     "abort": case_abort,
+    "window_cut": case_window_cut,
     "table_count": case_table_count,
     "four_state": case_four_state,
 }

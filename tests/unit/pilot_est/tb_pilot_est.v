@@ -57,6 +57,7 @@ module tb_pilot_est;
     localparam F_CHECK_WEAK   = 364;
     localparam F_WEAK         = 365;
     localparam F_ERROR_CAUSE  = 373;
+    localparam F_WINDOW_CUT   = 374;
 
     reg clk = 1'b0;
     always #5 clk = ~clk;
@@ -72,6 +73,7 @@ module tb_pilot_est;
     reg  [2:0]   frame_transmitter = 3'd0;
     reg  [3:0]   active_mask = 4'd0;
     reg          window_open = 1'b0;
+    reg          window_cut = 1'b0;
     reg  [2:0]   ref_chain = 3'd0;
     reg  [31:0]  threshold = 32'd0;
     reg          frame_boundary = 1'b0;
@@ -110,7 +112,7 @@ module tb_pilot_est;
         .fft_valid(fft_valid), .fft_start(fft_start), .fft_chain(fft_chain), .fft_bin(fft_bin),
         .fft_data(fft_data), .fft_ready(fft_ready),
         .frame_burst(frame_burst), .frame_transmitter(frame_transmitter), .active_mask(active_mask),
-        .window_open(window_open), .ref_chain(ref_chain), .threshold(threshold),
+        .window_open(window_open), .window_cut(window_cut), .ref_chain(ref_chain), .threshold(threshold),
         .frame_boundary(frame_boundary), .rx_distance(rx_distance),
         .hc_write_enable(hc_write_enable), .hc_write_address(hc_write_address), .hc_write_data(hc_write_data),
         .hc_exponent_write(hc_exponent_write), .hc_exponent_group(hc_exponent_group),
@@ -242,6 +244,7 @@ module tb_pilot_est;
             frame_transmitter = word[F_TRANSMITTER +: 3];
             active_mask       = word[F_MASK +: 4];
             window_open       = word[F_WINDOW_OPEN];
+            window_cut        = word[F_WINDOW_CUT];
             ref_chain         = word[F_REF_CHAIN +: 3];
             threshold         = word[F_THRESHOLD +: 32];
             frame_boundary    = word[F_BOUNDARY];
