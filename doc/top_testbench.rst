@@ -130,6 +130,25 @@ next frame.
    * - end
      - counters, status and engine figures read
 
+The early_request run
+---------------------
+
+The early_request run checks a calibration request made before the first
+PPS edge. The host writes ``CAL_REQUEST`` with ``CONFIG_VALID`` right after
+configuration, and the PPS edge comes 140,000 samples (4.6 ms) later instead
+of 20,000. By then the free-running timing has passed a frame boundary, about
+10 ms after start, and the slots that a window there would use. FRAME_STATUS
+is read after configuration and 3,000 samples before the edge, and its frame
+numbers must differ, which shows that the run reached the case. At the second
+read ``CAL_REQUEST`` must still read 1, and CAL_STATUS must show no BUSY, no
+verdict, no table and no ``CAL_FRAME``. Frame 0 is then the first calibration
+frame after the edge. Its bursts must match the model at the DAC pins (zero
+is not accepted), and the table read back must be the model's table of that
+frame's ADC samples, with every check of the short run that applies.
+
+The run stops after slot 3 of frame 1 and sends no fronthaul errors and no
+clk_rgmii reset. The weight reset falls in slot 3.
+
 The distributed unit sends a keep-alive every 3,000 samples (98 us) and the
 frames of each active user's two symbols early in the slot before their
 slot. It leaves one 220 us gap in the calibration window, which must not
@@ -292,6 +311,7 @@ Running it
 
    python3 tests/top/run.py --case short --seed 1
    python3 tests/top/run.py --case long --seed 2
+   python3 tests/top/run.py --case early_request --seed 1
    python3 tests/top/run.py --case resets --seed 1 --resets 2
    python3 -m pytest tests/test_top.py tests/test_top_bench.py tests/test_top_resets.py
    python3 -m pytest tests/test_top.py tests/test_top_bench.py tests/test_top_resets.py -m long
@@ -306,7 +326,7 @@ elsewhere in ``rtl/`` cannot break the bench.
 The tests are in three files, so that ``make test`` can run them side by
 side. ``tests/test_top.py`` shares one short run among its tests and splits
 its checks by category, so a failure names what broke. It also holds the
-long run and the check of the scoreboard against an ideal image built from
+early_request run, the long run and the check of the scoreboard against an ideal image built from
 the model, which must pass every DAC check and fail frame 1 slot 3 alone when
 one LSB is flipped there. ``tests/test_top_bench.py`` checks the bench
 without the image. A test core (``tests/top/pattern_core.v``) sends a

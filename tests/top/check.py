@@ -365,6 +365,8 @@ def check(case, simulation_code=0, simulation_log=""):
                    (f", {len(failures)} failures: " + "; ".join(failures[:4]) if failures else ""))
 
     check_registers(report, plan, reads, log, results, frame_zero, shift)
+    if plan.get("early_request"):
+        check_early_request(report, plan, reads, log)
     check_fronthaul(report, plan, reads, log, frame_zero)
     check_enables(report, plan, log, frame_zero, delay, aligned)
     check_beams(report, plan, log, frame_zero, delay, aligned)
@@ -474,6 +476,21 @@ def check_registers(report, plan, reads, log, results, frame_zero, shift):
                    alive and shift is not None and field(value, 23, 16) == floored,
                    f"read {field(value, 23, 16)}, model {floored}" + dead +
                    ("" if shift is not None else ", ADC alignment unknown"))
+
+
+def check_early_request(report, plan, reads, log):
+    """A request written before the first PPS edge waits for a window whose bursts go out."""
+    alive = bus_alive(log)
+    configured, before = reads.get("frame_configured"), reads.get("frame_before_pps")
+    passed = configured is not None and before is not None and field(configured, 7, 0) != field(before, 7, 0)
+    report.add("registers", "the free-running timing passed a frame boundary before the PPS edge",
+               alive and passed, f"FRAME {field(configured, 7, 0)} after configuration and "
+                                 f"{field(before, 7, 0)} before the edge")
+    status = reads.get("cal_status_before_pps")
+    report.add("registers", "no calibration window before the PPS edge",
+               alive and status is not None and field(status, 4, 0) == 0 and field(status, 15, 8) == 0,
+               f"CAL_STATUS {status:#010x}, expected no BUSY, verdict, table or CAL_FRAME" if status is not None
+               else "never read")
 
 
 def read_time(log, plan, name):

@@ -200,7 +200,7 @@ def run_resets(options, core="auto", out=None, timeout=None):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--case", choices=("short", "long", "resets"), default="short")
+    parser.add_argument("--case", choices=("short", "long", "early_request", "resets"), default="short")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--resets", type=int, default=resets.SHORT.resets, help="reference losses in a resets case")
     parser.add_argument("--core", choices=("auto", "pattern"), default="auto")
@@ -212,7 +212,7 @@ def main():
         if args.case == "resets":
             report = run_resets(resets.Options(seed=args.seed, resets=args.resets), args.core, args.out)
         else:
-            base = scenario.SHORT if args.case == "short" else scenario.LONG
+            base = {"short": scenario.SHORT, "long": scenario.LONG, "early_request": scenario.EARLY_REQUEST}[args.case]
             options = scenario.Options(**{**base.__dict__, "seed": args.seed})
             report = run(options, args.core, args.out, args.define)
     except ToolMissing as error:

@@ -183,10 +183,18 @@ class Options:
     rgmii_reset: bool = True
     lane_skew: bool = False
     search: int = 64
+    early_request: bool = False
+    pps_margin: int = 20000
 
 
 SHORT = Options()
 LONG = Options(name="long", data_frames=3, last_data_slot=19, weight_reset=(2, 9), lane_skew=True)
+
+# The request is written right after configuration, and the first PPS edge
+# comes 140,000 samples later, after the free-running timing has passed a frame
+# boundary (about 10 ms after start) and the slots of a window there.
+EARLY_REQUEST = Options(name="early_request", last_data_slot=3, weight_reset=(1, 3), errors=False,
+                        rgmii_reset=False, early_request=True, pps_margin=140000)
 
 
 def slot_registers(rng):
@@ -221,7 +229,7 @@ def build(options, out):
         "main_first": main_first,
         "main_length": main_length,
         "pps_offset": SLOT,
-        "pps_margin": 20000,
+        "pps_margin": options.pps_margin,
         "pps_width_ns": 10000,
         "capture_first": -20000,
         "capture_last": end_sample - 1000,
@@ -348,11 +356,14 @@ def build(options, out):
     host.write(IRQ_ENABLE, WRITE_REFUSED_BIT)
     host.write(CONTROL, CONFIG_VALID)
     host.read(MUTE_STATUS, "mute_configured")
-    host.op("configured")
+    if options.early_request:
+        request_before_pps(host)
+    else:
+        host.op("configured")
 
-    # After the PPS edge: the calibration request
-    host.write(CONTROL, CONFIG_VALID | CAL_REQUEST, -13000)
-    host.read(CONTROL, "cal_request_pending")
+        # After the PPS edge: the calibration request
+        host.write(CONTROL, CONFIG_VALID | CAL_REQUEST, -13000)
+        host.read(CONTROL, "cal_request_pending")
     for name, address in COUNTERS.items():
         host.read(address, f"base0_{name}", -9000 if name == "LATE_MUTES" else None)
 
@@ -474,6 +485,8 @@ def build(options, out):
                 classes = ["zero" if slot_number == SLOTS_PER_FRAME - 1 else "none"] * 7
             elif tb_frame == 0:
                 classes = ["or_zero" if u in (frame.PN, frame.CAL_BURST) else "zero" for u in uses]
+                if options.early_request:
+                    classes = ["must" if u == frame.CAL_BURST else c for u, c in zip(uses, classes)]
             else:
                 data = next((e for e in data_slots if (e["tb_frame"], e["slot"]) == (tb_frame, slot_number)), None)
                 classes = ["must"] * 7
@@ -495,6 +508,7 @@ def build(options, out):
         "weight_reset": list(options.weight_reset),
         "errors": options.errors,
         "rgmii_reset": options.rgmii_reset,
+        "early_request": options.early_request,
         "tags": host.tags,
         "table_entries": table_entries,
         "expected_accepted": expected_accepted,
@@ -518,6 +532,17 @@ def build(options, out):
     bits = {f"bits_{i}_{k}": b for i, e in enumerate(data_slots) for k, b in enumerate(e["bits"]) if b is not None}
     np.savez_compressed(out / "stimulus.npz", stream=stream, idle=idle, **bits)
     return plan
+
+
+def request_before_pps(host):
+    """CAL_REQUEST right after configuration, and reads of the free-running frame and the calibration state
+    3,000 samples before the first PPS edge, which comes one slot before frame 0."""
+    host.write(CONTROL, CONFIG_VALID | CAL_REQUEST)
+    host.read(FRAME_STATUS, "frame_configured")
+    host.op("configured")
+    host.read(FRAME_STATUS, "frame_before_pps", -SLOT - 3000)
+    host.read(CONTROL, "cal_request_pending")
+    host.read(CAL_STATUS, "cal_status_before_pps")
 
 
 def first_user(entry):
