@@ -146,7 +146,7 @@ frame after the edge. Its bursts must match the model at the DAC pins (zero
 is not accepted), and the table read back must be the model's table of that
 frame's ADC samples, with every check of the short run that applies.
 
-The run stops after slot 3 of frame 1 and sends no fronthaul errors and no
+The run stops after slot 4 of frame 1 and sends no fronthaul errors and no
 clk_rgmii reset. The weight reset falls in slot 3.
 
 The distributed unit sends a keep-alive every 3,000 samples (98 us) and the

@@ -193,7 +193,7 @@ LONG = Options(name="long", data_frames=3, last_data_slot=19, weight_reset=(2, 9
 # The request is written right after configuration, and the first PPS edge
 # comes 140,000 samples later, after the free-running timing has passed a frame
 # boundary (about 10 ms after start) and the slots of a window there.
-EARLY_REQUEST = Options(name="early_request", last_data_slot=3, weight_reset=(1, 3), errors=False,
+EARLY_REQUEST = Options(name="early_request", last_data_slot=4, weight_reset=(1, 3), errors=False,
                         rgmii_reset=False, early_request=True, pps_margin=140000)
 
 
