@@ -377,6 +377,8 @@ def check(case, simulation_code=0, simulation_log=""):
                    (f", {len(failures)} failures: " + "; ".join(failures[:4]) if failures else ""))
 
     check_registers(report, plan, reads, log, results, frame_zero, shift)
+    if plan.get("early_request"):
+        check_early_request(report, plan, reads, log)
     check_fronthaul(report, plan, reads, log, frame_zero)
     check_enables(report, plan, log, frame_zero, delay, aligned)
     check_beams(report, plan, log, frame_zero, delay, aligned)
@@ -507,6 +509,21 @@ def inverse_saturations(result):
         time, flags = ifft_fixed(ofdm_tx.place(bins), result.regs["ifft_scale"], count_saturation=True)
         count += int(flags.sum()) + int(np.count_nonzero(saturates(rnd(time, ofdm_tx.DAC_SHIFT), ofdm_tx.DAC_BITS)))
     return count
+
+
+def check_early_request(report, plan, reads, log):
+    """A request written before the first PPS edge waits for a window whose bursts go out."""
+    alive = bus_alive(log)
+    configured, before = reads.get("frame_configured"), reads.get("frame_before_pps")
+    passed = configured is not None and before is not None and field(configured, 7, 0) != field(before, 7, 0)
+    report.add("registers", "the free-running timing passed a frame boundary before the PPS edge",
+               alive and passed, f"FRAME {field(configured, 7, 0)} after configuration and "
+                                 f"{field(before, 7, 0)} before the edge")
+    status = reads.get("cal_status_before_pps")
+    report.add("registers", "no calibration window before the PPS edge",
+               alive and status is not None and field(status, 4, 0) == 0 and field(status, 15, 8) == 0,
+               f"CAL_STATUS {status:#010x}, expected no BUSY, verdict, table or CAL_FRAME" if status is not None
+               else "never read")
 
 
 def read_time(log, plan, name):
