@@ -138,7 +138,6 @@ module tb_timing #(
     wire        calibration_start;
     wire        calibration_cut;
     wire        calibration_active;
-    wire        calibration_cut;
     wire        pilot_start;
     wire        timing_mute;
     wire        pps_mute;
@@ -210,7 +209,6 @@ module tb_timing #(
         .calibration_start   (calibration_start),
         .calibration_cut     (calibration_cut),
         .calibration_active  (calibration_active),
-        .calibration_cut     (calibration_cut),
         .pilot_start         (pilot_start),
         .timing_mute         (timing_mute),
         .pps_mute            (pps_mute),
