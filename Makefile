@@ -29,8 +29,8 @@ STAMP = $(PYTHON) tools/stamp.py
 # pytest-xdist spreads the test files over TEST_WORKERS processes, each file in
 # one of them because its tests share one Verilator build and run. The slowest
 # files are named first so that they start first, and pytest drops the repeats.
-TEST_WORKERS ?= 6
-SLOW_TESTS = tests/test_top.py tests/test_top_resets.py tests/test_unit_rx.py tests/test_flow.py tests/test_top_bench.py
+TEST_WORKERS ?= 8
+SLOW_TESTS = tests/test_top.py tests/test_top_resets.py tests/test_top_calibration.py tests/test_unit_rx.py tests/test_flow.py tests/test_top_bench.py
 
 test:
 	@mkdir -p $(BUILD)/test

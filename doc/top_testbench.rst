@@ -397,7 +397,7 @@ long resets run is eight boards with 13 relocks each, 104 in all. Tests
 marked ``long`` are skipped with a waiver unless ``-m long`` is given.
 
 ``make test`` runs the whole of ``tests/`` in one pytest with pytest-xdist,
-``TEST_WORKERS`` processes (6 by default), each test file in one of them.
+``TEST_WORKERS`` processes (8 by default), each test file in one of them.
 The Makefile names the slowest files first so that they start first.
 
 The bench is built with Verilator's default optimization and ``-j 2``

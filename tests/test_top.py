@@ -53,19 +53,6 @@ def test_short_run_engine_and_store_deadlines(short_run):
     assert not failures(short_run, "reports")
 
 
-def test_calibration_request_before_first_pps():
-    """A request written right after configuration, with a free-running frame boundary before the first PPS edge,
-    waits for the first unblocked frame: its bursts go out at the DAC pins and the table read back is the model's
-    table of that frame's ADC samples."""
-    try:
-        report = run.run(scenario.EARLY_REQUEST)
-    except run.ToolMissing as error:
-        pytest.fail(str(error))
-    check.print_report(report)
-    assert report["passed"], report["closing"] + "\n" + "\n".join(
-        f"{c['name']}: {c['detail']}" for c in report["checks"] if not c["passed"])
-
-
 @pytest.mark.long(reason="three data frames with lane skews")
 def test_long_run():
     try:

@@ -489,7 +489,9 @@ def check_registers(report, plan, reads, log, results, frame_zero, shift):
                    f"read {field(value, 23, 16)}, model {floored}" + dead +
                    ("" if shift is not None else ", ADC alignment unknown"))
 
-    # SAT_IFFT across the slot sent with IFFT_MASK 0
+    # SAT_IFFT across the slot sent with IFFT_MASK 0, in the runs that have one
+    if plan.get("clipped_slot") is None:
+        return
     clipped = tuple(plan["clipped_slot"])
     result = results.get(clipped)
     wanted = inverse_saturations(result) if result is not None and result.precoded is not None else None

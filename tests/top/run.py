@@ -2,6 +2,7 @@
 """Build the top-level testbench, run one case and check it against the model."""
 
 import argparse
+import fcntl
 import hashlib
 import json
 import os
@@ -105,16 +106,20 @@ def build(core="auto", jitter=True, defines=(), out=None, top="tb_top", adc_dept
         digest.update(Path(path).read_bytes())
     stamp = out / "stamp"
     binary = out / top
-    if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
-        return binary, rtl
 
-    if stamp.exists():
-        stamp.unlink()
-    result = subprocess.run(command, capture_output=True, text=True, timeout=3600)
-    (out / "build.log").write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
-    if result.returncode != 0 or not binary.exists():
-        raise RuntimeError(f"Verilator build failed, see {out / 'build.log'}:\n{result.stderr[-3000:]}")
-    stamp.write_text(digest.hexdigest())
+    # Test files running side by side share a build, so the first one builds while the others wait.
+    with open(out / "lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
+            return binary, rtl
+
+        if stamp.exists():
+            stamp.unlink()
+        result = subprocess.run(command, capture_output=True, text=True, timeout=3600)
+        (out / "build.log").write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
+        if result.returncode != 0 or not binary.exists():
+            raise RuntimeError(f"Verilator build failed, see {out / 'build.log'}:\n{result.stderr[-3000:]}")
+        stamp.write_text(digest.hexdigest())
     return binary, rtl
 
 

@@ -198,6 +198,7 @@ class Options:
     search: int = 64
     early_request: bool = False
     pps_margin: int = 20000
+    clipped_slot: tuple = CLIPPED_SLOT
 
 
 SHORT = Options()
@@ -207,7 +208,7 @@ LONG = Options(name="long", data_frames=3, last_data_slot=19, weight_reset=(2, 9
 # comes 140,000 samples later, after the free-running timing has passed a frame
 # boundary (about 10 ms after start) and the slots of a window there.
 EARLY_REQUEST = Options(name="early_request", last_data_slot=4, weight_reset=(1, 3), errors=False,
-                        rgmii_reset=False, early_request=True, pps_margin=140000)
+                        rgmii_reset=False, early_request=True, pps_margin=140000, clipped_slot=None)
 
 
 def slot_registers(rng):
@@ -305,7 +306,7 @@ def build(options, out):
                 pilot = channel.draw(draw_seed, settings_channel, sweep.pilot_grid(), pn_chips().astype(float),
                                      REFERENCE_CHAIN).pilot_adc
                 registers = slot_registers(rng)
-                if (tb_frame, slot_number) == CLIPPED_SLOT:
+                if options.clipped_slot is not None and (tb_frame, slot_number) == tuple(options.clipped_slot):
                     registers["ifft_scale"] = CLIPPING_IFFT_MASK
                 check = "must"
                 if (tb_frame, slot_number) == tuple(options.weight_reset):
@@ -438,9 +439,10 @@ def build(options, out):
             host.op("rgmii_reset", slot_start(1, 3) + 900)
 
     # SAT_IFFT across the clipped slot's two inverse transforms
-    clipped_start = slot_start(*CLIPPED_SLOT)
-    host.read(COUNTERS["SAT_IFFT"], "sat_ifft_before", clipped_start + 1500)
-    host.read(COUNTERS["SAT_IFFT"], "sat_ifft_after", clipped_start + frame.SYMBOL_START[5])
+    if options.clipped_slot is not None:
+        clipped_start = slot_start(*options.clipped_slot)
+        host.read(COUNTERS["SAT_IFFT"], "sat_ifft_before", clipped_start + 1500)
+        host.read(COUNTERS["SAT_IFFT"], "sat_ifft_after", clipped_start + frame.SYMBOL_START[5])
 
     final_at = slot_start(*end_slot) - SLOT + 4000
     host.read(ENGINE_CYCLES_MAX, "engine_cycles_max", final_at)
@@ -560,7 +562,7 @@ def build(options, out):
         "frame_registers": {str(f): {"cal_amplitude": CAL_AMPLITUDE} if f == 0 else
                             {"pn_amplitude": PN_AMPLITUDE, "pn_chain_mask": PN_CHAIN_MASK}
                             for f in range(options.data_frames + 1)},
-        "clipped_slot": list(CLIPPED_SLOT),
+        "clipped_slot": None if options.clipped_slot is None else list(options.clipped_slot),
         "data_slots": [{**{k: v for k, v in e.items() if k != "bits"},
                         "bits": [None if b is None else int(i) for i, b in enumerate(e["bits"])]}
                        for e in data_slots],
