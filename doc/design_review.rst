@@ -232,7 +232,10 @@ Review findings
        has lost power, which holds only pilot noise, is floored although the
        column shift of DR-17 lifts it.
      - T-09, T-16
-     - passes in the engine unit's bench. T-16 at the top level is not built.
+     - passes in the engine unit's bench and the model tests at the
+       recommended floor of 128, with pilots 40 and 30 dB above the noise.
+       At a floor of 16 and 30 dB the lost terminal stays in some groups,
+       which are zeroed (listed). T-16 at the top level is not built.
    * - DR-16
      - The 2.7 ns marker offset holds at the PLL outputs, not at the capture
        flop after ECLKSYNCB, CLKDIVF and the clock network, so a sampling edge

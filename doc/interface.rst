@@ -670,14 +670,13 @@ Notes on the configuration fields:
   pilot noise is dropped like any other weak user. A FLOOR of 0 acts as 1,
   so a pivot under one LSB of G is always dropped and no pivot at or below
   zero is ever used. The exact arithmetic is in "Weight engine".
-* PIVOT_FLOOR keeps its reset value of 0 (acting as 1). "Weight engine"
-  recommends 16, which drops a terminal that has lost power in every group
-  when the other users' pilots arrive about 40 dB above the noise, and
-  keeps users 20 dB down, but the model sweep at 16 misses the SIR bar for
-  227 users of correlated pairs that the floor keeps. The SIR bar of "Model
-  verification" is measured at 512, which also drops pairs correlated above
-  about 0.995 but floors a user 20 dB down in about half of its groups. The
-  host must write the floor, and the choice is open.
+* PIVOT_FLOOR keeps its reset value of 0 (acting as 1), so the host must
+  write it. "Weight engine" recommends 128, the lowest power of two that
+  drops a terminal that has lost power in every group when the pilots
+  arrive 30 dB above the noise. A lower floor keeps weak users longer but
+  leaves such a terminal in some groups, which then go out as zeros for
+  every user; a higher one floors weak users more often. The SIR bar of
+  "Model verification" is measured at 512.
 * FFT_MASK and IFFT_MASK bit s halves the output of butterfly stage s. The
   FFT_MASK reset value (0x600) is the pilot operating point of "FFT and IFFT
   cores". The IFFT_MASK reset value (0x155, five scaled stages) assumed

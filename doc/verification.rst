@@ -390,8 +390,10 @@ longer show. It also ran at the register's reset value of PIVOT_FLOOR (0,
 which the engine takes as 1). There the correlated draws reach a median
 double SIR of only 5.7 and 7.1 dB and the engine misses for 231 users,
 because every pair in those categories keeps a pivot 17 dB or more under its
-own power. At the recommended floor of 16 the third sweep gives much the
-same, 227 misses and a median of 5.8 and 7.2 dB. The second sweep ran at
+own power. At a floor of 16 the third sweep gives much the same, 227
+misses and a median of 5.8 and 7.2 dB, and at the recommended floor of 128
+(``runs/2026-12-23-floor-128``) 36 misses, 35 of them in the correlated
+categories, with a median of 9.0 and 9.8 dB. The second sweep ran at
 2,048 with the floor compared after the column shift
 (``runs/2026-12-21-model-sweep-2``).
 

@@ -81,13 +81,14 @@ def test_pass(bench, name):
     """unequal_power: users 0 to 20 dB down, an empty group, stray starts while busy. near_singular: DR-8
     pairs at beta 0 and 1, floors 0 and 16. full_scale: the DR-9 mantissas. faded_user: one user faded in
     a third of the groups. every_mask: all 16 masks with data left in the inactive columns. lost_terminal:
-    channels of a slot in which one user's pilot fell 60 dB."""
+    channels of a slot in which one user's pilot fell 60 dB, at 40 and 30 dB pilot SNR and at floors 128
+    and 16."""
     code, log = run_once(bench, name)
     assert_passed(code, log)
 
 
 def test_near_singular_floors_only_the_pair(bench):
-    """DR-8 at the recommended floor of 16: no clipped rail, and only user 1 of the pair is floored."""
+    """DR-8 at a floor of 16: no clipped rail, and only user 1 of the pair is floored."""
     code, log = run_once(bench, "near_singular")
     counts = pass_counts(log)
     settings = {int(m[0]): (int(m[1]), int(m[2])) for m in PASS_LINE.findall(log)}
@@ -121,12 +122,13 @@ def rtl_words(name, number):
     return rails.reshape(engine_vectors.GROUPS, 8, 4, 2), e_w, floored.astype(bool)
 
 
-@pytest.mark.parametrize("name", ["lost_terminal", "lost_terminal_low_snr"])
+@pytest.mark.parametrize("name", ["lost_terminal", "lost_terminal_low_snr", "lost_terminal_low_floor"])
 def test_lost_terminal_floors_only_that_user(bench, name):
-    """From the engine's own words: a user whose pilot fell 60 dB is floored in every group at floor 16
-    and at 2,048, no other user is floored, and no group exceeds a TX_SCALE two above the median e_w of
-    the slot before the loss. The pilots are at 40 dB SNR, and at the channel model's 30 dB in the
-    low_snr run."""
+    """From the engine's own words: a user whose pilot fell 60 dB is floored in every group at the floor
+    under test and at 2,048, no other user is floored, and no group exceeds a TX_SCALE two above the
+    median e_w of the slot before the loss. The pilots are at 40 dB SNR, and at the channel model's 30 dB
+    in the low_snr and low_floor runs. The floor under test is the recommended 128, and 16 in the
+    low_floor run."""
     code, log = run_once(bench, name)
     passes = engine_vectors.RUNS[name](SEED)
     counts = pass_counts(log)
@@ -142,7 +144,7 @@ def test_lost_terminal_floors_only_that_user(bench, name):
         w, e_w, floored = rtl_words(name, number)
         expected = [engine_vectors.GROUPS if k == lost else 0 for k in range(engine_vectors.USERS)]
         _, zeroed = precoder.alignment(w, e_w, None, tx_scale)
-        at_floor = item.floor == lost_terminal.FLOOR
+        at_floor = item.floor != lost_terminal.LARGE_FLOOR
         if at_floor and (floored.sum(axis=0).tolist() != expected or counts[number][:4] != expected):
             problems.append(f"pass {number} floor {item.floor}, user {lost} lost: status words floored "
                             f"{floored.sum(axis=0).tolist()}, count ports {counts[number][:4]}")

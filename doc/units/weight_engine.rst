@@ -335,51 +335,66 @@ sweep's, not this tool's.
 On the correlated pairs the sweep checks the cases of review finding DR-8.
 At 0.9999 with beta 0 the largest entry of ``W`` is about 40 times the inverse
 column norm of ``Hc`` and is held without a clip, because ``e_w`` comes from
-``W``. At the recommended floor of 16 no rail clips, user 1 is floored exactly
+``W``. At a floor of 16 no rail clips, user 1 is floored exactly
 when its double-precision pivot is below its floor ``floor_j``, within 4
 LSBs of ``G``, users 0, 2 and 3 are never floored and no pivot at or below
 zero reaches the rsqrt. With a floor of 0 or 1 a pivot of a few LSBs is
 kept. It carries only a few significant bits, so the pair's separation is
 poor and, at 0.99999, rails of ``V`` clip and are counted.
 
-The floor must also drop a terminal that has lost power. A floor of 16 lies
-36 to 39 dB under the group's largest shifted diagonal entry, and the column
-of a silent terminal holds the pilot estimate's noise. We checked this with
-``runs/2026-12-23-model-sweep-3/lost_terminal.py``, which takes eight draws
-of the model's channel, front end and calibration, makes one of the four
-users 60 dB weaker (each user in two draws) and sets TX_SCALE two above the
-median ``e_w`` of the pass before the loss, with BETA 0.
+The floor must also drop a terminal that has lost power, whose column holds
+only the pilot estimate's noise. ``runs/2026-12-23-floor-128/lost_terminal_floors.py``
+takes 20 draws of the model's channel, front end and calibration, makes each
+of the four users in turn 60 dB weaker (80 cases a row), and sets BETA 0 and
+TX_SCALE two above the median ``e_w`` of the slot before the loss.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 16 34 34
 
    * - Pilot SNR
+     - Floor
      - Lost user floored (groups of 100)
      - Groups zeroed for overflow
-     - Largest lost pivot over its floor
    * - 30 dB
-     - 78 to 93
-     - 7 to 22
-     - +5.6 dB
-   * - 35 dB
-     - 99 to 100
-     - 0 to 1
-     - +0.9 dB
-   * - 40 dB
+     - 16
+     - 27 to 92
+     - 8 to 73
+   * - 30 dB
+     - 64
+     - 92 to 100
+     - 0 to 8
+   * - 30 dB
+     - 128 or 512
      - 100
      - 0
-     - -4.1 dB
+   * - 35 dB
+     - 16
+     - 84 to 100
+     - 0 to 16
+   * - 35 dB
+     - 64, 128 or 512
+     - 100
+     - 0
+   * - 40 dB
+     - 16 to 512
+     - 100
+     - 0
 
-The other three users are never floored, and their smallest pivot is 19.9
-dB above the floor. Before the loss no group is zeroed. The pilot SNR is the
-channel model's, per received pilot bin before the three-tone average. So at
-16 the floor drops a lost terminal in every group once the pilot arrives
-about 40 dB above the noise, and with a noisier pilot some groups keep the
-noise column and go out as zeros. We therefore recommend FLOOR = 16. A host
-that sees zeroed groups with a silent terminal can raise it, at the price of
-flooring weak users earlier, because the floor is the same fraction of the
-group scale for every user.
+No other user is floored in any case, and before the loss no group is
+floored or zeroed. The pilot SNR is the channel model's, per received pilot
+bin before the three-tone average, and 30 dB is its default. A lost user kept
+in a group sets that group's ``e_w``, which then no longer fits TX_SCALE, so
+the precoder zeroes the group for every user. 128 is the lowest power of two
+that drops the lost terminal in every group at 30 dB. A higher floor costs
+weak users, because the floor is the same fraction of the group scale for
+every user. In the model sweep's path loss category, with one user 20 dB
+down, 1,231 user groups are floored at 128, against 1 at 16 and 10,774 at
+512, and the SIR bar is missed for 36 users at 128 (35 of them in correlated
+pairs), against 227 at 16 and 7 at 512 (``runs/2026-12-23-floor-128`` and
+``runs/2026-12-23-model-sweep-3``). The recommended FLOOR is therefore 128. A
+host whose pilots arrive well above 30 dB can lower it to keep weak users
+longer.
 
 Review finding DR-9 asks for full-scale mantissas of equal and opposite sign.
 ``test_full_scale_opposite_signs`` runs a Hadamard pattern at ``+-(2^17 - 1)``

@@ -10,7 +10,11 @@ from model.fixed import to_complex
 from model.pn import pn_chips
 
 LOSS_DB = 60.0
-FLOOR = 16
+# The recommended floor ("Weight engine", Precision), and a lower one that leaves the noise column
+# of a lost terminal above the floor in some groups at the channel model's pilot SNR
+FLOOR = 128
+LOW_FLOOR = 16
+FLOORS = (FLOOR, LOW_FLOOR)
 LARGE_FLOOR = 2048
 HEADROOM = 2
 ACTIVE_MASK = 0xF
@@ -23,15 +27,16 @@ ACCURACY = 2e-3
 # lost-terminal case was first seen with, 30 dB is the channel model's default.
 PILOT_SNRS = (40.0, 30.0)
 
-# Loss from slot 1 on, the large floor in slots 3 and 4, the return in slot 6
+# Loss from slot 1 on, the large floor in slots 3 and 4, the return in slot 6; None is the floor
+# under test
 PLAN = (
-    ("before", FLOOR),
-    ("lost", FLOOR),
-    ("lost", FLOOR),
+    ("before", None),
+    ("lost", None),
+    ("lost", None),
     ("lost", LARGE_FLOOR),
     ("lost", LARGE_FLOOR),
-    ("lost", FLOOR),
-    ("return", FLOOR),
+    ("lost", None),
+    ("return", None),
 )
 
 
@@ -85,9 +90,9 @@ class Scene:
         probe = self.run(self.pilot(None, 0), FLOOR, 0)
         return int(np.median(probe.engine.e_w)) + HEADROOM
 
-    def reference_weights(self, codes, dropped):
+    def reference_weights(self, codes, dropped, floor=FLOOR):
         """Double-precision ZF of the sweep on the same samples, with the given users dropped."""
-        scenario = sweep.Scenario(self.seed, "lost_terminal", self.settings, ACTIVE_MASK, 0, FLOOR)
+        scenario = sweep.Scenario(self.seed, "lost_terminal", self.settings, ACTIVE_MASK, 0, floor)
         double = sweep.double_chain(replace(self.draw, pilot_adc=codes), scenario)
         weights, _, _ = reference.zero_forcing(double["hc"], double["beta"], double["floor"], active(ACTIVE_MASK),
                                                dropped=dropped)
@@ -121,12 +126,13 @@ def cached_scene(seed, pilot_snr_db):
 
 
 @lru_cache(maxsize=None)
-def sequence(seed, lost, pilot_snr_db):
+def sequence(seed, lost, pilot_snr_db, floor_under_test=FLOOR):
     """Every slot of the plan for one seed and lost user, as (phase, floor, codes, result)."""
     scene = cached_scene(seed, pilot_snr_db)
     tx_scale = scene.transmit_scale
     slots = []
-    for number, (phase, floor) in enumerate(PLAN):
+    for number, (phase, planned) in enumerate(PLAN):
+        floor = floor_under_test if planned is None else planned
         codes = scene.pilot(lost if phase == "lost" else None, number)
         slots.append((phase, floor, codes, scene.run(codes, floor, tx_scale)))
     return slots

@@ -231,11 +231,12 @@ def run_every_mask(seed):
     return passes
 
 
-def run_lost_terminal(seed, pilot_snr_db=lost_terminal.PILOT_SNRS[0]):
-    """The slot before the loss, then the first slot after it with each user lost, at floors 16 and 2,048."""
-    passes = [Pass(*lost_terminal.pilot_channel(seed, pilot_snr_db), mask=0xF, beta=0, floor=lost_terminal.FLOOR,
+def run_lost_terminal(seed, pilot_snr_db=lost_terminal.PILOT_SNRS[0], floor_under_test=lost_terminal.FLOOR):
+    """The slot before the loss, then the first slot after it with each user lost, at the floor under test
+    (the recommended one unless given) and at 2,048."""
+    passes = [Pass(*lost_terminal.pilot_channel(seed, pilot_snr_db), mask=0xF, beta=0, floor=floor_under_test,
                    bank=0, label="before the loss")]
-    for floor in (lost_terminal.FLOOR, lost_terminal.LARGE_FLOOR):
+    for floor in (floor_under_test, lost_terminal.LARGE_FLOOR):
         for lost in range(USERS):
             passes.append(Pass(*lost_terminal.pilot_channel(seed, pilot_snr_db, lost), mask=0xF, beta=0,
                                floor=floor, bank=len(passes) % 2, label=f"user {lost} lost"))
@@ -244,6 +245,10 @@ def run_lost_terminal(seed, pilot_snr_db=lost_terminal.PILOT_SNRS[0]):
 
 def run_lost_terminal_low_snr(seed):
     return run_lost_terminal(seed, lost_terminal.PILOT_SNRS[1])
+
+
+def run_lost_terminal_low_floor(seed):
+    return run_lost_terminal(seed, lost_terminal.PILOT_SNRS[1], lost_terminal.LOW_FLOOR)
 
 
 def run_reset(seed, point, switch_bank=False):
@@ -265,6 +270,7 @@ RUNS = {
     "every_mask": run_every_mask,
     "lost_terminal": run_lost_terminal,
     "lost_terminal_low_snr": run_lost_terminal_low_snr,
+    "lost_terminal_low_floor": run_lost_terminal_low_floor,
 }
 
 

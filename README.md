@@ -4,12 +4,12 @@ Production baseband image of an eight-chain hybrid-beamforming radio unit, writt
 
 ## Where the design stands
 
-Every unit of the image is written at full width and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The top-level testbench drives the whole image from its pins. Its short run passes all 97 of its checks, with every DAC sample of seven consecutive slots compared bit for bit with the model, and a second run with the calibration request made before the first PPS edge passes all 88 of its checks. The image places at 75.6% of the logic cells. In the latest full run (`runs/2026-12-23-full-pnr-3`, commit f19ec39) seeds 3 and 4 routed, with clk_core at 54.55 and 60.63 MHz of 92.16 MHz, because control decisions of the FFT sharing logic cross the die without a register; the committed seed 1 did not route, so `make pnr` fails its rule. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 7 users in 1,000 channel draws, six of them from pivot-floor decisions at rounding level. A terminal that loses power is dropped alone at a PIVOT_FLOOR of 16 when the pilots arrive 40 dB above the noise, but not in every group at the channel model's 30 dB.
+Every unit of the image is written at full width and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The top-level testbench drives the whole image from its pins. Its short run passes all 97 of its checks, with every DAC sample of seven consecutive slots compared bit for bit with the model, and a second run with the calibration request made before the first PPS edge passes all 88 of its checks. The image places at 75.6% of the logic cells. In the latest full run (`runs/2026-12-23-full-pnr-3`, commit f19ec39) seeds 3 and 4 routed, with clk_core at 54.55 and 60.63 MHz of 92.16 MHz, because control decisions of the FFT sharing logic cross the die without a register; the committed seed 1 did not route, so `make pnr` fails its rule. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 7 users in 1,000 channel draws, six of them from pivot-floor decisions at rounding level. At the recommended PIVOT_FLOOR of 128 a terminal that loses power is dropped alone in every group when the pilots arrive 30 dB above the noise, as in the channel model, and the sweep at that floor misses the SIR bar for 36 users.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
 | Pin and bank plan | frozen | 125 pins, 36 LVDS pairs, checked against the Trellis database; I/O ring placed and routed clean on four seeds | `runs/2026-12-21-io-ring` (working tree on 9c374cc, committed as eb9f392) |
-| Model sweep, 0.5 dB SIR bar | not met | 1,000 draws, 7 misses, worst 1.270 dB (seed 175, user 1) | `runs/2026-12-23-model-sweep-3`, commit 77d7100 |
+| Model sweep, 0.5 dB SIR bar | not met | 1,000 draws at the sweep's PIVOT_FLOOR of 512: 7 misses, worst 1.270 dB (seed 175, user 1); at the recommended 128: 36 misses, worst 3.794 dB (seed 416, user 2) | `runs/2026-12-23-model-sweep-3`, commit 77d7100; `runs/2026-12-23-floor-128`, commit f490dac |
 | Weight engine, 100 groups | met | 5,684 of 6,200 clk_weight cycles, in the unit testbench and at the top level | `tests/test_unit_engine.py`, `tests/test_top.py`, commit 2eaf6cc |
 | Main path, symbol 4 and 5 stores | met | 1,646 to 1,648 clk_core cycles before symbol 4 starts, 4,126 to 4,128 before symbol 5, in four data slots | `tests/test_top.py` (`make test`), commit 2eaf6cc |
 | Top-level testbench | passing | short run 97 of 97 checks, frame 1 slots 0 to 6 compared bit for bit, with users, modulation and beta changing between slots 2, 3 and 4; early-request run 88 of 88 checks, with frame 0's bursts compared at the DAC pins | `tests/test_top.py` and `tests/test_top_calibration.py` (`make test`), commit 2eaf6cc |
@@ -33,18 +33,18 @@ Out-of-context timing of each unit, against a third above its clock (122.88 MHz 
 
 ## Known issues
 
-Every failing test stays in and runs. Those with a known cause are listed in `tests/known_misses.csv`, where pytest treats them as strict expected failures: they are reported as known misses, and one that starts to pass fails the run until its row is removed. At commit 2eaf6cc the list holds the 25 lost-terminal cases at a 30 dB pilot SNR (ID Lost terminal).
+Every failing test stays in and runs. Those with a known cause are listed in `tests/known_misses.csv`, where pytest treats them as strict expected failures: they are reported as known misses, and one that starts to pass fails the run until its row is removed. The list holds the 25 lost-terminal cases at a floor of 16 and a 30 dB pilot SNR (ID Lost terminal).
 
 | ID | Issue | Reason |
 | --- | --- | --- |
 | clk_core | 54.55 and 60.63 MHz of 92.16 MHz on the two routed seeds, and clk_sys 108.47 MHz of 125 MHz on seed 3; the committed seed 1 does not route, so `make pnr` fails its rule | unregistered control decisions of `fft_share` (the inverse-transform select and the queue enable) and the estimator's accumulate reset cross the die, and the register bank's shadow-copy enable fans out across it; the fixes planned are in `runs/2026-12-21-full-pnr-2` (`runs/2026-12-23-full-pnr-3`, commit f19ec39) |
 | Fill | 58,884 LUTs after synthesis against the requirements' 48,100, 75.6% of the logic cells against about 58% | FFT cores (20,264 against 18,000), pilot_est (7,606 against 3,000), weight engine (13,110 against 8,000), the register block (4,363 against 2,500) and timing (1,803 against 1,800) are over their estimates (DR-19); two area passes on 2026-12-21 cut 7,600 LUTs and 22,600 registers |
 | Memories | 192 of 208 EBRs after packing (191 in synthesis), against the plan's 161 | delay lines and register files moved from logic to block RAM in the area passes |
-| SIR bar | 7 users in 6 draws miss 0.5 dB in the 1,000-draw sweep at PIVOT_FLOOR 512 | six are pivots within rounding distance of the floor that take opposite decisions in the fixed and double chains (DR-20), and are within 0.03 dB with the fixed decisions; one is the engine's rounding on a correlated pair (0.55 dB) |
+| SIR bar | 7 users in 6 draws miss 0.5 dB in the 1,000-draw sweep at PIVOT_FLOOR 512, and 36 users at the recommended 128 | six are pivots within rounding distance of the floor that take opposite decisions in the fixed and double chains (DR-20), and are within 0.03 dB with the fixed decisions; one is the engine's rounding on a correlated pair (0.55 dB); at 128, 30 of the 36 come from the engine's arithmetic on correlated pairs that the lower floor keeps, not from floor decisions |
 | Unit timing | pilot_est misses 122.88 MHz on one of four seeds, the precoder and the register block's clk_sys on one of three | out of context; the misses are routes to and from multipliers and EBRs whose own registers Yosys does not use |
 | DR-16 | the marker capture margin cannot be shown | nextpnr gives the global clock network zero delay and reports no hold |
-| PIVOT_FLOOR | its reset value 0 lets a near-singular pair drop an independent user | the engine recommends 16, which drops a lost terminal but misses the SIR bar on correlated pairs; the sweep uses 512, which floors a user 20 dB down in about half its groups; the reset value is not decided |
-| Lost terminal | at PIVOT_FLOOR 16 and a 30 dB pilot SNR, a terminal whose pilot falls 60 dB is floored in only part of the 100 groups, and TX_SCALE zeroes the others for every user (25 known misses in `tests/model/test_lost_terminal.py` and `tests/test_unit_engine.py`) | the floor is judged on the unshifted column, but a column of pilot noise at 30 dB sits up to 5.6 dB above a floor of 16; at 40 dB the terminal is floored in every group and nothing is zeroed ("Weight engine", section Precision, and `runs/2026-12-23-model-sweep-3`) |
+| PIVOT_FLOOR | its reset value 0 lets a near-singular pair drop an independent user, and a lost terminal stays in some groups, so the host must write it | "Weight engine" recommends 128, the lowest power of two that drops a lost terminal in every group at a 30 dB pilot SNR; the sweep at 128 misses the SIR bar for 36 users, 35 of them in correlated pairs, and floors 1,231 user groups of the path loss category; the sweep's own floor of 512 misses for 7 and floors 10,774 (`runs/2026-12-23-floor-128`, commit f490dac); the reset value is not decided |
+| Lost terminal | at a PIVOT_FLOOR of 16, under the recommended 128, and a 30 dB pilot SNR, a terminal whose pilot falls 60 dB is floored in only 27 to 92 of the 100 groups, and TX_SCALE zeroes the others for every user (25 known misses in `tests/model/test_lost_terminal.py` and `tests/test_unit_engine.py`, which run the same checks at 128 and pass there) | the floor is judged on the unshifted column, but a column of pilot noise at 30 dB can sit above a floor of 16 ("Weight engine", section Precision, and `runs/2026-12-23-floor-128`) |
 | Calibration windows | a clk_core reset or lock loss during a window drops its retry, and CAL_REQUEST was already cleared when the window started, so the host must ask again; a cut after the verdict (the last 2,000 samples of slot 5) keeps that verdict and table and still runs one more window | the cut of a window by RESET_RX is tested in the timing and estimator benches only, because at the top level the retrained receive side runs the window again two frames later, past the end of a short run |
 | Window writes at a clk_core reset | the exact outcome rests on rst_core reaching the beam memory write enable and the landed flag in the same clk_core edge | both take `beam_ready`, which includes rst_core combinationally; registering that enable in `timing_beam` would remove the dependence and is not done |
 | Pins and board limits | the beam bus outputs are gated with rst_core after their last register, which may keep them out of the I/O registers (not checked in the routed design); the ADC lane skew limit of 0.27 ns in "Ports and registers" rests on an assumed 0.32 ns setup and hold, and the long top-level run's lane skews of 0.41 and 0.81 ns exceed it without failing because the simulated capture flops have no setup or hold | the lane fault's hold on RX_NOT_READY, SUPERVISOR and the enables is tested in the receive-lane bench only; frame 0's PN symbols are still accepted as silence in the short run |
