@@ -371,16 +371,19 @@ resets case adds ``latency.txt`` and ``core_reset.txt``. The Verilator build is 
 only the RTL that ``barrage_top`` reaches, so a unit still being written
 elsewhere in ``rtl/`` cannot break the bench.
 
-The tests are in three files, so that ``make test`` can run them side by
+The tests are in four files, so that ``make test`` can run them side by
 side. ``tests/test_top.py`` shares one short run among its tests and splits
 its checks by category, so a failure names what broke. It also holds the
-early_request run, the long run and the check of the scoreboard against an ideal image built from
+long run and the check of the scoreboard against an ideal image built from
 the model, which must pass every DAC check and fail frame 1 slot 3 alone when
-one LSB is flipped there. ``tests/test_top_bench.py`` checks the bench
+one LSB is flipped there. ``tests/test_top_calibration.py`` holds the
+early_request run. ``tests/test_top_bench.py`` checks the bench
 without the image. A test core (``tests/top/pattern_core.v``) sends a
 counting pattern on every DAC lane, and the capture must return it word for
 word. The same core with two Q lanes swapped must be caught, and so must a
-frame clock one bit short and a ``tr_tx`` stuck high in reset.
+frame clock one bit short and a ``tr_tx`` stuck high in reset. Built with
+Icarus, the faulty core's unknown ``beam_data`` must fail the four-state
+check, which Verilator's two-state build cannot show.
 ``tests/test_top_resets.py`` runs one board with two relocks and the window
 sweep, and tries the latency check on made-up logs. It must pass a fixed
 latency and catch one chain a sample late, a distance one sample longer and
@@ -528,6 +531,13 @@ reported on chains 5 and 6 only. The faulty pattern core gave frame clock
 errors on group 1 only and safe-level errors in Verilator, and in Icarus also
 118,718 oscillator cycles with an unknown control output. The ideal image
 passed all DAC checks, and the flipped LSB failed frame 1 slot 3 alone.
+
+The four-state run of the image (``build_first_slot`` in Icarus 13.0,
+``runs/2026-12-23-four-state``, commit 9fa070f) passed. It simulated 52.7 ms,
+from power-up through configuration, the PPS edge and the first slot, in
+11 min 17 s, with no unknown clk_core or clk_sys control output after its
+domain's reset, no output off its safe level in reset, and every domain
+released.
 
 Open points
 -----------

@@ -36,6 +36,19 @@ def test_pin_checks_see_a_short_frame_clock_and_a_stuck_output(tmp_path):
     assert summary["safe_level_errors"] > 0, summary
 
 
+def test_four_state_check_sees_an_unknown_output(tmp_path):
+    """The pattern core with PATTERN_FAULTS drives beam_data unknown, which only a four-state run shows."""
+    try:
+        command = run.build_icarus("pattern", defines=["PATTERN_FAULTS"])
+    except run.ToolMissing as error:
+        pytest.fail(str(error))
+    scenario.build_pattern(tmp_path)
+    code, log = run.simulate(command, tmp_path, 1, 1800)
+    assert code == 0, log[-2000:]
+    faults = check.check_four_state(tmp_path)
+    assert any(fault.startswith("unknown_errors") for fault in faults), faults
+
+
 @pytest.mark.long(reason="four-state Icarus run")
 def test_four_state_first_slot(tmp_path):
     try:

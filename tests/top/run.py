@@ -123,10 +123,11 @@ def build(core="auto", jitter=True, defines=(), out=None, top="tb_top", adc_dept
     return binary, rtl
 
 
-def build_icarus(core="auto", out=None):
+def build_icarus(core="auto", out=None, defines=()):
     """Four-state build of tb_top with Icarus, for the check of unknown outputs."""
     rtl, models = sources(core)
-    out = Path(out or BUILD / f"icarus_{core}")
+    name = "_".join([core, *sorted(d.split("=")[0].lower() for d in defines)])
+    out = Path(out or BUILD / f"icarus_{name}")
     out.mkdir(parents=True, exist_ok=True)
     image = out / "tb_top.vvp"
 
@@ -134,7 +135,8 @@ def build_icarus(core="auto", out=None):
     # such as "context" that SystemVerilog reserves.
     keywords = out / "verilog_2005.v"
     keywords.write_text('`begin_keywords "1364-2005"\n')
-    command = [tool("iverilog"), "-g2012", "-DSIM_SYNC_JITTER", "-s", "tb_top", "-P", "tb_top.ADC_DEPTH=65536",
+    command = [tool("iverilog"), "-g2012", "-DSIM_SYNC_JITTER", *[f"-D{d}" for d in defines],
+               "-s", "tb_top", "-P", "tb_top.ADC_DEPTH=65536",
                *sorted({f"-I{p.parent}" for p in rtl}), "-o", str(image), str(BENCH), str(keywords),
                *map(str, models), *map(str, rtl)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=1800)

@@ -13,6 +13,7 @@ Every unit of the image is written at full width and integrated into the real co
 | Weight engine, 100 groups | met | 5,684 of 6,200 clk_weight cycles, in the unit testbench and at the top level | `tests/test_unit_engine.py`, `tests/test_top.py`, commit 2eaf6cc |
 | Main path, symbol 4 and 5 stores | met | 1,646 to 1,648 clk_core cycles before symbol 4 starts, 4,126 to 4,128 before symbol 5, in four data slots | `tests/test_top.py` (`make test`), commit 2eaf6cc |
 | Top-level testbench | passing | short run 97 of 97 checks, frame 1 slots 0 to 6 compared bit for bit, with users, modulation and beta changing between slots 2, 3 and 4; early-request run 88 of 88 checks, with frame 0's bursts compared at the DAC pins | `tests/test_top.py` and `tests/test_top_calibration.py` (`make test`), commit 2eaf6cc |
+| Four-state run (Icarus) | met | no unknown control output after reset, no output off its safe level in reset, from power-up through the first slot (52.7 ms simulated) | `runs/2026-12-23-four-state`, commit 9fa070f |
 | Latency over relocks (DR-3) | met in simulation | 104 relocks on eight boards, every chain's ADC latency on the same sample | `runs/2026-12-21-dr3-resets`, commit 5014aee |
 | Whole-image fill | not met | 58,884 LUTs after synthesis against 48,100; 63,240 of 83,640 logic cells (75.6%) packed, against about 58% | `runs/2026-12-23-full-pnr-3`, commit f19ec39 |
 | Full-size place and route | not met | seeds 3 and 4 routed; clk_core 54.55 and 60.63 MHz against 92.16; clk_sys 108.47 MHz on seed 3 against 125; every other clock met on both; the committed seed 1 did not route (41,378 overused wires after about 190 minutes of routing); seed 2 was still routing when the machine shut down; seed 4's bitstream packs | `runs/2026-12-23-full-pnr-3`, commit f19ec39 |
@@ -49,7 +50,7 @@ Every failing test stays in and runs. Those with a known cause are listed in `te
 | Window writes at a clk_core reset | the exact outcome rests on rst_core reaching the beam memory write enable and the landed flag in the same clk_core edge | both take `beam_ready`, which includes rst_core combinationally; registering that enable in `timing_beam` would remove the dependence and is not done |
 | Pins and board limits | the beam bus outputs are gated with rst_core after their last register, which may keep them out of the I/O registers (not checked in the routed design); the ADC lane skew limit of 0.27 ns in "Ports and registers" rests on an assumed 0.32 ns setup and hold, and the long top-level run's lane skews of 0.41 and 0.81 ns exceed it without failing because the simulated capture flops have no setup or hold | the lane fault's hold on RX_NOT_READY, SUPERVISOR and the enables is tested in the receive-lane bench only; frame 0's PN symbols are still accepted as silence in the short run |
 | Four-state and models | the FFT core's input delay index is a 32-bit difference that Icarus evaluates as unknown; the register block's output-registered status RAM and the FFT's hand-placed adders are simulated through behavioural models under `ifdef SYNTHESIS` | CI proves every adder setting that the FFT uses equal to Yosys's carry-cell model (`tests/test_fft_adder.py`); the status RAM's two-cycle read was never simulated as placed |
-| Not built | 256-QAM on the downlink; full-length Verilator runs at the stated rates; line coverage; the netlist smoke test; DR-6 random fronthaul stops; a check of the routed crossing delays against the crossing table; region constraints for the core, since the floorplan (`doc/floorplan.rst`) fixes only the pins, PLLs and marker capture flops and leaves the core to the placer | later work; the four-state top-level run exists as a `long` test and was not run on this commit |
+| Not built | 256-QAM on the downlink; full-length Verilator runs at the stated rates; line coverage; the netlist smoke test; DR-6 random fronthaul stops; a check of the routed crossing delays against the crossing table; region constraints for the core, since the floorplan (`doc/floorplan.rst`) fixes only the pins, PLLs and marker capture flops and leaves the core to the placer | later work |
 | Resources | weight engine 28 multipliers (plan 16), design 141 of 156 multipliers | exact four-multiplier complex products (DR-18) |
 
 ## Building and testing
