@@ -612,7 +612,7 @@ gives LUTs, EBRs and multipliers.
    * - lvds_rx
      - 3,600 / 0 / 0
      - 2,297 / 0 / 0
-     - 1,990 / 0 / 0
+     - 1,991 / 0 / 0
      - "Receive lanes (lvds_rx)", section "Resources and timing"
    * - fft (4 cores)
      - 18,000 / 40 / 56
@@ -622,12 +622,12 @@ gives LUTs, EBRs and multipliers.
    * - pilot_est
      - 3,000 / 26 / 8
      - 7,960 / 23 / 9
-     - 7,598 / 23 / 9
+     - 7,606 / 23 / 9
      - ``runs/2026-12-21-pilot-est-area-2``
    * - weight_engine
      - 8,000 / 8 / 16
      - 15,258 / 14 / 28
-     - 13,060 / 14 / 28
+     - 13,110 / 14 / 28
      - ``runs/2026-12-21-engine-area-2``
    * - precoder
      - 5,600 / 16 / 48
@@ -647,39 +647,40 @@ gives LUTs, EBRs and multipliers.
    * - fronthaul, with the register block
      - 2,500 / 6 / 0
      - 4,423 / 4 / 0
-     - 4,366 / 4 / 0
+     - 4,363 / 4 / 0
      - ``runs/2026-12-21-fronthaul-area-2``
    * - timing
      - 1,800 / 2 / 0
      - 1,514 / 1 / 0
-     - 1,781 / 1 / 0
+     - 1,803 / 1 / 0
      - "Frame timing (timing)", section "Resources and timing"
    * - core glue, with the Hc and weight stores
      - in the units above
      - not run
-     - 1,272 / 26 / 0
+     - 1,237 / 26 / 0
      - none
    * - clocks, reset sequencer, top level
      - not budgeted
      - not run
-     - 239 / 0 / 0
+     - 311 / 0 / 0
      - none
    * - Total
      - 48,100 / 161 / 128
      -
-     - 58,769 / 191 / 141
+     - 58,884 / 191 / 141
      -
 
 The whole-design figures come from Yosys 0.69 running ``make synth`` on
-commit a457c68. Place and route takes a flattened synthesis of the same
-sources, which packs to 62,962 of the 83,640 logic cells (75.3%), 43,547
+commit a0d84fb. Place and route takes a flattened synthesis of the same
+sources, which packs to 63,240 of the 83,640 logic cells (75.6%), 43,591
 registers (52.1%), 192 EBRs (92%) and 141 multipliers (90%)
-(``runs/2026-12-21-full-pnr-2``).
+(``runs/2026-12-23-full-pnr-4``, commit 2eaf6cc, whose ``rtl/`` is the same).
 
 The design does not meet the LUT estimate. It fills 75% of the logic cells
 against the requirements' fill of about 58%. The overruns are in the FFT
 cores, the estimator, the weight engine and the register block, each with
-its cause in its unit document and in "Design review" (DR-19). The EBRs are
+its cause in its unit document and in "Design review" (DR-19), and the
+timing unit is 3 LUTs over its estimate. The EBRs are
 31 over the plan, because the area work of 2026-12-21 moved delay lines and
 register files from logic into block RAM. The core glue holds the weight
 store (17 EBRs, the plan's 16 with a status memory) and ``hc_bank``

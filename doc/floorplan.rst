@@ -135,6 +135,13 @@ takes the colour of the unit that owns most of its cells. The figures below
 were read from that image. A unit's centre is the mean of its tiles, and its
 span is the middle 80% of its tiles in each direction.
 
+The later runs ``runs/2026-12-23-full-pnr-3`` and ``runs/2026-12-23-full-pnr-4``
+(commits f19ec39 and 2eaf6cc, the same sources) were not measured this way.
+Their placement images show the units in other areas: on seed 3 the engine
+holds the lower right, the estimator the upper middle and right, the
+precoder the left and three FFT cores the lower left. Their worst clk_core
+paths run through the same sharing logic and ``rst_core``.
+
 .. list-table:: Seed 3 of runs/2026-12-21-full-pnr-2 (commit a457c68)
    :header-rows: 1
    :widths: 26 10 14 16 16 18

@@ -4,7 +4,7 @@ Production baseband image of an eight-chain hybrid-beamforming radio unit, writt
 
 ## Where the design stands
 
-Every unit of the image is written at full width and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The top-level testbench drives the whole image from its pins. Its short run passes all 97 of its checks, with every DAC sample of seven consecutive slots compared bit for bit with the model, and a second run with the calibration request made before the first PPS edge passes all 88 of its checks. The image places at 75.6% of the logic cells. In the latest full run (`runs/2026-12-23-full-pnr-3`, commit f19ec39) seeds 3 and 4 routed, with clk_core at 54.55 and 60.63 MHz of 92.16 MHz, because control decisions of the FFT sharing logic cross the die without a register; the committed seed 1 did not route, so `make pnr` fails its rule. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 7 users in 1,000 channel draws, six of them from pivot-floor decisions at rounding level. At the recommended PIVOT_FLOOR of 128 a terminal that loses power is dropped alone in every group when the pilots arrive 30 dB above the noise, as in the channel model, and the sweep at that floor misses the SIR bar for 36 users.
+Every unit of the image is written at full width and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The top-level testbench drives the whole image from its pins. Its short run passes all 97 of its checks, with every DAC sample of seven consecutive slots compared bit for bit with the model, and a second run with the calibration request made before the first PPS edge passes all 88 of its checks. The image places at 75.6% of the logic cells. In the latest full run (`runs/2026-12-23-full-pnr-4`, commit 2eaf6cc) seeds 2, 3 and 4 routed, with clk_core at 61.28, 54.55 and 60.63 MHz of 92.16 MHz, because control decisions of the FFT sharing logic and `rst_core` cross the die without a register; clk_sys misses on seeds 2 and 3, and the committed seed 1 did not route, so `make pnr` fails its rule. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 7 users in 1,000 channel draws, six of them from pivot-floor decisions at rounding level. At the recommended PIVOT_FLOOR of 128 a terminal that loses power is dropped alone in every group when the pilots arrive 30 dB above the noise, as in the channel model, and the sweep at that floor misses the SIR bar for 36 users.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
@@ -15,8 +15,8 @@ Every unit of the image is written at full width and integrated into the real co
 | Top-level testbench | passing | short run 97 of 97 checks, frame 1 slots 0 to 6 compared bit for bit, with users, modulation and beta changing between slots 2, 3 and 4; early-request run 88 of 88 checks, with frame 0's bursts compared at the DAC pins | `tests/test_top.py` and `tests/test_top_calibration.py` (`make test`), commit 2eaf6cc |
 | Four-state run (Icarus) | met | no unknown control output after reset, no output off its safe level in reset, from power-up through the first slot (52.7 ms simulated) | `runs/2026-12-23-four-state`, commit 9fa070f |
 | Latency over relocks (DR-3) | met in simulation | 104 relocks on eight boards, every chain's ADC latency on the same sample | `runs/2026-12-21-dr3-resets`, commit 5014aee |
-| Whole-image fill | not met | 58,884 LUTs after synthesis against 48,100; 63,240 of 83,640 logic cells (75.6%) packed, against about 58% | `runs/2026-12-23-full-pnr-3`, commit f19ec39 |
-| Full-size place and route | not met | seeds 3 and 4 routed; clk_core 54.55 and 60.63 MHz against 92.16; clk_sys 108.47 MHz on seed 3 against 125; every other clock met on both; the committed seed 1 did not route (41,378 overused wires after about 190 minutes of routing); seed 2 was still routing when the machine shut down; seed 4's bitstream packs | `runs/2026-12-23-full-pnr-3`, commit f19ec39 |
+| Whole-image fill | not met | 58,884 LUTs after synthesis against 48,100; 63,240 of 83,640 logic cells (75.6%) packed, against about 58% | `runs/2026-12-23-full-pnr-4`, commit 2eaf6cc |
+| Full-size place and route | not met | seeds 2, 3 and 4 routed; clk_core 61.28, 54.55 and 60.63 MHz against 92.16; clk_sys 121.37 and 108.47 MHz on seeds 2 and 3 against 125, 132.87 on seed 4; every other clock met on all three; the committed seed 1 did not route (39,690 overused wires after 174 minutes of routing); seed 4's bitstream packs | `runs/2026-12-23-full-pnr-4`, commit 2eaf6cc (same `rtl/`, `constraints/` and `flow/` as f19ec39, whose run `runs/2026-12-23-full-pnr-3` gave the same figures on seeds 3 and 4) |
 
 Out-of-context timing of each unit, against a third above its clock (122.88 MHz for clk_core and sclk_rx, 81.92 MHz for clk_weight, 166.67 MHz for clk_sys and rgmii_rxc):
 
@@ -38,7 +38,7 @@ Every failing test stays in and runs. Those with a known cause are listed in `te
 
 | ID | Issue | Reason |
 | --- | --- | --- |
-| clk_core | 54.55 and 60.63 MHz of 92.16 MHz on the two routed seeds, and clk_sys 108.47 MHz of 125 MHz on seed 3; the committed seed 1 does not route, so `make pnr` fails its rule | unregistered control decisions of `fft_share` (the inverse-transform select and the queue enable) and the estimator's accumulate reset cross the die, and the register bank's shadow-copy enable fans out across it; the fixes planned are in `runs/2026-12-21-full-pnr-2` (`runs/2026-12-23-full-pnr-3`, commit f19ec39) |
+| clk_core | 54.55 to 61.28 MHz of 92.16 MHz on the three routed seeds, and clk_sys 108.47 and 121.37 MHz of 125 MHz on seeds 3 and 2; the committed seed 1 does not route, so `make pnr` fails its rule | `rst_core` and unregistered control decisions of `fft_share` (the inverse-transform select and the queue enable) cross the die, and the register bank's shadow-copy enable fans out across the fronthaul; the fixes (registered decisions, per-unit copies of the resets, strobes and enables) are planned in `runs/2026-12-21-full-pnr-2` and not made (`runs/2026-12-23-full-pnr-4`, commit 2eaf6cc) |
 | Fill | 58,884 LUTs after synthesis against the requirements' 48,100, 75.6% of the logic cells against about 58% | FFT cores (20,264 against 18,000), pilot_est (7,606 against 3,000), weight engine (13,110 against 8,000), the register block (4,363 against 2,500) and timing (1,803 against 1,800) are over their estimates (DR-19); two area passes on 2026-12-21 cut 7,600 LUTs and 22,600 registers |
 | Memories | 192 of 208 EBRs after packing (191 in synthesis), against the plan's 161 | delay lines and register files moved from logic to block RAM in the area passes |
 | SIR bar | 7 users in 6 draws miss 0.5 dB in the 1,000-draw sweep at PIVOT_FLOOR 512, and 36 users at the recommended 128 | six are pivots within rounding distance of the floor that take opposite decisions in the fixed and double chains (DR-20), and are within 0.03 dB with the fixed decisions; one is the engine's rounding on a correlated pair (0.55 dB); at 128, 30 of the 36 come from the engine's arithmetic on correlated pairs that the lower floor keeps, not from floor decisions |
@@ -55,7 +55,7 @@ Every failing test stays in and runs. Those with a known cause are listed in `te
 
 ## Building and testing
 
-The test command is `make test`. It runs every file of `tests/` under pytest-xdist in eight processes, each file in one process, with the slowest files started first, and prints `N passed, N failed` as its last line. Errors count as failures, and so does a skipped test unless its skip reason starts with `waiver:` (only the full-length `long` variants, which run with `python3 -m pytest -m long`). CI runs `.ci/run` on a clean clone: it checks that the tools below are installed, installs `make` with apt and pytest, pytest-xdist and NumPy with pip, runs `make test` and prints the closing line last. The CI sweep is the reduced one, 60 draws from seed 1 (`tests/model/test_sweep.py`). A run of `.ci/run` on a clean clone of commit 36eed5c took 845 seconds with `367 passed, 0 failed` and no known misses, on this machine while a nextpnr run shared it.
+The test command is `make test`. It runs every file of `tests/` under pytest-xdist in eight processes, each file in one process, with the slowest files started first, and prints `N passed, N failed` as its last line. Errors count as failures, and so does a skipped test unless its skip reason starts with `waiver:` (only the full-length `long` variants, which run with `python3 -m pytest -m long`). CI runs `.ci/run` on a clean clone: it checks that the tools below are installed, installs `make` with apt and pytest, pytest-xdist and NumPy with pip, runs `make test` and prints the closing line last. The CI sweep is the reduced one, 60 draws from seed 1 (`tests/model/test_sweep.py`). A run of `.ci/run` on a clean clone of commit a0d84fb, with an empty HOME and `CI=true`, took 551 seconds with `514 passed, 0 failed` and 25 known misses, on this machine while two nextpnr runs shared it; the commits after it change only the README and `runs/`.
 
 | Tool | Version |
 | --- | --- |

@@ -57,7 +57,7 @@ Empty cells were not read from the earlier run's record. The independent, common
 categories have no miss and no floored user at 64, 128 and 256. At 128 the one path-loss miss is a
 floor decision at rounding level (0.00 dB with the fixed decisions), and the 30 misses that are not
 floor flips are in the correlated categories, where the engine's share of the difference is 0.5 to
-2.2 dB in the printed lines. `sir_difference_128.png` is the sweep's plot at 128.
+2.2 dB in the 21 lines printed without a differing floor decision. `sir_difference_128.png` is the sweep's plot at 128.
 
 ## Outcome
 
