@@ -158,22 +158,23 @@ unit, and the table names them where the signal passes.
      - ``fft_share.tx_*``
      - clk_core
      - \-
-   * - ``fft_share.core_*``, ``core_inverse``, ``core_scale``
+   * - ``fft_share.core_*``, one ``core_inverse`` bit and one
+       ``core_scale`` field per core
      - ``fft_core.in_*``, ``inverse``, ``scale_mask``
      - clk_core
      - \-
-   * - ``fft_core.out_valid``, ``out_start``
-     - ``fft_share.out_valid``, ``out_start``
+   * - ``fft_core.out_*``
+     - ``fft_share.out_*``
      - clk_core
      - \-
-   * - ``fft_share.forward_*``, ``fft_core.out_chain``, ``out_bin``,
-       ``out_re``, ``out_im``
+   * - ``fft_share.forward_*``, ``frame_chain``, ``frame_bin``,
+       ``frame_re``, ``frame_im``
      - ``pilot_est.fft_*``, ``frame_burst``, ``frame_transmitter``,
        ``active_mask``
      - clk_core
      - \-
-   * - ``fft_share.inverse_*``, ``fft_core.out_chain``, ``out_bin``,
-       ``out_re``, ``out_im``
+   * - ``fft_share.inverse_*``, ``frame_chain``, ``frame_bin``,
+       ``frame_re``, ``frame_im``
      - ``lvds_tx.ifft_*``
      - clk_core
      - \-
@@ -407,6 +408,28 @@ Each frame start at slot 0 pushes its direction, burst flag, transmitting
 chain and user mask into a four-entry queue. The first output of a frame
 pops it, so the estimator sees only forward frames with the context they were
 captured with, and ``lvds_tx`` sees only inverse frames.
+
+Both decisions end in a register. The chosen slot reaches the cores one cycle
+after the choice, with a copy of the direction and scale bits for each core,
+and the routed outputs, with the bin labels and data of all four cores, leave
+one cycle after the cores show them. A frame therefore takes two cycles longer
+through the sharing logic than through the cores alone. The cores take a slot
+in every cycle out of reset, so the receive side and the precoder are ready
+exactly when their own reset copies are low.
+
+Resets
+~~~~~~
+
+Every unit of the core, each FFT core and the core's own window and deadline
+registers take their own registered copy of ``rst_core`` from
+``reset_copies``, 17 in all. A copy follows ``rst_core`` by one cycle and all
+copies change in the same cycle, so the units leave reset together, one
+cycle after ``rst_core`` is released. Synthesis keeps every copy, and the
+placer puts each beside its unit, so no clk_core path runs across the die on
+one reset net. The gates at the DAC, PA, T/R and beam pins in
+``barrage_top`` are driven by a synchronizer of their own (``rst_pins``),
+which asserts at once with ``rst_core`` because those gates must act while
+clk_core is stopped.
 
 Weights of a slot
 ~~~~~~~~~~~~~~~~~

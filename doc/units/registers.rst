@@ -204,6 +204,13 @@ the sender sees the acknowledge two of its own cycles later at the
 earliest. The routed delay of such a word must stay under one period of the
 receiving clock, the same limit as for a captured word.
 
+The bank takes the shadow copy one clk_sys cycle after the request and sends
+it in the cycle after that. The request first sets one registered load enable
+for each of four field groups, which follow the units that use the fields in
+clk_core (TX_SCALE, the beam lengths and set selects, the FFT masks, and the
+engine and mapper fields with the hold flag). Each group's enable then sits
+beside its own registers instead of one enable fanning out from the bank.
+
 The calibration request is held in clk_sys until clk_core acknowledges it,
 and clk_core holds its acknowledge up for as long as the request is pending,
 so CAL_REQUEST reads 1 from the write until the calibration frame starts.

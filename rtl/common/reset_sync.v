@@ -12,6 +12,8 @@ module reset_sync #(
     // verilator lint_off PROCASSINIT
     (* async_reg = "true" *) reg [STAGES-1:0] stage = {STAGES{1'b1}};
 
+    // keep stops synthesis from merging two synchronizers of one reset.
+    (* keep *)
     always @(posedge clock or posedge reset_in)
         if (reset_in)
             stage <= {STAGES{1'b1}};

@@ -676,21 +676,59 @@ module register_bank (
     /* verilator lint_on SYNCASYNCNET */
 
     // shadow copy
+    // The copy is taken one cycle after the request, and it is sent in the
+    // cycle after that. The request first sets a registered load enable for
+    // each group of fields, so the enable nets start at registers and each
+    // group's enable can sit beside the group. The groups follow the units
+    // that take the fields in clk_core: the precoder's TX_SCALE, the beam and
+    // set fields of the timing unit, the FFT masks, and the engine's and
+    // mapper's fields with the hold flag.
+    localparam SHADOW_GROUPS = 4;
+    localparam [4*8-1:0] GROUP_LOW = {8'd113, 8'd67, 8'd45, 8'd0};
+    localparam [4*8-1:0] GROUP_HIGH = {8'd144, 8'd112, 8'd66, 8'd44};
+
+    reg shadow_mark;
+    reg [SHADOW_GROUPS-1:0] shadow_load;
+
     always @(posedge clk_sys)
         if (rst_sys) begin
+            shadow_mark <= 1'b0;
             shadow_send <= 1'b0;
             sent_select <= 6'd0;
         end else begin
-            shadow_send <= shadow_request;
-            if (shadow_request) begin
-                if (shadow_hold) begin
-                    shadow_copy[0] <= 1'b1;
-                end else begin
-                    shadow_copy <= shadow_fields;
-                    sent_select <= current_select;
-                end
+            shadow_mark <= shadow_request && shadow_hold;
+            shadow_send <= shadow_load[0] || shadow_mark;
+            if (shadow_load[0])
+                sent_select <= current_select;
+        end
+
+    genvar group;
+    generate
+        for (group = 0; group < SHADOW_GROUPS; group = group + 1) begin : shadow_group
+            localparam LOW = GROUP_LOW[8 * group +: 8];
+            localparam HIGH = GROUP_HIGH[8 * group +: 8];
+
+            // keep stops synthesis from merging the enables into one register.
+            (* keep *)
+            always @(posedge clk_sys)
+                if (rst_sys)
+                    shadow_load[group] <= 1'b0;
+                else
+                    shadow_load[group] <= shadow_request && !shadow_hold;
+
+            if (group == 0) begin : with_hold
+                always @(posedge clk_sys)
+                    if (shadow_load[0])
+                        shadow_copy[HIGH:0] <= shadow_fields[HIGH:0];
+                    else if (shadow_mark)
+                        shadow_copy[0] <= 1'b1;
+            end else begin : fields
+                always @(posedge clk_sys)
+                    if (shadow_load[group])
+                        shadow_copy[HIGH:LOW] <= shadow_fields[HIGH:LOW];
             end
         end
+    endgenerate
 
     // MDIO result
     always @(posedge clk_sys)

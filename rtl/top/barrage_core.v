@@ -137,6 +137,33 @@ module barrage_core (
     // Fronthaul frames
     wire        fh_frame_valid;
 
+    // Each unit takes its own registered copy of rst_core (reset_copies), so
+    // no clk_core path crosses the die on one reset net. Every copy is one
+    // cycle behind rst_core and all of them change in the same cycle.
+    localparam RESET_COPIES = 17;
+    wire [RESET_COPIES-1:0] rst_copy;
+
+    reset_copies #(.COPIES(RESET_COPIES)) core_resets (
+        .clock     (clk_core),
+        .reset_in  (rst_core),
+        .reset_out (rst_copy)
+    );
+
+    wire rst_local = rst_copy[0];
+    wire rst_receive = rst_copy[1];
+    wire rst_share = rst_copy[2];
+    // copies 3 to 6 reset FFT cores 0 to 3
+    wire rst_estimator = rst_copy[7];
+    wire rst_handover = rst_copy[8];
+    wire rst_slot_weights = rst_copy[9];
+    wire rst_precode = rst_copy[10];
+    wire rst_user_buffers = rst_copy[11];
+    wire rst_mapper = rst_copy[12];
+    wire rst_transmit = rst_copy[13];
+    wire rst_timing = rst_copy[14];
+    wire rst_status = rst_copy[15];
+    wire rst_fronthaul = rst_copy[16];
+
     // mutes
     wire datapath_mute = config_missing || mute_forced || timing_mute;
     wire slot_mute;
@@ -154,9 +181,9 @@ module barrage_core (
     reg  window_cut;
 
     always @(posedge clk_core) begin
-        deadline_point <= !rst_core && sample_strobe && slot_sample == 14'd14720;
-        window_open <= !rst_core && calibration_start;
-        window_cut <= !rst_core && calibration_cut;
+        deadline_point <= !rst_local && sample_strobe && slot_sample == 14'd14720;
+        window_open <= !rst_local && calibration_start;
+        window_cut <= !rst_local && calibration_cut;
     end
 
     // receive side
@@ -210,7 +237,7 @@ module barrage_core (
         .marker_fault       (rx_marker_fault),
         .marker_slip        (rx_marker_slip),
         .clk_core           (clk_core),
-        .rst_core           (rst_core),
+        .rst_core           (rst_receive),
         .timing_valid       (timing_valid),
         .sample_phase       (sample_phase),
         .slot_sample        (slot_sample),
@@ -245,25 +272,31 @@ module barrage_core (
     wire [71:0] tx_ifft_im;
 
     wire [3:0]  core_in_valid;
-    wire [3:0]  core_in_ready;
     wire [3:0]  core_in_start;
     wire [3:0]  core_in_chain;
     wire [71:0] core_in_re;
     wire [71:0] core_in_im;
-    wire        core_inverse;
-    wire [10:0] core_scale;
+    wire [3:0]  core_inverse;
+    wire [43:0] core_scale;
     wire [3:0]  core_out_valid;
     wire [3:0]  core_out_start;
     wire [3:0]  core_out_chain;
     wire [43:0] core_out_bin;
     wire [71:0] core_out_re;
     wire [71:0] core_out_im;
+    wire [3:0]  frame_chain;
+    wire [43:0] frame_bin;
+    wire [71:0] frame_re;
+    wire [71:0] frame_im;
     wire [19:0] saturated_forward;
     wire [19:0] saturated_inverse;
 
-    // Framing errors of the shared cores show only in simulation for now.
+    // Framing errors of the shared cores show only in simulation for now. The
+    // cores take a slot in every cycle out of reset, which fft_share assumes,
+    // so their ready outputs are not read.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [3:0]  core_frame_error;
+    wire [3:0]  core_in_ready;
     wire        fft_collision;
     wire        fft_context_error;
     wire        estimator_stream_error;
@@ -277,11 +310,15 @@ module barrage_core (
     wire [3:0]  store_valid;
     wire [3:0]  store_start;
 
+    // fft_share takes a slot in every cycle out of reset. Each source takes
+    // its ready from its own reset copy, which has the value of the share's.
+    assign rx_fft_ready = {4{!rst_receive}};
+    assign tx_ifft_ready = !rst_precode;
+
     fft_share share (
         .clk_core            (clk_core),
-        .rst_core            (rst_core),
+        .rst_core            (rst_share),
         .rx_valid            (rx_fft_valid),
-        .rx_ready            (rx_fft_ready),
         .rx_start            (rx_fft_start),
         .rx_chain            (rx_fft_chain),
         .rx_re               (rx_fft_re),
@@ -291,14 +328,12 @@ module barrage_core (
         .rx_mask             (active_mask),
         .fft_mask            (fft_mask),
         .tx_valid            (tx_ifft_valid),
-        .tx_ready            (tx_ifft_ready),
         .tx_start            (tx_ifft_start),
         .tx_chain            (tx_ifft_chain),
         .tx_re               (tx_ifft_re),
         .tx_im               (tx_ifft_im),
         .ifft_mask           (ifft_mask),
         .core_valid          (core_in_valid),
-        .core_ready          (core_in_ready),
         .core_start          (core_in_start),
         .core_chain          (core_in_chain),
         .core_re             (core_in_re),
@@ -307,6 +342,10 @@ module barrage_core (
         .core_scale          (core_scale),
         .out_valid           (core_out_valid),
         .out_start           (core_out_start),
+        .out_chain           (core_out_chain),
+        .out_bin             (core_out_bin),
+        .out_re              (core_out_re),
+        .out_im              (core_out_im),
         .forward_valid       (estimate_valid),
         .forward_start       (estimate_start),
         .forward_burst       (estimate_burst),
@@ -314,6 +353,10 @@ module barrage_core (
         .forward_mask        (estimate_mask),
         .inverse_valid       (store_valid),
         .inverse_start       (store_start),
+        .frame_chain         (frame_chain),
+        .frame_bin           (frame_bin),
+        .frame_re            (frame_re),
+        .frame_im            (frame_im),
         .collision           (fft_collision),
         .context_error       (fft_context_error)
     );
@@ -324,15 +367,15 @@ module barrage_core (
         for (index = 0; index < 4; index = index + 1) begin : fft
             fft_core transform (
                 .clk               (clk_core),
-                .rst               (rst_core),
+                .rst               (rst_copy[3 + index]),
                 .in_valid          (core_in_valid[index]),
                 .in_ready          (core_in_ready[index]),
                 .in_start          (core_in_start[index]),
                 .in_chain          (core_in_chain[index]),
                 .in_re             (core_in_re[18 * index +: 18]),
                 .in_im             (core_in_im[18 * index +: 18]),
-                .inverse           (core_inverse),
-                .scale_mask        (core_scale),
+                .inverse           (core_inverse[index]),
+                .scale_mask        (core_scale[11 * index +: 11]),
                 .out_valid         (core_out_valid[index]),
                 .out_start         (core_out_start[index]),
                 .out_chain         (core_out_chain[index]),
@@ -351,7 +394,7 @@ module barrage_core (
 
     generate
         for (index = 0; index < 4; index = index + 1) begin : estimate_words
-            assign estimate_data[36 * index +: 36] = {core_out_re[18 * index +: 18], core_out_im[18 * index +: 18]};
+            assign estimate_data[36 * index +: 36] = {frame_re[18 * index +: 18], frame_im[18 * index +: 18]};
         end
     endgenerate
 
@@ -385,11 +428,11 @@ module barrage_core (
 
     pilot_est estimator (
         .clk_core                 (clk_core),
-        .rst_core                 (rst_core),
+        .rst_core                 (rst_estimator),
         .fft_valid                (estimate_valid),
         .fft_start                (estimate_start),
-        .fft_chain                (core_out_chain),
-        .fft_bin                  (core_out_bin),
+        .fft_chain                (frame_chain),
+        .fft_bin                  (frame_bin),
         .fft_data                 (estimate_data),
         .fft_ready                (estimate_ready),
         .frame_burst              (estimate_burst),
@@ -472,7 +515,7 @@ module barrage_core (
 
     weight_handover handover (
         .clk_core                 (clk_core),
-        .rst_core                 (rst_core),
+        .rst_core                 (rst_handover),
         .pass_request             (pass_request),
         .pass_bank                (pass_bank),
         .pass_mask                (active_mask),
@@ -595,7 +638,7 @@ module barrage_core (
 
     weight_glue slot_weights (
         .clk_core                  (clk_core),
-        .rst_core                  (rst_core),
+        .rst_core                  (rst_slot_weights),
         .timing_valid              (timing_valid),
         .slot_start                (slot_start),
         .pilot_start               (pilot_start),
@@ -660,7 +703,7 @@ module barrage_core (
 
     precoder precode (
         .clk_core       (clk_core),
-        .rst_core       (rst_core),
+        .rst_core       (rst_precode),
         .pass_start     (pass_request),
         .pass_bank      (pass_bank),
         .pass_abort     (deadline[1]),
@@ -717,7 +760,7 @@ module barrage_core (
 
     user_glue user_buffers (
         .clk_core           (clk_core),
-        .rst_core           (rst_core),
+        .rst_core           (rst_user_buffers),
         .timing_valid       (timing_valid),
         .slot_start         (slot_start),
         .deadline_point     (deadline_point),
@@ -755,7 +798,7 @@ module barrage_core (
     // buffer write port runs on clk_core too.
     user_map mapper (
         .rgmii_rxc     (clk_core),
-        .rst_rgmii     (rst_core),
+        .rst_rgmii     (rst_mapper),
         .write_enable  (word_write),
         .write_user    (word_user),
         .write_slot    (word_slot),
@@ -763,7 +806,7 @@ module barrage_core (
         .write_address (word_address),
         .write_data    (word_data),
         .clk_core      (clk_core),
-        .rst_core      (rst_core),
+        .rst_core      (rst_mapper),
         .users_valid   (users_valid),
         .users_ready   (users_ready),
         .users_slot    (users_slot),
@@ -784,7 +827,7 @@ module barrage_core (
 
     lvds_tx transmit (
         .clk_core       (clk_core),
-        .rst_core       (rst_core),
+        .rst_core       (rst_transmit),
         .timing_valid   (timing_valid),
         .sample_phase   (sample_phase),
         .jump           (jump),
@@ -802,10 +845,10 @@ module barrage_core (
         .pass_begin     (pass_begin),
         .ifft_valid     (store_valid),
         .ifft_start     (store_start),
-        .ifft_chain     (core_out_chain),
-        .ifft_bin       (core_out_bin),
-        .ifft_re        (core_out_re),
-        .ifft_im        (core_out_im),
+        .ifft_chain     (frame_chain),
+        .ifft_bin       (frame_bin),
+        .ifft_re        (frame_re),
+        .ifft_im        (frame_im),
         .store_complete (store_complete),
         .deadline       (deadline),
         .late_mute      (late_mute),
@@ -826,7 +869,7 @@ module barrage_core (
 
     timing timing (
         .clk_core            (clk_core),
-        .rst_core            (rst_core),
+        .rst_core            (rst_timing),
         .marker_tx           (marker_tx),
         .tx_phase_chosen     (tx_phase_chosen),
         .pps_in              (pps_in),
@@ -909,7 +952,7 @@ module barrage_core (
 
     core_status status (
         .clk_core                 (clk_core),
-        .rst_core                 (rst_core),
+        .rst_core                 (rst_status),
         .config_missing           (config_missing),
         .mute_forced              (mute_forced),
         .pps_mute                 (pps_mute),
@@ -963,7 +1006,7 @@ module barrage_core (
         .clk_sys              (clk_sys),
         .rst_sys              (rst_sys),
         .clk_core             (clk_core),
-        .rst_core             (rst_core),
+        .rst_core             (rst_fronthaul),
         .sclk_rx              (sclk_rx),
         .rst_rx               (rst_rx),
         .clk_osc              (clk_osc),

@@ -147,6 +147,12 @@ module barrage_top #(
     reset_sync sync_rst_rgmii  (.clock(rgmii_rxc),  .reset_in(rgmii_reset),  .reset_out(rst_rgmii));
     reset_sync sync_rst_rx     (.clock(sclk_rx),    .reset_in(rx_reset),     .reset_out(rst_rx));
     reset_sync sync_rst_core   (.clock(clk_core),   .reset_in(core_reset),   .reset_out(rst_core));
+
+    // The gates at the DAC, PA, T/R and beam pins take a synchronizer of their
+    // own, so their loads at the die edge do not pull the core's reset away
+    // from the core. It asserts with rst_core and releases on clk_core.
+    wire rst_pins;
+    reset_sync sync_rst_pins   (.clock(clk_core),   .reset_in(core_reset),   .reset_out(rst_pins));
     reset_sync sync_rst_weight (.clock(clk_weight), .reset_in(weight_reset), .reset_out(rst_weight));
 
     // ADC lanes. Lanes 16 and 17 are the frame clocks, here and on the DAC side.
@@ -180,12 +186,12 @@ module barrage_top #(
     endgenerate
 
     // DAC lanes
-    // The nibbles are ANDed with rst_core ahead of the ODDRX2F inputs. A lock
-    // loss can stop clk_core in the edge that asserts rst_core, so the
+    // The nibbles are ANDed with rst_pins ahead of the ODDRX2F inputs. A lock
+    // loss can stop clk_core in the edge that asserts the core reset, so the
     // synchronous clear in lvds_tx never acts, and without the gate the cells
     // would replay the last live nibble when the edge clock restarts.
     wire [4*LANES-1:0] core_tx_nibble;
-    wire [4*LANES-1:0] tx_nibble = core_tx_nibble & {4*LANES{!rst_core}};
+    wire [4*LANES-1:0] tx_nibble = core_tx_nibble & {4*LANES{!rst_pins}};
     wire [LANES-1:0]   tx_pad_p;
     wire [LANES-1:0]   tx_pad_n;
 
@@ -243,7 +249,7 @@ module barrage_top #(
 
     // transmit enables and beam bus
     // The clk_osc permit is ANDed in last, so the supervisor can silence the
-    // DACs and PAs while clk_core is stopped. rst_core is asserted at once,
+    // DACs and PAs while clk_core is stopped. rst_pins is asserted at once,
     // and it forces the T/R lines and the beam bus idle when a lost reference
     // stops clk_core, where the unit's synchronous reset cannot act.
     wire [7:0] core_pa_en;
@@ -255,13 +261,13 @@ module barrage_top #(
     wire [7:0] core_beam_data;
     wire       transmit_permit;
 
-    assign pa_en     = core_pa_en & {8{transmit_permit && !rst_core}};
-    assign dac_tx_en = core_dac_tx_en & {2{transmit_permit && !rst_core}};
-    assign tr_tx     = core_tr_tx & {8{!rst_core}};
-    assign beam_sclk = core_beam_sclk && !rst_core;
-    assign beam_cs_n = core_beam_cs_n || rst_core;
-    assign beam_load = core_beam_load && !rst_core;
-    assign beam_data = core_beam_data & {8{!rst_core}};
+    assign pa_en     = core_pa_en & {8{transmit_permit && !rst_pins}};
+    assign dac_tx_en = core_dac_tx_en & {2{transmit_permit && !rst_pins}};
+    assign tr_tx     = core_tr_tx & {8{!rst_pins}};
+    assign beam_sclk = core_beam_sclk && !rst_pins;
+    assign beam_cs_n = core_beam_cs_n || rst_pins;
+    assign beam_load = core_beam_load && !rst_pins;
+    assign beam_data = core_beam_data & {8{!rst_pins}};
 
     // core
     barrage_core core (
