@@ -428,7 +428,8 @@ The receive crossing is not in this sum. The capture window runs in the
 read side's slot timing, so the crossing's fixed latency from the ADC pins
 moves the FFT window into the cyclic prefix rather than delaying the FFT
 input. Also left out are the few cycles of each handshake: ``fft_share``
-starts the flush 4 cycles after the last receive slot, ``hc_done`` follows
+starts the flush 4 cycles after the last receive slot and its two registers
+add 2 cycles to every frame, ``hc_done`` follows
 the last write by one cycle, and the start request and the last done toggle
 each pass a two-flop synchronizer. With the measured 4,235 cycles in place of
 the 4,300 the margin is 1,651 cycles. Symbol 5 has 2,480 cycles more, 4,131
