@@ -311,6 +311,11 @@ rst_rx, rst_rgmii and rst_osc. The sequencer in clk_osc drives them, and each
 one reaches its domain through a three-flop reset synchronizer that asserts at
 once and releases on the domain's clock. The logic uses it as a synchronous
 reset. Asserting at once matters for rgmii_rxc, whose clock the PHY may stop.
+Inside the core each clk_core unit takes its own registered copy of rst_core
+(``reset_copies``), so the units enter and leave reset together one cycle
+after rst_core. The gates at the DAC, PA, T/R and beam pins have a second
+synchronizer of the same reset, rst_pins, which asserts at once like
+rst_core.
 
 rst_osc is released 16 clk_osc cycles after configuration and holds the
 other domains in reset. The sample domains follow the start-up above. clk_sys
@@ -686,10 +691,10 @@ delays, so the limits are derived from the clock periods and are not checked.
      - 10.85 ns
    * - 38
      - clk_osc, clk_core
-     - rst_core gate on the DAC nibbles
+     - rst_pins gate on the DAC nibbles
      - none, an AND ahead of the ODDRX2F inputs, which clk_core samples
-     - the release comes from the reset synchronizer's last flop and is a
-       timed clk_core path. The assertion is asynchronous. If it meets a
+     - the release comes from the last flop of the rst_pins synchronizer and
+       is a timed clk_core path. The assertion is asynchronous. If it meets a
        running clk_core edge, each bit of that one nibble is the old value
        or zero, and zeros follow. If clk_core has stopped, the inputs are
        low before its first edge after the restart.

@@ -648,7 +648,7 @@ gives LUTs, EBRs and multipliers.
    * - fronthaul, with the register block
      - 2,500 / 6 / 0
      - 4,423 / 4 / 0
-     - 4,363 / 4 / 0
+     - 4,339 / 4 / 0
      - ``runs/2026-12-21-fronthaul-area-2``
    * - timing
      - 1,800 / 2 / 0
@@ -658,7 +658,7 @@ gives LUTs, EBRs and multipliers.
    * - core glue, with the Hc and weight stores
      - in the units above
      - not run
-     - 1,237 / 26 / 0
+     - 1,214 / 26 / 0
      - none
    * - clocks, reset sequencer, top level
      - not budgeted
@@ -668,11 +668,11 @@ gives LUTs, EBRs and multipliers.
    * - Total
      - 48,100 / 161 / 128
      -
-     - 58,884 / 191 / 141
+     - 58,837 / 191 / 141
      -
 
 The whole-design figures come from Yosys 0.69 running ``make synth`` on
-commit a0d84fb. Place and route takes a flattened synthesis of the same
+commit 593030e. Place and route takes a flattened synthesis of the same
 sources, which packs to 63,240 of the 83,640 logic cells (75.6%), 43,591
 registers (52.1%), 192 EBRs (92%) and 141 multipliers (90%)
 (``runs/2026-12-23-full-pnr-4``, commit 2eaf6cc, whose ``rtl/`` is the same).

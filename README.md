@@ -48,8 +48,8 @@ Every failing test stays in and runs. Those with a known cause are listed in `te
 | Lost terminal | at a PIVOT_FLOOR of 16, under the recommended 128, and a 30 dB pilot SNR, a terminal whose pilot falls 60 dB is floored in only 27 to 92 of the 100 groups, and TX_SCALE zeroes the others for every user (25 known misses in `tests/model/test_lost_terminal.py` and `tests/test_unit_engine.py`, which run the same checks at 128 and pass there) | the floor is judged on the unshifted column, but a column of pilot noise at 30 dB can sit above a floor of 16 ("Weight engine", section Precision, and `runs/2026-12-23-floor-128`) |
 | Flush start | `fft_share` feeds the first flush slot five cycles after the last receive slot, one cycle later than "Design description" states in its margin count, so `tests/test_unit_share.py::test_flush` is a known miss | the wait counts four cycles without a receive slot and then starts; "Baseband core" (section FFT sharing) says four cycles after the receive slots stop, which fits either reading; the RTL and the margin sentence are not changed here |
 | Calibration windows | a clk_core reset or lock loss during a window drops its retry, and CAL_REQUEST was already cleared when the window started, so the host must ask again; a cut after the verdict (the last 2,000 samples of slot 5) keeps that verdict and table and still runs one more window | the cut of a window by RESET_RX is tested in the timing and estimator benches only, because at the top level the retrained receive side runs the window again two frames later, past the end of a short run |
-| Window writes at a clk_core reset | the exact outcome rests on rst_core reaching the beam memory write enable and the landed flag in the same clk_core edge | both take `beam_ready`, which includes rst_core combinationally; registering that enable in `timing_beam` would remove the dependence and is not done |
-| Pins and board limits | the beam bus outputs are gated with rst_core after their last register, which may keep them out of the I/O registers (not checked in the routed design); the ADC lane skew limit of 0.27 ns in "Ports and registers" rests on an assumed 0.32 ns setup and hold, and the long top-level run's lane skews of 0.41 and 0.81 ns exceed it without failing because the simulated capture flops have no setup or hold | the lane fault's hold on RX_NOT_READY, SUPERVISOR and the enables is tested in the receive-lane bench only; frame 0's PN symbols are still accepted as silence in the short run |
+| Window writes at a clk_core reset | the exact outcome rests on the reset reaching the beam memory write enable and the landed flag in the same clk_core edge | both take `beam_ready`, which includes the timing unit's copy of rst_core combinationally; registering that enable in `timing_beam` would remove the dependence and is not done |
+| Pins and board limits | the beam bus outputs are gated with rst_pins (the pin gates' own synchronizer of the core reset) after their last register, which may keep them out of the I/O registers (not checked in the routed design); the ADC lane skew limit of 0.27 ns in "Ports and registers" rests on an assumed 0.32 ns setup and hold, and the long top-level run's lane skews of 0.41 and 0.81 ns exceed it without failing because the simulated capture flops have no setup or hold | the lane fault's hold on RX_NOT_READY, SUPERVISOR and the enables is tested in the receive-lane bench only; frame 0's PN symbols are still accepted as silence in the short run |
 | Four-state and models | the FFT core's input delay index is a 32-bit difference that Icarus evaluates as unknown; the register block's output-registered status RAM and the FFT's hand-placed adders are simulated through behavioural models under `ifdef SYNTHESIS` | CI proves every adder setting that the FFT uses equal to Yosys's carry-cell model (`tests/test_fft_adder.py`); the status RAM's two-cycle read was never simulated as placed |
 | Not built | 256-QAM on the downlink; full-length Verilator runs at the stated rates; line coverage; the netlist smoke test; DR-6 random fronthaul stops; a check of the routed crossing delays against the crossing table; region constraints for the core, since the floorplan (`doc/floorplan.rst`) fixes only the pins, PLLs and marker capture flops and leaves the core to the placer | later work |
 | Resources | weight engine 28 multipliers (plan 16), design 141 of 156 multipliers | exact four-multiplier complex products (DR-18) |
