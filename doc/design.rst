@@ -673,9 +673,9 @@ gives LUTs, EBRs and multipliers.
 
 The whole-design figures come from Yosys 0.69 running ``make synth`` on
 commit 593030e. Place and route takes a flattened synthesis of the same
-sources, which packs to 63,240 of the 83,640 logic cells (75.6%), 43,591
-registers (52.1%), 192 EBRs (92%) and 141 multipliers (90%)
-(``runs/2026-12-23-full-pnr-4``, commit 2eaf6cc, whose ``rtl/`` is the same).
+sources, which packs to 63,305 of the 83,640 logic cells (75.7%), 44,257
+registers (52.9%), 192 EBRs (92%) and 141 multipliers (90%)
+(``runs/2026-12-23-full-pnr-5``).
 
 The design does not meet the LUT estimate. It fills 75% of the logic cells
 against the requirements' fill of about 58%. The overruns are in the FFT

@@ -298,17 +298,17 @@ Departures and later findings
        98.9% of the logic cells and 83.6% of the registers.
      - blocks
      - Two area passes on every large unit, bit for bit against the model,
-       and place and route of a flattened synthesis. At commit 2eaf6cc the
-       image is 58,884 LUTs and 44,892 registers after synthesis and packs
-       flattened to 63,240 logic cells (75.6%) and 43,591 registers (52.1%).
+       and place and route of a flattened synthesis. At commit 593030e the
+       image is 58,837 LUTs and 45,337 registers after synthesis and packs
+       flattened to 63,305 logic cells (75.7%) and 44,257 registers (52.9%).
        The FFT cores (20,264 against 18,000), pilot_est (7,606 against
        3,000), the weight engine (13,110 against 8,000), the register
-       block (4,363 against 2,500) and the timing unit (1,803 against 1,800)
+       block (4,339 against 2,500) and the timing unit (1,803 against 1,800)
        are still over, and the target stays.
      - T-07
-     - run recorded. The image places (runs/2026-12-23-full-pnr-4) at
-       75.6%, above the requirements' fill, and routes on three of four
-       seeds without meeting clk_core.
+     - run recorded. The image places (runs/2026-12-23-full-pnr-5) at
+       75.7%, above the requirements' fill, and routes on three of four
+       seeds, the committed one among them, without meeting clk_core.
 
    * - DR-20
      - In the 1,000-draw sweep at PIVOT_FLOOR 512, 6 users in 5 draws miss

@@ -142,6 +142,14 @@ holds the lower right, the estimator the upper middle and right, the
 precoder the left and three FFT cores the lower left. Their worst clk_core
 paths run through the same sharing logic and ``rst_core``.
 
+In ``runs/2026-12-23-full-pnr-5`` (commit 593030e) the sharing logic
+registers its decisions and each unit has its own reset copy. The one flop
+that drives ``rst_core`` now feeds only the 17 copies, all between X55 and
+X81, where at commit 2eaf6cc it fed 2,397 loads, 192 of them at the
+right-hand DAC pins. No worst clk_core path of that run passes through the
+sharing logic or a copy of ``rst_core``. The FFT cores are still spread, and on two seeds a
+rotator's multiplier sits 40 to 55 columns from the rest of its core.
+
 .. list-table:: Seed 3 of runs/2026-12-21-full-pnr-2 (commit a457c68)
    :header-rows: 1
    :widths: 26 10 14 16 16 18

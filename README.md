@@ -4,19 +4,19 @@ Production baseband image of an eight-chain hybrid-beamforming radio unit, writt
 
 ## Where the design stands
 
-Every unit of the image is written at full width and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The top-level testbench drives the whole image from its pins. Its short run passes all 97 of its checks, with every DAC sample of seven consecutive slots compared bit for bit with the model, and a second run with the calibration request made before the first PPS edge passes all 88 of its checks. The image places at 75.6% of the logic cells. In the latest full run (`runs/2026-12-23-full-pnr-4`, commit 2eaf6cc) seeds 2, 3 and 4 routed, with clk_core at 61.28, 54.55 and 60.63 MHz of 92.16 MHz, because control decisions of the FFT sharing logic and `rst_core` cross the die without a register; clk_sys misses on seeds 2 and 3, and the committed seed 1 did not route, so `make pnr` fails its rule. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 7 users in 1,000 channel draws, six of them from pivot-floor decisions at rounding level. At the recommended PIVOT_FLOOR of 128 a terminal that loses power is dropped alone in every group when the pilots arrive 30 dB above the noise, as in the channel model, and the sweep at that floor misses the SIR bar for 36 users.
+Every unit of the image is written at full width and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The top-level testbench drives the whole image from its pins. Its short run passes all 97 of its checks, with every DAC sample of seven consecutive slots compared bit for bit with the model, and a second run with the calibration request made before the first PPS edge passes all 88 of its checks. The image places at 75.7% of the logic cells. In the latest full run (`runs/2026-12-23-full-pnr-5`, commit 593030e) the FFT sharing logic registers its decisions and every core unit takes its own copy of `rst_core`; the committed seed 1 routes for the first time, with clk_core at 69.53 MHz, and seeds 2 and 4 reach 69.80 and 74.15 MHz of 92.16 MHz, higher than the fourth attempt on both but short of the second attempt's best of 75.58 MHz. clk_core is now limited by the timing unit's PPS window logic and by FFT rotator multipliers placed far from their cores, clk_sys misses 125 MHz by 0.68 MHz on seed 4 and rgmii_rxc by 2.9 MHz on seed 2, seed 3 did not finish routing in 245 minutes, so `make pnr` fails its rule. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 7 users in 1,000 channel draws, six of them from pivot-floor decisions at rounding level. At the recommended PIVOT_FLOOR of 128 a terminal that loses power is dropped alone in every group when the pilots arrive 30 dB above the noise, as in the channel model, and the sweep at that floor misses the SIR bar for 36 users.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
 | Pin and bank plan | frozen | 125 pins, 36 LVDS pairs, checked against the Trellis database; I/O ring placed and routed clean on four seeds | `runs/2026-12-21-io-ring` (working tree on 9c374cc, committed as eb9f392) |
 | Model sweep, 0.5 dB SIR bar | not met | 1,000 draws at the sweep's PIVOT_FLOOR of 512: 7 misses, worst 1.270 dB (seed 175, user 1); at the recommended 128: 36 misses, worst 3.794 dB (seed 416, user 2) | `runs/2026-12-23-model-sweep-3`, commit 77d7100; `runs/2026-12-23-floor-128`, commit f490dac |
-| Weight engine, 100 groups | met | 5,684 of 6,200 clk_weight cycles, in the unit testbench and at the top level | `tests/test_unit_engine.py`, `tests/test_top.py`, commit 2eaf6cc |
-| Main path, symbol 4 and 5 stores | met | 1,646 to 1,648 clk_core cycles before symbol 4 starts, 4,126 to 4,128 before symbol 5, in four data slots | `tests/test_top.py` (`make test`), commit 2eaf6cc |
-| Top-level testbench | passing | short run 97 of 97 checks, frame 1 slots 0 to 6 compared bit for bit, with users, modulation and beta changing between slots 2, 3 and 4; early-request run 88 of 88 checks, with frame 0's bursts compared at the DAC pins | `tests/test_top.py` and `tests/test_top_calibration.py` (`make test`), commit 2eaf6cc |
-| Four-state run (Icarus) | met | no unknown control output after reset, no output off its safe level in reset, from power-up through the first slot (52.7 ms simulated) | `runs/2026-12-23-four-state`, commit 9fa070f |
+| Weight engine, 100 groups | met | 5,684 of 6,200 clk_weight cycles, in the unit testbench and at the top level | `tests/test_unit_engine.py`, `tests/test_top.py`, commit 593030e |
+| Main path, symbol 4 and 5 stores | met | 1,641 to 1,643 clk_core cycles before symbol 4 starts, 4,121 to 4,123 before symbol 5, in four data slots | `tests/test_top.py` (`make test`), commit 593030e |
+| Top-level testbench | passing | short run 97 of 97 checks, frame 1 slots 0 to 6 compared bit for bit, with users, modulation and beta changing between slots 2, 3 and 4; early-request run 88 of 88 checks, with frame 0's bursts compared at the DAC pins | `tests/test_top.py` and `tests/test_top_calibration.py` (`make test`), commit 593030e |
+| Four-state run (Icarus) | met | no unknown control output after reset, no output off its safe level in reset, from power-up through the first slot (52.7 ms simulated) | `runs/2026-12-24-four-state-2`, commit e425701 (`rtl/` of 593030e) |
 | Latency over relocks (DR-3) | met in simulation | 104 relocks on eight boards, every chain's ADC latency on the same sample | `runs/2026-12-21-dr3-resets`, commit 5014aee |
-| Whole-image fill | not met | 58,884 LUTs after synthesis against 48,100; 63,240 of 83,640 logic cells (75.6%) packed, against about 58% | `runs/2026-12-23-full-pnr-4`, commit 2eaf6cc |
-| Full-size place and route | not met | seeds 2, 3 and 4 routed; clk_core 61.28, 54.55 and 60.63 MHz against 92.16; clk_sys 121.37 and 108.47 MHz on seeds 2 and 3 against 125, 132.87 on seed 4; every other clock met on all three; the committed seed 1 did not route (39,690 overused wires after 174 minutes of routing); seed 4's bitstream packs | `runs/2026-12-23-full-pnr-4`, commit 2eaf6cc (same `rtl/`, `constraints/` and `flow/` as f19ec39, whose run `runs/2026-12-23-full-pnr-3` gave the same figures on seeds 3 and 4) |
+| Whole-image fill | not met | 58,837 LUTs after synthesis against 48,100; 63,305 of 83,640 logic cells (75.7%) packed, against about 58% | `make synth` and `runs/2026-12-23-full-pnr-5`, commit 593030e |
+| Full-size place and route | not met | committed seed 1: clk_core 69.53 MHz against 92.16, every other clock met; seed 2: clk_core 69.80, rgmii_rxc 122.07 against 125; seed 4: clk_core 74.15, clk_sys 124.32 against 125; seed 3 not routed (stopped after 245 minutes of routing, 6,286 overused wires); hold not timed by nextpnr (DR-16); seed 1's bitstream packs | `runs/2026-12-23-full-pnr-5`, commit 593030e (before the mends: `runs/2026-12-23-full-pnr-4`, commit 2eaf6cc, clk_core 61.28, 54.55 and 60.63 MHz on seeds 2 to 4 and seed 1 unrouted) |
 
 Out-of-context timing of each unit, against a third above its clock (122.88 MHz for clk_core and sclk_rx, 81.92 MHz for clk_weight, 166.67 MHz for clk_sys and rgmii_rxc):
 
@@ -30,7 +30,7 @@ Out-of-context timing of each unit, against a third above its clock (122.88 MHz 
 | lvds_tx | 148.28, 144.68 | 1,701 (4,000) | "Transmit samples", section "Resources" |
 | lvds_rx (sclk_rx) | 146.5, 141.8 | 2,297 LUT4 (3,600) | "Receive lanes (lvds_rx)", section "Resources and timing" |
 | timing | 129.2, 138.0 | 1,514 LUT4 (1,800) | "Frame timing (timing)", section "Resources and timing" |
-| fronthaul and registers (clk_sys) | 166.64 (miss), 168.86, 169.32 | 4,423 (2,500) | `runs/2026-12-21-fronthaul-area-2` |
+| fronthaul and registers (clk_sys) | 161.71 (miss), 170.15, 172.06 | 4,432 LUT4 (2,500) | `make ooc UNIT=fronthaul OOC_SEEDS="1 2 3"`, commit 593030e (before the shadow-copy change: `runs/2026-12-21-fronthaul-area-2`) |
 
 ## Known issues
 
@@ -38,7 +38,7 @@ Every failing test stays in and runs. Those with a known cause are listed in `te
 
 | ID | Issue | Reason |
 | --- | --- | --- |
-| clk_core | 54.55 to 61.28 MHz of 92.16 MHz on the three routed seeds, and clk_sys 108.47 and 121.37 MHz of 125 MHz on seeds 3 and 2; the committed seed 1 does not route, so `make pnr` fails its rule | `rst_core` and unregistered control decisions of `fft_share` (the inverse-transform select and the queue enable) cross the die, and the register bank's shadow-copy enable fans out across the fronthaul; the fixes (registered decisions, per-unit copies of the resets, strobes and enables) are planned in `runs/2026-12-21-full-pnr-2` and not made (`runs/2026-12-23-full-pnr-4`, commit 2eaf6cc) |
+| clk_core | 69.53, 69.80 and 74.15 MHz of 92.16 MHz on seeds 1, 2 and 4 (seed 3 not routed in 245 minutes), below the 75.58 MHz that seed 2 reached at commit a457c68; clk_sys 124.32 MHz of 125 on seed 4 and rgmii_rxc 122.07 MHz of 125 on seed 2; `make pnr` fails its rule | the timing unit's PPS window compare, `restart` and window cut feed the beam state in one cycle although they act only at sample phase 2 (seed 1); FFT rotators reach multipliers placed 40 to 55 columns away, since 141 of 156 are used, and Yosys leaves the multipliers' own registers unused (seeds 2 and 4); the bank's TX_SCALE registers sit beside their shadow group across the die (seed 4 clk_sys); the payload FIFO's pointer synchronizer (seed 2 rgmii_rxc). Registering `in_window` and `realign` a phase ahead, the multipliers' registers and the bank's field write enables are not done (`runs/2026-12-23-full-pnr-5`, commit 593030e) |
 | Fill | 58,884 LUTs after synthesis against the requirements' 48,100, 75.6% of the logic cells against about 58% | FFT cores (20,264 against 18,000), pilot_est (7,606 against 3,000), weight engine (13,110 against 8,000), the register block (4,363 against 2,500) and timing (1,803 against 1,800) are over their estimates (DR-19); two area passes on 2026-12-21 cut 7,600 LUTs and 22,600 registers |
 | Memories | 192 of 208 EBRs after packing (191 in synthesis), against the plan's 161 | delay lines and register files moved from logic to block RAM in the area passes |
 | SIR bar | 7 users in 6 draws miss 0.5 dB in the 1,000-draw sweep at PIVOT_FLOOR 512, and 36 users at the recommended 128 | six are pivots within rounding distance of the floor that take opposite decisions in the fixed and double chains (DR-20), and are within 0.03 dB with the fixed decisions; one is the engine's rounding on a correlated pair (0.55 dB); at 128, 30 of the 36 come from the engine's arithmetic on correlated pairs that the lower floor keeps, not from floor decisions |
@@ -56,7 +56,7 @@ Every failing test stays in and runs. Those with a known cause are listed in `te
 
 ## Building and testing
 
-The test command is `make test`. It runs every file of `tests/` under pytest-xdist in eight processes, each file in one process, with the slowest files started first, and prints `N passed, N failed` as its last line. Errors count as failures, and so does a skipped test unless its skip reason starts with `waiver:` (only the full-length `long` variants, which run with `python3 -m pytest -m long`). CI runs `.ci/run` on a clean clone: it checks that the tools below are installed, installs `make` with apt and pytest, pytest-xdist and NumPy with pip, runs `make test` and prints the closing line last. The CI sweep is the reduced one, 60 draws from seed 1 (`tests/model/test_sweep.py`). A run of `.ci/run` on a clean clone of commit d7ba953, with an empty HOME and `CI=true`, took 611 seconds with `514 passed, 0 failed` and 25 known misses, on this machine; the commit after it changes only this sentence.
+The test command is `make test`. It runs every file of `tests/` under pytest-xdist in eight processes, each file in one process, with the slowest files started first, and prints `N passed, N failed` as its last line. Errors count as failures, and so does a skipped test unless its skip reason starts with `waiver:` (only the full-length `long` variants, which run with `python3 -m pytest -m long`). CI runs `.ci/run` on a clean clone: it checks that the tools below are installed, installs `make` with apt and pytest, pytest-xdist and NumPy with pip, runs `make test` and prints the closing line last. The CI sweep is the reduced one, 60 draws from seed 1 (`tests/model/test_sweep.py`). A run of `.ci/run` on a clean clone of commit e425701, with an empty HOME and `CI=true`, took 1,290 seconds with `534 passed, 0 failed` and 26 known misses, on this machine while one place-and-route job ran beside it; the commits after it change only documents and run records.
 
 | Tool | Version |
 | --- | --- |
