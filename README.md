@@ -4,7 +4,7 @@ Production baseband image of an eight-chain hybrid-beamforming radio unit, writt
 
 ## Where the design stands
 
-Every unit of the image is written at full width and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The top-level testbench drives the whole image from its pins. Its short run passes all 97 of its checks, with every DAC sample of seven consecutive slots compared bit for bit with the model, and a second run with the calibration request made before the first PPS edge passes all 88 of its checks. The image places at 75.7% of the logic cells. In the latest full run (`runs/2026-12-23-full-pnr-5`, commit 593030e) the FFT sharing logic registers its decisions and every core unit takes its own copy of `rst_core`; the committed seed 1 routes for the first time, with clk_core at 69.53 MHz, and seeds 2 and 4 reach 69.80 and 74.15 MHz of 92.16 MHz, higher than the fourth attempt on both but short of the second attempt's best of 75.58 MHz. clk_core is now limited by the timing unit's PPS window logic and by FFT rotator multipliers placed far from their cores, clk_sys misses 125 MHz by 0.68 MHz on seed 4 and rgmii_rxc by 2.9 MHz on seed 2, seed 3 did not finish routing in 245 minutes, so `make pnr` fails its rule. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 7 users in 1,000 channel draws, six of them from pivot-floor decisions at rounding level. At the recommended PIVOT_FLOOR of 128 a terminal that loses power is dropped alone in every group when the pilots arrive 30 dB above the noise, as in the channel model, and the sweep at that floor misses the SIR bar for 36 users.
+Every unit of the image is written at full width and integrated into the real core, and each has a testbench written from the specification by an engineer other than its author. The top-level testbench drives the whole image from its pins. Its short run passes all 97 of its checks, with every DAC sample of seven consecutive slots compared bit for bit with the model, and a second run with the calibration request made before the first PPS edge passes all 88 of its checks. The image places at 75.7% of the logic cells. In the latest full run (`runs/2026-12-23-full-pnr-5`, commit 593030e) the FFT sharing logic registers its decisions and every core unit takes its own copy of `rst_core`; the committed seed 1 routes for the first time, with clk_core at 69.53 MHz, and seeds 2 and 4 reach 69.80 and 74.15 MHz of 92.16 MHz, higher than the fourth attempt on both but short of the second attempt's best of 75.58 MHz. clk_core is now limited by the timing unit's PPS window logic and by FFT rotator multipliers placed far from their cores, clk_sys misses 125 MHz by 0.68 MHz on seed 4 and rgmii_rxc by 2.9 MHz on seed 2, seed 3 did not finish routing in 262 minutes, so `make pnr` fails its rule. The weight engine meets its cycle budget. The SIR bar of the model sweep is missed for 7 users in 1,000 channel draws, six of them from pivot-floor decisions at rounding level. At the recommended PIVOT_FLOOR of 128 a terminal that loses power is dropped alone in every group when the pilots arrive 30 dB above the noise, as in the channel model, and the sweep at that floor misses the SIR bar for 36 users.
 
 | Item | State | Figure | Source |
 | --- | --- | --- | --- |
@@ -16,7 +16,7 @@ Every unit of the image is written at full width and integrated into the real co
 | Four-state run (Icarus) | met | no unknown control output after reset, no output off its safe level in reset, from power-up through the first slot (52.7 ms simulated) | `runs/2026-12-24-four-state-2`, commit e425701 (`rtl/` of 593030e) |
 | Latency over relocks (DR-3) | met in simulation | 104 relocks on eight boards, every chain's ADC latency on the same sample | `runs/2026-12-21-dr3-resets`, commit 5014aee |
 | Whole-image fill | not met | 58,837 LUTs after synthesis against 48,100; 63,305 of 83,640 logic cells (75.7%) packed, against about 58% | `make synth` and `runs/2026-12-23-full-pnr-5`, commit 593030e |
-| Full-size place and route | not met | committed seed 1: clk_core 69.53 MHz against 92.16, every other clock met; seed 2: clk_core 69.80, rgmii_rxc 122.07 against 125; seed 4: clk_core 74.15, clk_sys 124.32 against 125; seed 3 not routed (stopped after 245 minutes of routing, 6,286 overused wires); hold not timed by nextpnr (DR-16); seed 1's bitstream packs | `runs/2026-12-23-full-pnr-5`, commit 593030e (before the mends: `runs/2026-12-23-full-pnr-4`, commit 2eaf6cc, clk_core 61.28, 54.55 and 60.63 MHz on seeds 2 to 4 and seed 1 unrouted) |
+| Full-size place and route | not met | committed seed 1: clk_core 69.53 MHz against 92.16, every other clock met; seed 2: clk_core 69.80, rgmii_rxc 122.07 against 125; seed 4: clk_core 74.15, clk_sys 124.32 against 125; seed 3 not routed (5,026 overused wires after 262 minutes of routing, stopped); hold not timed by nextpnr (DR-16); seed 1's bitstream packs | `runs/2026-12-23-full-pnr-5`, commit 593030e (before the mends: `runs/2026-12-23-full-pnr-4`, commit 2eaf6cc, clk_core 61.28, 54.55 and 60.63 MHz on seeds 2 to 4 and seed 1 unrouted) |
 
 Out-of-context timing of each unit, against a third above its clock (122.88 MHz for clk_core and sclk_rx, 81.92 MHz for clk_weight, 166.67 MHz for clk_sys and rgmii_rxc):
 
@@ -38,7 +38,7 @@ Every failing test stays in and runs. Those with a known cause are listed in `te
 
 | ID | Issue | Reason |
 | --- | --- | --- |
-| clk_core | 69.53, 69.80 and 74.15 MHz of 92.16 MHz on seeds 1, 2 and 4 (seed 3 not routed in 245 minutes), below the 75.58 MHz that seed 2 reached at commit a457c68; clk_sys 124.32 MHz of 125 on seed 4 and rgmii_rxc 122.07 MHz of 125 on seed 2; `make pnr` fails its rule | the timing unit's PPS window compare, `restart` and window cut feed the beam state in one cycle although they act only at sample phase 2 (seed 1); FFT rotators reach multipliers placed 40 to 55 columns away, since 141 of 156 are used, and Yosys leaves the multipliers' own registers unused (seeds 2 and 4); the bank's TX_SCALE registers sit beside their shadow group across the die (seed 4 clk_sys); the payload FIFO's pointer synchronizer (seed 2 rgmii_rxc). Registering `in_window` and `realign` a phase ahead, the multipliers' registers and the bank's field write enables are not done (`runs/2026-12-23-full-pnr-5`, commit 593030e) |
+| clk_core | 69.53, 69.80 and 74.15 MHz of 92.16 MHz on seeds 1, 2 and 4 (seed 3 not routed in 262 minutes), below the 75.58 MHz that seed 2 reached at commit a457c68; clk_sys 124.32 MHz of 125 on seed 4 and rgmii_rxc 122.07 MHz of 125 on seed 2; `make pnr` fails its rule | the timing unit's PPS window compare, `restart` and window cut feed the beam state in one cycle although they act only at sample phase 2 (seed 1); FFT rotators reach multipliers placed 40 to 55 columns away, since 141 of 156 are used, and Yosys leaves the multipliers' own registers unused (seeds 2 and 4); the bank's TX_SCALE registers sit beside their shadow group across the die (seed 4 clk_sys); the payload FIFO's pointer synchronizer (seed 2 rgmii_rxc). Registering `in_window` and `realign` a phase ahead, the multipliers' registers and the bank's field write enables are not done (`runs/2026-12-23-full-pnr-5`, commit 593030e) |
 | Fill | 58,884 LUTs after synthesis against the requirements' 48,100, 75.6% of the logic cells against about 58% | FFT cores (20,264 against 18,000), pilot_est (7,606 against 3,000), weight engine (13,110 against 8,000), the register block (4,363 against 2,500) and timing (1,803 against 1,800) are over their estimates (DR-19); two area passes on 2026-12-21 cut 7,600 LUTs and 22,600 registers |
 | Memories | 192 of 208 EBRs after packing (191 in synthesis), against the plan's 161 | delay lines and register files moved from logic to block RAM in the area passes |
 | SIR bar | 7 users in 6 draws miss 0.5 dB in the 1,000-draw sweep at PIVOT_FLOOR 512, and 36 users at the recommended 128 | six are pivots within rounding distance of the floor that take opposite decisions in the fixed and double chains (DR-20), and are within 0.03 dB with the fixed decisions; one is the engine's rounding on a correlated pair (0.55 dB); at 128, 30 of the 36 come from the engine's arithmetic on correlated pairs that the lower floor keeps, not from floor decisions |

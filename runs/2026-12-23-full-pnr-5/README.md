@@ -53,7 +53,7 @@ mends are gone from the critical paths now.
 | target (MHz) | 92.16 | 61.44 | 92.16 | 125.00 | 125.00 | 25.00 | |
 | 1 (committed) | 69.53 (fail) | 77.40 | 124.70 | 136.67 | 138.91 | 160.49 | 119.0 minutes |
 | 2 | 69.80 (fail) | 71.94 | 119.10 | 145.77 | 122.07 (fail) | 157.31 | 193.2 minutes |
-| 3 | not routed | | | | | | stopped after 245 minutes of routing with 6,286 overused wires, down from 36,000 an hour earlier |
+| 3 | not routed | | | | | | still routing after 262 minutes with 5,026 overused wires (36,000 an hour and a half earlier) when this record was written, and stopped with the session |
 | 4 | 74.15 (fail) | 78.68 | 115.81 | 124.32 (fail) | 146.18 | 153.89 | 139.5 minutes |
 
 Before and after, on the seeds that routed:
@@ -104,7 +104,7 @@ host registers for TX_SCALE now sit beside their shadow group across the die, an
 reaches them in 6.75 ns. None of these three fixes is made in this run.
 
 Routing took 119, 193 and 140 minutes on seeds 1, 2 and 4, against 88 to 165 in the fourth attempt.
-Seed 3 was still routing when it was stopped so that this record could land, 245 minutes in. It is
+Seed 3 was still routing, 262 minutes in, when this record landed, and no result of it exists. It is
 the seed with the least wire after placement, so that figure no longer orders the seeds by routing
 time as it did in the fourth attempt.
 
