@@ -548,7 +548,8 @@ delays, so the limits are derived from the clock periods and are not checked.
      - rgmii_rxc, clk_core
      - user payload with its start, end and target-taken records
      - dual-clock FIFO of 1,024 x 36 bits in two EBRs, Gray-coded pointers
-       through two flops per bit
+       through two flops per bit; the write side holds the synchronized read
+       pointer once more before it decodes it
      - one ordered stream, so clk_core sees every record in the parser's
        order. Sized for eight 64-QAM frames ending at a deadline (577
        entries), see "Ports and registers", section "Fronthaul".

@@ -5,7 +5,8 @@ import re
 import pytest
 
 FFT_SOURCES = ["rtl/fft/fft_core.v", "rtl/fft/fft_butterfly.v", "rtl/fft/fft_rotator.v",
-               "rtl/fft/fft_rotator_w8.v", "rtl/fft/fft_twiddle_rom.v", "rtl/fft/fft_adder.v"]
+               "rtl/fft/fft_rotator_w8.v", "rtl/fft/fft_twiddle_rom.v", "rtl/fft/fft_adder.v",
+               "rtl/fft/fft_multiplier.v"]
 
 SETTING = re.compile(r"\$paramod\\fft_adder\\PROPAGATE=8'([01]{8})\\GENERATE=4'([01]{4})")
 

@@ -27,6 +27,7 @@ def bench():
     """Build the testbench once. Warnings stay non-fatal so that a port mismatch is reported by its own test."""
     sources = sorted(str(p) for p in (ROOT / "rtl" / "fft").glob("*.v"))
     assert sources, "no RTL in rtl/fft"
+    sources.append(str(ROOT / "sim" / "ecp5" / "MULT18X18D.v"))
     objects = BUILD / "obj"
     objects.mkdir(parents=True, exist_ok=True)
     command = [tool("verilator"), "--binary", "-j", "2", "--timing", "-Wno-fatal", "--top-module", "tb_fft",

@@ -140,6 +140,13 @@ def test_bench_catches_one_changed_table_word(bench):
     assert "the model's word is" in log, log[-3000:]
 
 
+def test_bench_catches_a_held_compare_off_by_one(bench):
+    """A reference PPS window one sample wider than the held setting must fail the check of the held compares."""
+    code, log = simulate(bench, "pps", 1, ["+held_window_skew=1"], label="_held_window_skew")
+    assert VERDICT.search(log) and VERDICT.search(log).group(1) == "FAIL", log[-3000:]
+    assert "held PPS compares in phase 2" in log, log[-3000:]
+
+
 def test_bench_catches_a_moved_tr_edge(bench):
     """Expecting the T/R edge at guard offset 40 instead of 48 must fail."""
     code, log = simulate(bench, "frames", 1, ["+tr_offset=40"], label="_tr_offset_40")

@@ -246,6 +246,7 @@ def chain_sources():
     files = sources() + sorted(str(p) for p in (ROOT / "rtl" / "precoder").glob("*.v"))
     files += sorted(str(p) for p in (ROOT / "rtl" / "fft").glob("*.v"))
     assert any(f.endswith("/fft_core.v") for f in files), "rtl/fft/fft_core.v is missing"
+    files.append(str(ROOT / "sim" / "ecp5" / "MULT18X18D.v"))
     return files
 
 

@@ -306,6 +306,17 @@ just the cosine, so it is formed a cycle before ``k2`` and ``k3``, and
 ``2ch + oc`` plus the rounding half is ready when they are. A general twiddle
 stage is five registers deep.
 
+The three multipliers of a general twiddle stage are MULT18X18D blocks that
+use their own input and output registers (``rtl/fft/fft_multiplier.v``). Each
+block takes as operands the values that a fabric register of the stage would
+take at the same edge, and its output register is the product register, so
+the stage keeps its depth. A multiplier that the placer puts far from its
+stage then costs one route into the block and one route out of it, each in a
+cycle of its own. Simulation uses the project's model of the block
+(``sim/ecp5/MULT18X18D.v``), which describes only this configuration and the
+unregistered one and stops elaboration for any other. The two multipliers of
+pair 4 and those of the other units are still inferred without registers.
+
 Pair 4 turns the data by ``-j`` at positions 3 and 7 of each eight and
 multiplies by ``W8`` at positions 5 and 7, with two multipliers. At the other
 positions it multiplies by ``2^16``, so those samples come back exactly

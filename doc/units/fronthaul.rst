@@ -122,7 +122,7 @@ The take, start, payload and end entries come from different cycles of a
 frame, so they never collide. A frame cut by an rgmii_rxc reset has a start
 and no end, and clk_core treats the next start or take as its end.
 
-The write side reports its free entries from a read pointer two cycles
+The write side reports its free entries from a read pointer three cycles
 late, so it never over-reports by more than the parser's own last three
 entries. A frame is accepted only if the free count at byte 23 covers its
 payload words and two records, and a target is taken only with more than

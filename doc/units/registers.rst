@@ -210,6 +210,9 @@ for each of four field groups, which follow the units that use the fields in
 clk_core (TX_SCALE, the beam lengths and set selects, the FFT masks, and the
 engine and mapper fields with the hold flag). Each group's enable then sits
 beside its own registers instead of one enable fanning out from the bank.
+The host registers of TX_SCALE follow their group, so each of the four takes
+a write enable of its own, registered with the other write selects and with
+the refusal already in it.
 
 The calibration request is held in clk_sys until clk_core acknowledges it,
 and clk_core holds its acknowledge up for as long as the request is pending,

@@ -164,6 +164,14 @@ found at the end of its window, ``PPS_WINDOW`` + 1 samples after the expected
 sample, plus the synchronizer. There is no setting without PPS, so an image
 without a PPS input stays muted.
 
+The frame counters decide an edge's effect only at the end of sample phase 2.
+The compares that decision needs, the tick against the window, the tick at
+the window's end, ``PPS_OFFSET`` at zero and the offset count at zero, are
+registered in every cycle, and ``PPS_OFFSET`` and ``PPS_WINDOW`` are held in
+the same cycle, so in phase 2 each compare matches the values used with it.
+The tick and the count change only at the end of phase 2 or in reset. A new
+setting therefore takes effect one cycle later than its arrival.
+
 Fronthaul watchdog
 ------------------
 
@@ -537,8 +545,13 @@ The unit testbench (``tests/unit/timing/tb_timing.sv``, run by
   frame is missed, so the lock is lost two samples into the window, and a
   moved edge realigns the timing in slots 1 to 4. Both give one cut, and the
   window runs in the frame after the realignment.
-* ``phase_error``, the unknown-value run in Icarus, and two runs that must
-  fail (a changed table word and a T/R edge expected at offset 40).
+* ``phase_error``, the unknown-value run in Icarus, and three runs that must
+  fail (a changed table word, a T/R edge expected at offset 40, and a
+  reference PPS window one sample wider than the held setting).
+
+In every case the testbench also checks, in every phase 2 outside reset, that
+the registered PPS compares equal the compares of the tick, the offset count
+and the held settings.
 
 Run on 2026-12-21 with ``python3 -m pytest tests/test_unit_timing.py -q``
 on the working tree over commit 213130f. The two failing cases are listed as

@@ -85,42 +85,50 @@ module fft_rotator #(
     wire signed [17:0] sine = swap ? first_entry : second_entry;
 
     reg signed [17:0] c_1, s_1;
-    reg signed [17:0] c_plus_s_2, s_minus_c_2;
+
+    wire signed [17:0] c_next = (cosine ^ {18{cosine_negative}}) + {17'd0, cosine_negative};
 
     always @(posedge clk) begin
-        c_1 <= (cosine ^ {18{cosine_negative}}) + {17'd0, cosine_negative};
+        c_1 <= c_next;
         s_1 <= (sine ^ {18{!sine_negative}}) + {17'd0, !sine_negative};
-        c_plus_s_2 <= c_1 + s_1;
-        s_minus_c_2 <= s_1 - c_1;
     end
 
     // The 19-bit pre-add a+b is split as 2*half + odd, so every multiplier
     // operand stays within 18 bits and the product is exact. c(a+b) needs
     // only the cosine, so it starts a cycle before the other two products.
-    reg signed [17:0] re_1, im_1, re_2, im_2, half_1;
+    // Each multiplier registers its operands and its product itself, so an
+    // operand goes in as the value that a fabric register of the stage before
+    // would hold: the DSP input registers of common_2 hold c_1 and the upper
+    // half of a+b, those of real_3 and imag_3 hold im_2, re_2, c+s and s-c.
+    reg signed [17:0] re_1, im_1;
     reg               odd_1;
     wire signed [18:0] pre_sum = in_re + in_im;
 
     always @(posedge clk) begin
         re_1 <= in_re;
         im_1 <= in_im;
-        half_1 <= pre_sum[18:1];
         odd_1 <= pre_sum[0];
-        re_2 <= re_1;
-        im_2 <= im_1;
     end
 
-    // Products
-    reg signed [34:0] common_2, real_3, imag_3;
-    reg signed [18:0] offset_2;
-    reg signed [35:0] total_3;
+    // Products. The rotator keeps bits 34:0 of each, the width its sums are
+    // sized for.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [35:0] common_product, real_product, imag_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    fft_multiplier common_multiplier (.clk(clk), .a(c_next), .b(pre_sum[18:1]), .product(common_product));
+    fft_multiplier real_multiplier (.clk(clk), .a(im_1), .b(c_1 + s_1), .product(real_product));
+    fft_multiplier imag_multiplier (.clk(clk), .a(re_1), .b(s_1 - c_1), .product(imag_product));
+
+    wire signed [34:0] common_2 = common_product[34:0];
+    wire signed [34:0] real_3 = real_product[34:0];
+    wire signed [34:0] imag_3 = imag_product[34:0];
+    reg  signed [18:0] offset_2;
+    reg  signed [35:0] total_3;
 
     always @(posedge clk) begin
-        common_2 <= c_1 * half_1;
         offset_2 <= (odd_1 ? {c_1[17], c_1} : 19'sd0) + 19'sd32768;
         total_3 <= {common_2, 1'b0} + {{17{offset_2[18]}}, offset_2};
-        real_3 <= im_2 * c_plus_s_2;
-        imag_3 <= re_2 * s_minus_c_2;
     end
 
     // The low 16 bits only feed the rounding carry.

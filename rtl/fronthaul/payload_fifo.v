@@ -3,7 +3,7 @@
 // Both pointers sit outside the domain resets and take their zero from the
 // configuration, because a reset of either side alone must not lose or
 // replay entries. The write side reports its free entries from the
-// synchronized read pointer two cycles late, so it can only under-report
+// synchronized read pointer three cycles late, so it can only under-report
 // free space by what the reader has taken since, and over-report by at most
 // the writer's own last two entries. The read side keeps the RAM output and
 // the oldest entry in two registers and drops the entry on take.
@@ -66,8 +66,17 @@ module payload_fifo (
     initial free_count = 11'd1024;
     // verilator lint_on PROCASSINIT
 
+    // The synchronized Gray code is held once more before it is decoded, so
+    // the route from the synchronizer and the decode take a cycle each.
+    reg [10:0] read_gray_held;
+
+    // verilator lint_off PROCASSINIT
+    initial read_gray_held = 11'd0;
+    // verilator lint_on PROCASSINIT
+
     always @(posedge write_clock) begin
-        read_seen <= from_gray(read_gray_seen);
+        read_gray_held <= read_gray_seen;
+        read_seen <= from_gray(read_gray_held);
         free_count <= 11'd1024 - (write_pointer - read_seen);
     end
 

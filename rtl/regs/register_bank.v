@@ -304,6 +304,33 @@ module register_bank (
         clear_irq <= write_valid && write_irq_status_address && !rst_sys;
     end
 
+    // The TX_SCALE fields sit beside their shadow group, away from the other
+    // host registers, so each takes a write enable of its own that already
+    // holds the refusal.
+    reg [3:0] scale_write;
+
+    (* keep *)
+    always @(posedge clk_sys)
+        scale_write <= (write_valid && write_configuration && !write_refused && !rst_sys
+                        && write_address[4:2] == 3'd2) ? (4'd1 << write_address[1:0]) : 4'd0;
+
+    always @(posedge clk_sys)
+        if (rst_sys) begin
+            tx_scale[0] <= 8'd0;
+            tx_scale[1] <= 8'd0;
+            tx_scale[2] <= 8'd0;
+            tx_scale[3] <= 8'd0;
+        end else begin
+            if (scale_write[0])
+                tx_scale[0] <= staged_data[23:16];
+            if (scale_write[1])
+                tx_scale[1] <= staged_data[23:16];
+            if (scale_write[2])
+                tx_scale[2] <= staged_data[23:16];
+            if (scale_write[3])
+                tx_scale[3] <= staged_data[23:16];
+        end
+
     // window accesses
     // One access is outstanding at a time. A host read that the SPI slave
     // has given up is still finished, but its answer is dropped.
@@ -547,10 +574,6 @@ module register_bank (
             beam_length[1] <= 10'd512;
             beam_length[2] <= 10'd512;
             beam_length[3] <= 10'd512;
-            tx_scale[0] <= 8'd0;
-            tx_scale[1] <= 8'd0;
-            tx_scale[2] <= 8'd0;
-            tx_scale[3] <= 8'd0;
             pn_chain_mask <= 8'hff;
             pn_amplitude <= 9'd256;
             ref_chain <= 3'd0;
@@ -619,7 +642,6 @@ module register_bank (
                 end
                 if (write_select[8] || write_select[9] || write_select[10] || write_select[11]) begin
                     beam_length[staged_address[1:0]] <= staged_data[9:0];
-                    tx_scale[staged_address[1:0]] <= staged_data[23:16];
                 end
                 if (write_select[ADDRESS_PN_CONTROL[4:0]]) begin
                     pn_chain_mask <= staged_data[7:0];

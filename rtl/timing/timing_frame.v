@@ -129,17 +129,41 @@ module timing_frame #(
             pps_seen <= 1'b1;
     end
 
-    wire [24:0] window = {21'd0, pps_window};
-    wire        in_window = tick <= window || tick >= SECOND - window;
-    wire        window_end = tick == window;
     reg         window_hit;
 
     // Count to the frame start after an aligning edge
     reg        counting;
     reg [18:0] remaining;
 
+    // The compares on the tick, the count and the two PPS settings are
+    // registered in every cycle and used only in phase 2, and the settings
+    // are held in the same cycle, so a compare always matches the setting
+    // that is used with it. Tick and count change only at the end of phase 2
+    // or in reset, so in phase 2 each register holds the compare of the
+    // values it stands for. The one exception, the first phase 2 after a
+    // reset or the loss of the anchor, finds the PPS search state and no
+    // count running, where neither compare has an effect. The timing unit's
+    // testbench checks the equality in every phase 2.
+    reg [3:0]  window_held;
+    reg [18:0] offset_held;
+    reg        in_window;
+    reg        window_end;
+    reg        offset_zero;
+    reg        count_zero;
+
+    wire [24:0] window = {21'd0, window_held};
+
+    always @(posedge clk) begin
+        window_held <= pps_window;
+        offset_held <= pps_offset;
+        in_window <= tick <= {21'd0, pps_window} || tick >= SECOND - {21'd0, pps_window};
+        window_end <= tick == {21'd0, pps_window};
+        offset_zero <= pps_offset == 19'd0;
+        count_zero <= remaining == 19'd0;
+    end
+
     wire       aligning_edge = edge_in_sample && (pps_state == PPS_SEARCHING || (pps_state == PPS_LOST && !in_window));
-    wire       restart = aligning_edge ? (pps_offset == 19'd0) : (counting && remaining == 19'd0);
+    wire       restart = aligning_edge ? offset_zero : (counting && count_zero);
 
     assign realign = !rst && anchored && sample_phase == 2'd2 && restart;
 
@@ -170,8 +194,8 @@ module timing_frame #(
             pps_loss <= 1'b0;
 
             if (aligning_edge) begin
-                counting <= pps_offset != 19'd0;
-                remaining <= pps_offset - 19'd1;
+                counting <= !offset_zero;
+                remaining <= offset_held - 19'd1;
             end else if (counting) begin
                 counting <= remaining != 19'd0;
                 remaining <= remaining - 19'd1;
@@ -190,8 +214,8 @@ module timing_frame #(
                 word <= start_word;
                 capture_window <= 1'b0;
                 jump <= 1'b1;
-                tick <= {6'd0, pps_offset} + 25'd1;
-                window_hit <= {6'd0, pps_offset} < window;
+                tick <= {6'd0, offset_held} + 25'd1;
+                window_hit <= {6'd0, offset_held} < window;
                 pps_state <= PPS_LOCKED;
             end else begin
                 slot_sample <= ahead_slot_sample;

@@ -25,6 +25,7 @@ module tb_timing #(
     integer chosen_phase = 1;
     integer phase_mismatch = 0;
     integer tr_offset = 48;
+    integer held_window_skew = 0;
     integer offset_setting = 1000;
     integer window_setting = 3;
 
@@ -645,6 +646,23 @@ module tb_timing #(
                                beam_busy));
         if (!rst_core)
             core_released = 1'b1;
+
+        // The PPS compares that the frame counters register a cycle early must
+        // equal, in every phase 2, the compares of the tick, the count and the
+        // held settings they stand for. held_window_skew moves the window of
+        // this reference, to show that the check can fail.
+        if (!rst_core && dut.counters.anchored && dut.counters.sample_phase == 2'd2) begin
+            checks = checks + 1;
+            if (dut.counters.in_window !== (dut.counters.tick <= dut.counters.window_held + held_window_skew
+                                            || dut.counters.tick >= PPS_PERIOD - dut.counters.window_held - held_window_skew)
+                    || dut.counters.window_end !== (dut.counters.tick == dut.counters.window_held + held_window_skew)
+                    || dut.counters.offset_zero !== (dut.counters.offset_held == 19'd0)
+                    || dut.counters.count_zero !== (dut.counters.remaining == 19'd0))
+                mismatch($sformatf("held PPS compares in phase 2: in_window %b window_end %b offset_zero %b count_zero %b for tick %0d window %0d offset %0d count %0d",
+                                   dut.counters.in_window, dut.counters.window_end, dut.counters.offset_zero,
+                                   dut.counters.count_zero, dut.counters.tick, dut.counters.window_held,
+                                   dut.counters.offset_held, dut.counters.remaining));
+        end
 
         // the unit's phase against the marker
         if (timing_valid && !reset_seen) begin
@@ -1797,6 +1815,7 @@ module tb_timing #(
         void'($value$plusargs("x_input=%d", x_input));
         void'($value$plusargs("phase_mismatch=%d", phase_mismatch));
         void'($value$plusargs("tr_offset=%d", tr_offset));
+        void'($value$plusargs("held_window_skew=%d", held_window_skew));
         void'($value$plusargs("pps_offset=%d", offset_setting));
         void'($value$plusargs("pps_window=%d", window_setting));
         rng = seed;
