@@ -314,8 +314,13 @@ the stage keeps its depth. A multiplier that the placer puts far from its
 stage then costs one route into the block and one route out of it, each in a
 cycle of its own. Simulation uses the project's model of the block
 (``sim/ecp5/MULT18X18D.v``), which describes only this configuration and the
-unregistered one and stops elaboration for any other. The two multipliers of
-pair 4 and those of the other units are still inferred without registers.
+unregistered one and stops elaboration for any other.
+``tests/test_mult_model.py`` checks the block and the model in Icarus against
+exact products, with extreme and random operands, and shows that a product
+expected a cycle late and an unmodelled setting both fail. The model is not
+checked against Lattice's own simulation library or silicon. The two
+multipliers of pair 4 and those of the other units are still inferred
+without registers.
 
 Pair 4 turns the data by ``-j`` at positions 3 and 7 of each eight and
 multiplies by ``W8`` at positions 5 and 7, with two multipliers. At the other
