@@ -617,9 +617,9 @@ gives LUTs, EBRs and multipliers.
      - "Receive lanes (lvds_rx)", section "Resources and timing"
    * - fft (4 cores)
      - 18,000 / 40 / 56
-     - 22,128 / 56 / 56
+     - 21,916 / 56 / 56
      - 20,264 / 56 / 56
-     - ``runs/2026-12-21-fft-area-2``, one core times four
+     - ``runs/2026-12-24-fft-ooc``, one core times four
    * - pilot_est
      - 3,000 / 26 / 8
      - 7,960 / 23 / 9
@@ -648,12 +648,12 @@ gives LUTs, EBRs and multipliers.
    * - fronthaul, with the register block
      - 2,500 / 6 / 0
      - 4,423 / 4 / 0
-     - 4,339 / 4 / 0
+     - 4,340 / 4 / 0
      - ``runs/2026-12-21-fronthaul-area-2``
    * - timing
      - 1,800 / 2 / 0
      - 1,514 / 1 / 0
-     - 1,803 / 1 / 0
+     - 1,802 / 1 / 0
      - "Frame timing (timing)", section "Resources and timing"
    * - core glue, with the Hc and weight stores
      - in the units above
@@ -672,10 +672,10 @@ gives LUTs, EBRs and multipliers.
      -
 
 The whole-design figures come from Yosys 0.69 running ``make synth`` on
-commit 593030e. Place and route takes a flattened synthesis of the same
-sources, which packs to 63,305 of the 83,640 logic cells (75.7%), 44,257
-registers (52.9%), 192 EBRs (92%) and 141 multipliers (90%)
-(``runs/2026-12-23-full-pnr-5``).
+commit d09a3fd. Place and route takes a flattened synthesis of the same
+sources, which packs to 63,358 of the 83,640 logic cells (75.7%), 41,179
+registers (49%), 192 EBRs (92%) and 141 multipliers (90%)
+(``runs/2026-12-24-full-pnr-6``).
 
 The design does not meet the LUT estimate. It fills 75% of the logic cells
 against the requirements' fill of about 58%. The overruns are in the FFT

@@ -298,17 +298,19 @@ Departures and later findings
        98.9% of the logic cells and 83.6% of the registers.
      - blocks
      - Two area passes on every large unit, bit for bit against the model,
-       and place and route of a flattened synthesis. At commit 593030e the
-       image is 58,837 LUTs and 45,337 registers after synthesis and packs
-       flattened to 63,305 logic cells (75.7%) and 44,257 registers (52.9%).
+       and place and route of a flattened synthesis. At commit d09a3fd the
+       image is 58,837 LUTs and 42,259 registers after synthesis and packs
+       flattened to 63,358 logic cells (75.7%) and 41,179 registers (49%).
        The FFT cores (20,264 against 18,000), pilot_est (7,606 against
        3,000), the weight engine (13,110 against 8,000), the register
        block (4,339 against 2,500) and the timing unit (1,803 against 1,800)
        are still over, and the target stays.
      - T-07
-     - run recorded. The image places (runs/2026-12-23-full-pnr-5) at
-       75.7%, above the requirements' fill, and routes on three of four
-       seeds, the committed one among them, without meeting clk_core.
+     - run recorded. The image places at 75.7%, above the requirements'
+       fill. At 593030e it routes on three of four seeds, the committed one
+       among them, without meeting clk_core (runs/2026-12-23-full-pnr-5).
+       At d09a3fd no seed routed, because of ground arcs to the multipliers'
+       shift inputs (runs/2026-12-24-full-pnr-6); the fix is not laid out.
 
    * - DR-20
      - In the 1,000-draw sweep at PIVOT_FLOOR 512, 6 users in 5 draws miss

@@ -148,7 +148,11 @@ that drives ``rst_core`` now feeds only the 17 copies, all between X55 and
 X81, where at commit 2eaf6cc it fed 2,397 loads, 192 of them at the
 right-hand DAC pins. No worst clk_core path of that run passes through the
 sharing logic or a copy of ``rst_core``. The FFT cores are still spread, and on two seeds a
-rotator's multiplier sits 40 to 55 columns from the rest of its core.
+rotator's multiplier sits 40 to 55 columns from the rest of its core. The rotators' products now
+use the multipliers' own input and output registers, so such a distance costs a route into the
+block and a route out of it in separate cycles; the FFT core alone meets its out-of-context target
+on all three seeds with no worst path through a multiplier (``runs/2026-12-24-fft-ooc``), and no
+routed layout of the whole image with this change exists yet (``runs/2026-12-24-full-pnr-6``).
 
 .. list-table:: Seed 3 of runs/2026-12-21-full-pnr-2 (commit a457c68)
    :header-rows: 1

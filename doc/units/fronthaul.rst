@@ -398,6 +398,15 @@ clk_core, a third above nominal. Seeds 2 and 3 meet all three, and seed 1
 misses clk_sys by 0.03 MHz on the path from the SPI write address into the
 write checks. sclk_rx and clk_osc pass on every seed.
 
+The latest out-of-context run, ``make -j3 ooc UNIT=fronthaul OOC_SEEDS="1 2 3"``
+on 2026-12-24 over commit b7a1b0f (the bank's shadow-copy group enables,
+its TX_SCALE write enables and the FIFO's held read pointer included), gave
+4,468 logic cells on seed 1 and, on seeds 1 to 3, clk_sys 175.25, 165.73 and
+172.98 MHz, rgmii_rxc 175.59, 169.61 and 177.05 MHz and clk_core 139.55,
+129.94 and 120.53 MHz. Seed 1 meets every clock. Seed 2 misses clk_sys on
+the window acknowledge into the window request's reset, and seed 3 misses
+clk_core on the parser target into the status write data.
+
 Ports
 -----
 

@@ -583,13 +583,16 @@ known misses.
 Resources and timing
 --------------------
 
-Out of context (``make -j2 ooc UNIT=timing`` on 2026-12-21, working tree over
-commit 5014aee), seed 1 used 1,514 LUT4s, 1,043 registers and 2 EBRs against
-1,800 LUTs and 2 EBRs in the plan. clk_core reached 129.2 and 138.0 MHz on
-seeds 1 and 2 against 122.88 MHz, and clk_osc over 230 MHz against 33.3 MHz.
-The same run of the unit as committed in 5014aee gave 1,504 LUT4s and 133.9
-and 131.9 MHz. The worst clk_core path in both is the beam bit count against
-``LENGTH`` into the shift register's enable.
+Out of context (``make -j2 ooc UNIT=timing OOC_SEEDS="1 2"`` on 2026-12-24,
+working tree over commit b7a1b0f, whose ``rtl/timing`` is that of d09a3fd),
+seed 1 used 1,527 LUT4s, 1,074 registers and 2 EBRs against 1,800 LUTs and 2
+EBRs in the plan.
+clk_core reached 147.84 and 136.80 MHz on seeds 1 and 2 against 122.88 MHz,
+and clk_osc over 220 MHz against 33.3 MHz. The worst clk_core path on both
+seeds is the beam length against the bit count into the shift register's
+enable; no worst path runs through the PPS compares. The run of 2026-12-21
+(commit 5014aee, before the PPS compares were registered) gave 129.2 and
+138.0 MHz with the same worst path.
 
 Open points
 -----------
