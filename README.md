@@ -56,7 +56,7 @@ Every failing test stays in and runs. Those with a known cause are listed in `te
 
 ## Building and testing
 
-The test command is `make test`. It runs every file of `tests/` under pytest-xdist in eight processes, each file in one process, with the slowest files started first, and prints `N passed, N failed` as its last line. Errors count as failures, and so does a skipped test unless its skip reason starts with `waiver:` (only the full-length `long` variants, which run with `python3 -m pytest -m long`). CI runs `.ci/run` on a clean clone: it checks that the tools below are installed, installs `make` with apt and pytest, pytest-xdist and NumPy with pip, runs `make test` and prints the closing line last. The CI sweep is the reduced one, 60 draws from seed 1 (`tests/model/test_sweep.py`). A run of `.ci/run` on a clean clone of commit e425701, with an empty HOME and `CI=true`, took 1,290 seconds with `534 passed, 0 failed` and 26 known misses, on this machine while one place-and-route job ran beside it; the commits after it change only documents and run records.
+The test command is `make test`. It runs every file of `tests/` under pytest-xdist in eight processes, each file in one process, with the slowest files started first, and prints `N passed, N failed` as its last line. Errors count as failures, and so does a skipped test unless its skip reason starts with `waiver:` (only the full-length `long` variants, which run with `python3 -m pytest -m long`). CI runs `.ci/run` on a clean clone: it checks that the tools below are installed, installs `make` with apt and pytest, pytest-xdist and NumPy with pip, runs `make test` and prints the closing line last. The CI sweep is the reduced one, 60 draws from seed 1 (`tests/model/test_sweep.py`). A run of `.ci/run` on a clean clone of commit 62ef80a, with an empty HOME and `CI=true`, took 593 seconds with `538 passed, 0 failed` and 26 known misses, on this machine while four place-and-route jobs ran beside it; the commits after it change only documents and run records.
 
 | Tool | Version |
 | --- | --- |

@@ -44,8 +44,13 @@ SRIA and SRIB tied to ground   Warning: Failed to find a route for arc 2415 of n
 SRIA and SRIB left open        Program finished normally                                               exit 0
 ```
 
-Commit b7a1b0f leaves the inputs open. No full layout of b7a1b0f had finished when this record
-landed, so no routed figure of the four mends exists yet.
+Commit b7a1b0f leaves the inputs open. `make -j4 pnr` of b7a1b0f was started at once. Its
+placements differ from those of d09a3fd (wire 647,236, 722,759, 706,838 and 724,943 on seeds 1 to
+4; placer estimates of clk_core 58.62, 50.53, 49.34 and 41.59 MHz). When this record landed its
+four seeds had routed for 1,368 to 1,524 seconds with no unroutable arc (31,165 to 84,938
+overused wires, still falling), past the 1,332 to 1,336 seconds at which seeds 1 and 4 of
+d09a3fd had failed. That run stops with this session, so no routed figure of the four mends
+exists yet.
 
 ## Placement
 
